@@ -1,0 +1,863 @@
+========================
+Corncockle-WCB interface
+========================
+
+The write combiner has four host ports on clk_core at the north edge, a media
+egress port and a credit input on clk_media at the south edge, and an AXI4-Lite
+register port on clk_cfg at the west edge. Every port is sampled on the rising edge
+of its clock. A transfer takes place at an edge at which valid and ready are both
+high. In the rules below, edge 0 is the edge of the transfer named, and edge n is
+the n-th rising edge of the same clock after it.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 11 12 43
+
+   * - name
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - clk_core
+     - in
+     - 1
+     -
+     - southwest corner
+     - core clock, 900 MHz
+   * - clk_cfg
+     - in
+     - 1
+     -
+     - southwest corner
+     - register clock, 450 MHz, phase-aligned to clk_core
+   * - clk_media
+     - in
+     - 1
+     -
+     - southwest corner
+     - channel clock, 1,000 MHz, asynchronous
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - southwest corner
+     - core reset, active low
+   * - rst_cfg_n
+     - in
+     - 1
+     - async
+     - southwest corner
+     - register reset, active low
+   * - rst_media_n
+     - in
+     - 1
+     - async
+     - southwest corner
+     - media reset, active low
+   * - host_wr_valid
+     - in
+     - 1
+     - clk_core
+     - north
+     - write beat valid
+   * - host_wr_ready
+     - out
+     - 1
+     - clk_core
+     - north
+     - write beat accepted when valid is high
+   * - host_wr_addr
+     - in
+     - 46
+     - clk_core
+     - north
+     - line address (byte address bits 51:6), sampled on the first beat
+   * - host_wr_data
+     - in
+     - 256
+     - clk_core
+     - north
+     - beat data, bytes 0 to 31 of the line on the first beat
+   * - host_wr_last
+     - in
+     - 1
+     - clk_core
+     - north
+     - high on the second beat of a line
+   * - host_snp_valid
+     - in
+     - 1
+     - clk_core
+     - north
+     - snoop request valid
+   * - host_snp_ready
+     - out
+     - 1
+     - clk_core
+     - north
+     - snoop request accepted when valid is high
+   * - host_snp_addr
+     - in
+     - 46
+     - clk_core
+     - north
+     - line address of the snoop
+   * - host_snp_id
+     - in
+     - 8
+     - clk_core
+     - north
+     - request id, returned with the response
+   * - host_rsp_valid
+     - out
+     - 1
+     - clk_core
+     - north
+     - response beat valid (no back-pressure)
+   * - host_rsp_id
+     - out
+     - 8
+     - clk_core
+     - north
+     - id of the snoop answered
+   * - host_rsp_hit
+     - out
+     - 1
+     - clk_core
+     - north
+     - 1 for a hit with two data beats, 0 for a miss with one beat of zeros
+   * - host_rsp_data
+     - out
+     - 256
+     - clk_core
+     - north
+     - response beat data
+   * - host_rsp_last
+     - out
+     - 1
+     - clk_core
+     - north
+     - last beat of the response
+   * - host_fence_valid
+     - in
+     - 1
+     - clk_core
+     - north
+     - fence request valid
+   * - host_fence_ready
+     - out
+     - 1
+     - clk_core
+     - north
+     - fence accepted when valid is high
+   * - host_fence_done
+     - out
+     - 1
+     - clk_core
+     - north
+     - one-cycle pulse, the fence has completed
+   * - host_fence_error
+     - out
+     - 1
+     - clk_core
+     - north
+     - valid with done, the fence completed with an error
+   * - media_eg_valid
+     - out
+     - 1
+     - clk_media
+     - south
+     - egress beat valid (no back-pressure, credit based)
+   * - media_eg_first
+     - out
+     - 1
+     - clk_media
+     - south
+     - first beat of a block
+   * - media_eg_last
+     - out
+     - 1
+     - clk_media
+     - south
+     - last beat of a block
+   * - media_eg_addr
+     - out
+     - 44
+     - clk_media
+     - south
+     - block address (byte address bits 51:8), stable over the block
+   * - media_eg_mask
+     - out
+     - 4
+     - clk_media
+     - south
+     - lines of the block being sent, stable over the block
+   * - media_eg_slot
+     - out
+     - 2
+     - clk_media
+     - south
+     - line slot of this beat
+   * - media_eg_beat
+     - out
+     - 1
+     - clk_media
+     - south
+     - beat within the line
+   * - media_eg_data
+     - out
+     - 256
+     - clk_media
+     - south
+     - beat data
+   * - media_cr_valid
+     - in
+     - 1
+     - clk_media
+     - south
+     - one line credit returned in this cycle
+   * - cfg_awvalid
+     - in
+     - 1
+     - clk_cfg
+     - west
+     - write address valid
+   * - cfg_awready
+     - out
+     - 1
+     - clk_cfg
+     - west
+     - write address ready
+   * - cfg_awaddr
+     - in
+     - 12
+     - clk_cfg
+     - west
+     - write byte address
+   * - cfg_wvalid
+     - in
+     - 1
+     - clk_cfg
+     - west
+     - write data valid
+   * - cfg_wready
+     - out
+     - 1
+     - clk_cfg
+     - west
+     - write data ready
+   * - cfg_wdata
+     - in
+     - 32
+     - clk_cfg
+     - west
+     - write data
+   * - cfg_wstrb
+     - in
+     - 4
+     - clk_cfg
+     - west
+     - byte strobes of the write data
+   * - cfg_bvalid
+     - out
+     - 1
+     - clk_cfg
+     - west
+     - write response valid
+   * - cfg_bready
+     - in
+     - 1
+     - clk_cfg
+     - west
+     - write response ready
+   * - cfg_bresp
+     - out
+     - 2
+     - clk_cfg
+     - west
+     - write response, OKAY (00) or SLVERR (10)
+   * - cfg_arvalid
+     - in
+     - 1
+     - clk_cfg
+     - west
+     - read address valid
+   * - cfg_arready
+     - out
+     - 1
+     - clk_cfg
+     - west
+     - read address ready
+   * - cfg_araddr
+     - in
+     - 12
+     - clk_cfg
+     - west
+     - read byte address
+   * - cfg_rvalid
+     - out
+     - 1
+     - clk_cfg
+     - west
+     - read data valid
+   * - cfg_rready
+     - in
+     - 1
+     - clk_cfg
+     - west
+     - read data ready
+   * - cfg_rdata
+     - out
+     - 32
+     - clk_cfg
+     - west
+     - read data
+   * - cfg_rresp
+     - out
+     - 2
+     - clk_cfg
+     - west
+     - read response, OKAY (00) or SLVERR (10)
+   * - cfg_irq
+     - out
+     - 1
+     - clk_cfg
+     - west
+     - level interrupt
+   * - scan_en
+     - in
+     - 1
+     - shift clock
+     - west, south part
+     - scan enable, also the clock gates' test enable
+   * - scan_in
+     - in
+     - 16
+     - shift clock
+     - west, south part
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 16
+     - shift clock
+     - west, south part
+     - scan chain outputs
+
+Every ready is driven by a flop, or by flops gated with the port's own valid
+inputs and the domain's reset. AXI4-Lite has no protection bits here. scan_en is low in the ``func``
+mode.
+
+
+Host write port
+===============
+
+A line is exactly two beats. The first beat carries the line address and bytes 0
+to 31, the second beat carries bytes 32 to 63 with host_wr_last high. A line is
+written whole, without byte enables. host_wr_ready can fall between the two beats
+of a line, and the host can leave host_wr_valid low between them. Sustained, the
+port takes one line every two clk_core cycles.
+
+If host_wr_last disagrees with the beat count (high on a first beat or low on a
+second), ERR_STATUS.WR_FRAMING is set and the line still ends at its second beat.
+
+The line address selects a block (bits 45:2) and a line slot (bits 1:0). A write
+to a line that is already valid in a gathering block replaces it. Every write line
+reaches the media port, merged into the block of its address, unless a later write
+to the same line replaces it first, a reset drops it, or a tag parity error stops
+the block.
+
+
+Snoop and response ports
+========================
+
+A snoop is accepted on host_snp_valid and host_snp_ready. It hits when an entry in
+GATHERING, EVICTING or ISSUED holds its block and the line's valid bit is set. A
+block therefore stays visible to snoops until the media side has sent its last
+beat. Snoops are answered in acceptance order, one response at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 10 56
+
+   * - outcome
+     - beats
+     - hit
+     - last
+     - data
+   * - hit
+     - 2, on consecutive cycles
+     - 1, 1
+     - 0, 1
+     - bytes 0 to 31, then bytes 32 to 63 of the newest write to the line
+       ordered before the snoop
+   * - miss
+     - 1
+     - 0
+     - 1
+     - zero
+
+host_rsp_id carries host_snp_id on every beat. A hit that meets no contention
+drives its first beat from edge 5 after its acceptance, one cycle inside the six
+that the host allows. A miss is answered no later than a hit
+would be. Contention is a write to the same line still in the ingress buffer, a
+higher-priority request in the directory, an older snoop ahead, or the starvation
+rule below.
+
+Snoop starvation
+----------------
+
+When an eviction beat or a write's bank write has waited 16 clk_core cycles for a
+data macro, or an entry release has waited 16 cycles behind snoops, new snoops are
+held in the directory until it has been served. The six-cycle bound holds only
+without contention, and you should expect a snoop that meets this rule to take
+longer.
+
+
+Fence port
+==========
+
+A fence is accepted on host_fence_valid and host_fence_ready. host_fence_ready
+stays low from the acceptance until host_fence_done, so one fence is outstanding at
+a time. host_fence_done is a one-cycle pulse, and host_fence_error is valid with
+it.
+
+When host_fence_done is high with host_fence_error low, every write line whose last
+beat was accepted at or before the fence's acceptance edge has been sent on the
+media port, or a later write to the same line has replaced it and been sent, and
+the channel has returned every credit. A fence with nothing to
+wait for still completes through the handshake with the media side, after a few
+cycles of both clocks.
+
+A fence completes with host_fence_error high in three cases:
+
+* a media reset resynchronized the egress while the fence was pending,
+* a media reset resynchronized the egress since the previous fence completed,
+  which the block keeps in a loss flag that this fence clears,
+* a tag parity error made the block fatal while the fence was pending.
+
+A fence in flight during a core reset gets no done pulse.
+
+
+Media egress and credit ports
+=============================
+
+A block is sent as a burst of beats on consecutive clk_media cycles, two beats for
+each line in media_eg_mask, lines in increasing slot order, beat 0 before beat 1.
+media_eg_first is high on the first beat and media_eg_last on the last. The address
+and mask hold over the block, the mask is never zero, and media_eg_slot and
+media_eg_beat name each beat. Between blocks media_eg_valid can be low, and with
+the next block waiting and enough credits the next block follows without a gap, so
+the port sustains one full block every eight cycles. A block address can appear
+again in a later block when it was written again after its earlier block started
+its read-out. Blocks leave in the order in which their read-outs started.
+
+The credit counter starts at MEDIA_CREDITS (32) after a media reset. A block starts
+only when the counter holds at least the number of lines in its mask, and the
+counter drops by that number at the block's first beat. Each cycle with
+media_cr_valid high returns one credit. The channel returns credits in issue order,
+resets its credit state with rst_media_n, and never returns a credit for a line
+sent before that reset. The counter never exceeds MEDIA_CREDITS. A credit that
+would take it beyond sets ERR_STATUS.CREDIT_OVERFLOW and is dropped. A credit in the
+cycle in which a block starts is added after the block's lines are taken, so it
+overflows only if the result exceeds MEDIA_CREDITS.
+
+
+Register port
+=============
+
+The registers are 32 bits wide at word offsets of a 12-bit byte address. Address
+bits 1:0 are ignored. One write and one read can be in flight at once.
+
+* A write is accepted when cfg_awvalid and cfg_wvalid are both high. cfg_awready
+  and cfg_wready are high together, only in such a cycle, and never while a write
+  response waits. cfg_bvalid rises at edge 1 and holds until cfg_bready.
+* A read is accepted on cfg_arvalid and cfg_arready. cfg_rvalid rises at edge 1
+  and holds with its data until cfg_rready. cfg_arready is low while read data
+  waits. Whether a new read is accepted at the edge at which the previous data is
+  taken is free, and the same holds for writes.
+* A byte of a register is written only where its strobe is set.
+* A defined offset answers OKAY. A write to a read-only register is ignored with
+  OKAY. Any other offset reads zero, ignores writes, and answers SLVERR.
+* cfg_irq is a registered OR of ERR_STATUS and IRQ_ENABLE, so it follows a change of
+  either at the next clk_cfg edge.
+
+A write takes effect at its acceptance edge. The core sees a new register value at
+its next edge, because the two clocks are timed together. A core event reaches
+ERR_STATUS at the single clk_cfg edge that samples it. CREDIT_OVERFLOW crosses from
+clk_media through a two-flop synchronizer and is set a few clk_cfg cycles after the
+credit.
+
+
+Register map
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 12 16 40
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - 0x5743_4201
+     - identification
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0001
+     - age enable, flush, parity injection
+   * - 0x008
+     - AGE_LIMIT
+     - RW
+     - 0x0000_0040
+     - age at which a partial block is queued
+   * - 0x00C
+     - AGE_PRESCALE
+     - RW
+     - 0x0000_0400
+     - clk_core cycles per age tick
+   * - 0x010
+     - STATUS
+     - RO
+     - live
+     - flush, fence, fatal, FIFO and entry counts
+   * - 0x014
+     - ERR_STATUS
+     - W1C
+     - 0x0000_0000
+     - sticky error and completion bits
+   * - 0x018
+     - IRQ_ENABLE
+     - RW
+     - 0x0000_0000
+     - interrupt enable per ERR_STATUS bit
+
+Bits not listed below read zero and ignore writes.
+
+ID (0x000)
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 16 46
+
+   * - field
+     - bits
+     - access
+     - reset
+     - meaning
+   * - ID
+     - 31:0
+     - RO
+     - 0x5743_4201
+     - identifies the write combiner
+
+CTRL (0x004)
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 16 46
+
+   * - field
+     - bits
+     - access
+     - reset
+     - meaning
+   * - AGE_EN
+     - 0
+     - RW
+     - 1
+     - age eviction enabled
+   * - FLUSH
+     - 1
+     - W, reads 0
+     - 0
+     - writing 1 starts a flush, which has no effect while FLUSH_BUSY is 1
+   * - PARITY_INJECT
+     - 2
+     - RW
+     - 0
+     - while 1, every tag write stores parity_lo inverted (test use)
+
+AGE_LIMIT (0x008)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 16 46
+
+   * - field
+     - bits
+     - access
+     - reset
+     - meaning
+   * - LIMIT
+     - 6:0
+     - RW
+     - 0x40
+     - age in ticks at which a GATHERING entry is queued (1 to 127, 0 acts as 1)
+
+AGE_PRESCALE (0x00C)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 16 46
+
+   * - field
+     - bits
+     - access
+     - reset
+     - meaning
+   * - PRESCALE
+     - 15:0
+     - RW
+     - 0x0400
+     - clk_core cycles per age tick (values below 32 act as 32)
+
+Both fields read back as written. An entry takes the tick count when it is
+allocated, and merges do not renew it. With AGE_EN set, a partial block that is
+not evicted for another reason is queued more than (LIMIT - 1) x PRESCALE and at
+most about LIMIT x PRESCALE + 32 clk_core cycles after its allocation, taking the
+values as they act. Its read-out follows any blocks queued before it.
+
+STATUS (0x010)
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 16 46
+
+   * - field
+     - bits
+     - access
+     - reset
+     - meaning
+   * - FLUSH_BUSY
+     - 0
+     - RO
+     - 0
+     - 1 from the write response of a FLUSH write until the flush completes
+   * - FENCE_BUSY
+     - 1
+     - RO
+     - 0
+     - a fence is accepted and not yet done
+   * - FATAL
+     - 2
+     - RO
+     - 0
+     - a tag parity error stopped the block, until a core reset
+   * - FIFO_BLOCKS
+     - 11:8
+     - RO
+     - 0
+     - blocks in the egress FIFO as the core sees them (0 to 8)
+   * - ENTRIES_USED
+     - 23:16
+     - RO
+     - 0
+     - directory entries not INVALID (0 to 128)
+
+The reset column gives the values after a reset of all domains. STATUS shows the
+core's state, so a reset of clk_cfg alone does not change it.
+
+ERR_STATUS (0x014)
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 16 46
+
+   * - field
+     - bits
+     - access
+     - reset
+     - meaning
+   * - CREDIT_OVERFLOW
+     - 0
+     - W1C
+     - 0
+     - a credit beyond MEDIA_CREDITS was dropped
+   * - MEDIA_RESET
+     - 1
+     - W1C
+     - 0
+     - the core answered a media resynchronization and dropped the FIFO's blocks
+   * - TAG_PARITY
+     - 2
+     - W1C
+     - 0
+     - a lookup found a tag parity error and the block is fatal
+   * - WR_FRAMING
+     - 3
+     - W1C
+     - 0
+     - host_wr_last disagreed with the beat count of a line
+   * - FLUSH_DONE
+     - 4
+     - W1C
+     - 0
+     - a flush completed
+
+Writing 1 to a bit clears it. If an event sets a bit at the edge at which a write
+clears it, the bit stays set.
+
+IRQ_ENABLE (0x018)
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 16 46
+
+   * - field
+     - bits
+     - access
+     - reset
+     - meaning
+   * - ENABLE
+     - 4:0
+     - RW
+     - 0
+     - bit i enables ERR_STATUS bit i onto cfg_irq
+
+
+Tag parity
+==========
+
+Every tag word carries even parity over each 22-bit half of the block address. A
+lookup (write, snoop or eviction tag read) that finds a parity error in any way
+whose entry is not INVALID is fatal:
+
+* STATUS.FATAL rises and ERR_STATUS.TAG_PARITY is set,
+* that snoop and every later one get no response,
+* no block starts with that tag, and a read-out that has started is cancelled,
+* host_wr_ready, host_snp_ready and host_fence_ready fall and stay low,
+* a pending fence completes with host_fence_error.
+
+The state holds until a core reset. A parity error in an INVALID way is ignored.
+You can provoke the fatal state with CTRL.PARITY_INJECT, because the next lookup
+of a set whose tag was written with that bit set finds the error.
+
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet on one address or one
+resource. "Free" means that either order can occur and the testbench must accept
+both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - two writes to one line, entry GATHERING or not yet allocated
+     - Applied in acceptance order. A snoop ordered after both, and the block on
+       the media port, carry the second line.
+   * - two writes to one block, different lines, in flight together
+     - Both merge into one entry and leave in one block, unless a read-out of the
+       block starts between them. A line merged before the read-out takes the
+       mask goes with that block, and a later one goes in a later block.
+   * - second write to a line whose entry is EVICTING or ISSUED
+     - The write waits until the media side has sent the block and the entry is
+       released, then allocates a new entry. The media port sees the old line in
+       the first block and the new line in a later block. Younger writes wait
+       behind it in acceptance order.
+   * - write and snoop to one line, snoop accepted at the edge of the write's last
+       beat or later
+     - The snoop is ordered after the write and returns its data as a hit.
+   * - write and snoop to one line, snoop accepted before the write's last beat
+     - Free. The snoop returns either the line as it was before the write (or a
+       miss) or the written line, never a mix of the two.
+   * - snoop and eviction of the same entry
+     - The snoop hits and returns the data. The entry is not released until the
+       snoop has read both beats, and the block is sent unchanged.
+   * - snoop and eviction on the same data macro
+     - The snoop's two beats go first on consecutive cycles. The eviction reads
+       another macro or waits, and the egress port is unaffected. The starvation
+       rule bounds the wait.
+   * - write and fence
+     - A line whose last beat was accepted at or before the fence's acceptance
+       edge is sent before host_fence_done. A later line can leave before or after
+       it, which is free.
+   * - write and flush
+     - A flush queues every block held by the directory when its sweep visits the
+       block's set. A line still in the ingress buffer or the directory pipeline at
+       that point can miss the flush, which is free. Use a fence when every older
+       line must be sent.
+   * - fence and flush
+     - Both can be outstanding. Each completes by its own rule, and the order of
+       host_fence_done and FLUSH_DONE is free.
+   * - two fences
+     - The second is not accepted until the first is done.
+   * - register written and read in the same cycle
+     - The read returns the value from before the write.
+   * - ERR_STATUS event and W1C write of the same bit at one edge
+     - The bit stays set.
+   * - credit while the media side is in reset
+     - Ignored, with no error. The counter leaves reset at MEDIA_CREDITS.
+   * - credit after a media reset for a line sent before it
+     - A channel fault. The credit sets CREDIT_OVERFLOW and is dropped.
+   * - credit beyond MEDIA_CREDITS
+     - Sets CREDIT_OVERFLOW and is dropped. The counter stays at MEDIA_CREDITS.
+
+
+Resets
+======
+
+Each reset pin is asynchronous and active low, and each domain synchronizes its
+own. Number the rising edges of the domain's clock from the pin's change, edge 1
+being the first edge after it. The domain's logic is in reset from edge 3 after the
+pin falls through edge 2 after the pin rises. No port accepts a transfer at an
+edge of that span, so each ready is low in every cycle that ends at one of those
+edges. The pin must change at least a flop setup time before edge 1, or the
+sequence starts one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - reset pin
+     - first transfer after the pin rises
+     - note
+   * - rst_core_n
+     - edge 4 of clk_core on the write, snoop and fence ports
+     - The readies are registered and rise at edge 3. A fence accepted then
+       records its block count only after the media side has acknowledged the
+       core's write pointer, and a line written then waits for the same
+       acknowledge before its block enters the FIFO.
+   * - rst_cfg_n
+     - edge 3 of clk_cfg on the AXI4-Lite port
+     - The readies follow the valids. A write or read accepted before the
+       registers entered reset and not yet answered gets no response, so the
+       master must be idle or reset with them.
+   * - rst_media_n
+     - edge 3 of clk_media for media_cr_valid
+     - The counter is full at that edge, so a credit there overflows. No block
+       starts until the resynchronization with the core has ended, and the first
+       block sent is one that the core wrote after that.
+
+What each reset does to the block, alone and together, is given in
+"Corncockle-WCB write combiner" (section Resets). Seen at the ports:
+
+* A core reset drops every write line in the block and answers no snoop or fence
+  in flight. The media side finishes the block that it is sending, sends none of
+  the other blocks then in the FIFO, and takes no credit for them.
+* A register reset returns the registers to their reset values. The other ports
+  are unaffected, and an event that occurs during the reset is not recorded.
+* A media reset cuts the block in progress, drops every block in the FIFO when the
+  core answers, sets ERR_STATUS.MEDIA_RESET, and makes the pending or the next
+  fence complete with host_fence_error. Blocks that were still gathering are sent
+  later as usual.
