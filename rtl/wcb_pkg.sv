@@ -22,9 +22,11 @@ package wcb_pkg;
   localparam int STAMP_BITS    = 8;
 
   // Fold the whole block address so that every power-of-two stride spreads
-  // over quadrants and sets. Bits 1:0 take two-bit groups, bits 4:2 take
-  // three-bit groups; a fold past the last set is moved down by 8 or 4, which
-  // keeps the quadrant.
+  // over quadrants and sets. Bits 1:0 take two-bit groups and bits 4:2
+  // three-bit groups. Bit 4 also takes every fourth address bit, because with
+  // plain groups both halves have the parity of the whole address and only
+  // half of the sets could be reached. A fold past the last set is moved down
+  // by 8 or 4, which keeps the quadrant.
   function automatic logic [SET_BITS-1:0] set_index(input logic [BLOCK_BITS-1:0] block);
     logic [1:0] fold_low;
     logic [2:0] fold_high;
@@ -38,6 +40,9 @@ package wcb_pkg;
     fold_high = '0;
     for (int k = 0; k < 15; k++) begin
       fold_high = fold_high ^ padded[3*k +: 3];
+    end
+    for (int k = 0; k < 11; k++) begin
+      fold_high[2] = fold_high[2] ^ padded[4*k];
     end
     fold = {fold_high, fold_low};
     if (32'(fold) >= SETS) begin

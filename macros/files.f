@@ -1,0 +1,3 @@
+macros/fakeram7_64x256.sv
+macros/fakeregfile_32x46.sv
+macros/fakeregfile_64x64.sv
