@@ -1,0 +1,93 @@
+# Floorplan, power grid and placement with laypnr
+
+BUILD   ?= build
+THREADS ?= 4
+PYTHON  ?= python3
+
+PNR_DIR      ?= $(BUILD)/pnr
+PNR_NETLIST  ?= $(BUILD)/syn/wcb.synth.v
+PNR_SDC      ?= constraints/func.sdc
+PNR_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+PNR_SETTINGS := flow/settings.tcl
+PNR_THREADS  := 4
+
+# Each stage runs in a fresh laypnr session on the previous stage's database.
+# A stamp holds a hash of the stage's scripts, inputs and the previous stamp,
+# so that a stage is redone only when the content of what it reads changes.
+PNR_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports \
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
+PNR_RUN = $(PNR_ENV) laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+define pnr_stage
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	@sum=$$( { echo $(PNR_NETLIST) $(PNR_SDC) $(PNR_PLATFORM); cat $(2); } | sha256sum | cut -c1-64 ); \
+	if [ -f $@ ] && [ -f $(PNR_DIR)/$(1).odb ] && [ -f $(PNR_DIR)/$(1).def ] && [ "$$(cat $@)" = "$$sum" ]; then \
+	  echo "pnr: $(1) is up to date"; \
+	else \
+	  rm -f $@; \
+	  echo "pnr: $(1) with $(PNR_THREADS) threads, log in $(PNR_DIR)/logs/$(1).log"; \
+	  /usr/bin/time -f "pnr: $(1) took %e s and %M kB" -o $(PNR_DIR)/logs/$(1).time \
+	    env $(PNR_RUN) -log $(PNR_DIR)/logs/$(1).log flow/$(3).tcl > /dev/null 2>&1; \
+	  status=$$?; \
+	  cat $(PNR_DIR)/logs/$(1).time; \
+	  grep -E '^(floorplan|scan swap|place|pdn):|\[(ERROR|WARNING) (FLW|PSM|PDN-0259)' $(PNR_DIR)/logs/$(1).log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(PNR_DIR)/logs/$(1).log; echo "pnr: $(1) FAILED"; exit 1; fi; \
+	  echo $$sum > $@; \
+	fi
+endef
+
+PNR_FLOORPLAN_IN := $(PNR_SETTINGS) flow/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC) constraints/common.tcl
+PNR_SCAN_IN      := $(PNR_SETTINGS) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.stamp
+PNR_PDN_IN       := $(PNR_SETTINGS) flow/pdn.tcl $(PNR_DIR)/2_scan.stamp
+PNR_PLACE_IN     := $(PNR_SETTINGS) flow/place.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/3_pdn.stamp
+
+.PHONY: floorplan scan pdn place ci-flow pnr-picture pnr-check pnr-check-negative pnr-force
+
+pnr-force:
+
+$(PNR_DIR)/1_floorplan.stamp: pnr-force
+	$(call pnr_stage,1_floorplan,$(PNR_FLOORPLAN_IN),floorplan)
+
+$(PNR_DIR)/2_scan.stamp: $(PNR_DIR)/1_floorplan.stamp pnr-force
+	$(call pnr_stage,2_scan,$(PNR_SCAN_IN),scan_swap)
+
+$(PNR_DIR)/3_pdn.stamp: $(PNR_DIR)/2_scan.stamp pnr-force
+	$(call pnr_stage,3_pdn,$(PNR_PDN_IN),pdn)
+
+$(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_pdn.stamp pnr-force
+	$(call pnr_stage,4_place,$(PNR_PLACE_IN),place)
+
+floorplan: $(PNR_DIR)/1_floorplan.stamp
+scan: $(PNR_DIR)/2_scan.stamp
+pdn: $(PNR_DIR)/3_pdn.stamp
+place: $(PNR_DIR)/4_place.stamp
+
+# Draw the placement with openroad, which reads the DEF
+pnr-picture: place
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) DEF_FILE=$(PNR_DIR)/4_place.def \
+	  IMAGE_FILE=$(PNR_DIR)/4_place.png openroad -no_init -no_splash -exit flow/picture.tcl \
+	  > $(PNR_DIR)/logs/picture.log 2>&1 || { tail -5 $(PNR_DIR)/logs/picture.log; exit 1; }
+	@echo "pnr: picture in $(PNR_DIR)/4_place.png"
+
+# Hold the floorplan and the placement to the plan's targets
+pnr-check: place
+	@$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def \
+	  --placed $(PNR_DIR)/4_place.def --settings $(PNR_SETTINGS) --pdn flow/pdn.tcl \
+	  --lef-dir $(PNR_PLATFORM)/lef
+
+# Show that the check refuses a placement with one host pin moved to the west edge
+pnr-check-negative: place
+	@mkdir -p $(PNR_DIR)/negative
+	@perl -0pe 's/(- host_wr_valid \+ NET .*?\+ PLACED \( )\d+ (\d+)/$${1}0 $$2/s' \
+	  $(PNR_DIR)/4_place.def > $(PNR_DIR)/negative/4_place.def
+	@if cmp -s $(PNR_DIR)/4_place.def $(PNR_DIR)/negative/4_place.def; then \
+	  echo "pnr-check-negative: FAIL (host_wr_valid was not moved)"; exit 1; fi
+	@if $(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def \
+	  --placed $(PNR_DIR)/negative/4_place.def --settings $(PNR_SETTINGS) --pdn flow/pdn.tcl \
+	  --lef-dir $(PNR_PLATFORM)/lef; then \
+	  echo "pnr-check-negative: FAIL (a pin on the wrong edge passed)"; exit 1; fi
+	@echo "pnr-check-negative: PASS (the moved pin was refused)"
+
+ci-flow: place pnr-check pnr-picture
+	@cat $(PNR_DIR)/reports/4_place_timing.rpt
+	@grep 'GRT-9038' $(PNR_DIR)/logs/4_place.log | tail -1 | sed 's/.*\] /global route after placement: /'
