@@ -6,8 +6,9 @@ The plan of the write combiner was reviewed against the specification's
 requirements before design work began, by working concrete cases through it. A
 second review of the plan covered resets, fences and errors. Each row gives the
 failing case, its severity, the fix now in the design or the reason for none, and
-the testbench run or flow run that covers it. A run marked planned is not yet
-written, and its row is not covered until it passes.
+the testbench run or flow run that covers it. Every testbench run named here
+exists. A case marked planned is not yet in its run, and a row is covered only
+once its run passes.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ written, and its row is not covered until it passes.
      - high
      - Writes are placed in acceptance order, and every younger write in D0 to D2
        is squashed and replayed behind a waiting one.
-     - +test=ordering (planned), pipeline model
+     - +test=ordering, pipeline model
    * - R2
      - A snoop that hit an ISSUED entry is delayed by an eviction on its quadrant.
        The entry is released and reused, so the snoop returns another block's data
@@ -33,7 +34,7 @@ written, and its row is not covered until it passes.
      - high
      - Snoop hit beats go first on consecutive cycles, and an entry is not
        released while a snoop that hit it has beats left.
-     - +test=snoop (planned), pipeline model
+     - +test=snoop, pipeline model
    * - R3
      - Blocks at a stride of four all map to one quadrant and a quarter of the
        sets, so one read port serves both eviction and snoops and one of them
@@ -41,28 +42,28 @@ written, and its row is not covered until it passes.
      - high
      - XOR fold of the whole block address for the set index, and separate snoop
        and eviction read paths per quadrant.
-     - +test=stride (planned), +test=workload (planned)
+     - +test=stride, +test=workload
    * - R4
      - A miss on a set of four partial blocks queues a new victim at every replay
        and sends all four blocks to the media.
      - medium
      - The write records its victim, and a replay queues another only when no way
        of the set is queued, EVICTING or ISSUED.
-     - +test=conflict (planned)
+     - +test=conflict
    * - R5
      - The age sweep starts a read-out in the cycle in which a write merges a
        line into the same block, and the read-out takes the mask without that line.
      - high
      - The start of a read-out is a directory request that takes the mask in its
        own D2, ordered against merges by the bypass.
-     - +test=age (planned), pipeline model
+     - +test=age, pipeline model
    * - R6
      - A fence compares a wrapped 4-bit block count after 16 streamed blocks and
        completes while blocks are still in the FIFO.
      - high
      - The core sends P under a four-phase request, and the media side
        acknowledges once its read pointer has reached P with every credit home.
-     - +test=fence_flush (planned), message model
+     - +test=fence_flush, message model
    * - R7
      - A core reset clears the FIFO write pointer while the media side sends. The
        core then sees blocks outstanding that were never written, and the pointer
@@ -70,7 +71,7 @@ written, and its row is not covered until it passes.
      - high
      - A core reset keeps the FIFO pointers and clears the release map, and the
        media side finishes its block and skips the unsent ones (refined by S2).
-     - +test=reset_core (planned), message model
+     - +test=reset_core (core reset in mid-egress planned), message model
    * - R8
      - A media reset clears its counts before the core knows. A pending fence
        completes without error, and the media side resends old FIFO slots.
@@ -78,14 +79,14 @@ written, and its row is not covered until it passes.
      - The media side leaves reset with a resynchronization request. The core
        drops the FIFO's blocks, fails the fence and answers, and the media side
        then takes the write pointer as its read pointer.
-     - +test=reset_media (planned), message model
+     - +test=reset_media, message model
    * - R9
      - A credit for a line sent before a media reset arrives after it, and the
        counter exceeds MEDIA_CREDITS. Below 4 credits a full block never starts.
      - medium
      - The counter is capped at MEDIA_CREDITS (at least 4), and an extra credit
        sets CREDIT_OVERFLOW and is dropped.
-     - +test=reset_media (planned), +test=errors (planned), elaboration check
+     - +test=errors, elaboration check
    * - R10
      - The fence sweep has not reached the last set when the sequencer runs out of
        marked entries, so P is recorded with an older block still gathering. Flush
@@ -93,7 +94,7 @@ written, and its row is not covered until it passes.
      - high
      - P is recorded, and flush completes, only after the sweep has visited every
        set and no marked entry is left.
-     - +test=fence_flush (planned)
+     - +test=fence_flush
    * - R11
      - Trunk and leaf tree together reach 340 to 390 ps at the farthest sinks,
        over 350 ps with the derate.
@@ -107,7 +108,7 @@ written, and its row is not covered until it passes.
      - medium
      - An eviction beat that has waited two cycles goes ahead of writes, and the
        write waits in the ingress buffer.
-     - +test=conflict (planned)
+     - +test=stride
    * - R13
      - With 24 or 28 sets, a modulo of the 44-bit block address in D0 takes 450 to
        600 ps.
@@ -138,74 +139,152 @@ written, and its row is not covered until it passes.
      - medium
      - The tick divider, the tick count and every crossing synchronizer are on the
        ungated trunk.
-     - +test=age (planned), +test=fence_flush (planned)
+     - +test=age, +test=fence_flush
    * - S1
      - The media side resets while no fence is pending, and the core drops the
        FIFO's blocks. A later fence finds nothing older left and completes without
        error, although those writes were lost.
      - high
-     - A loss flag set at every media resynchronization makes the pending fence,
-       or else the next one, complete with host_fence_error, and then clears.
-     - +test=reset_media (planned), message model
+     - Fixed. A loss flag, set at a resynchronization when blocks were published
+       since the last fence or a read-out was in progress, makes the next fence
+       complete with host_fence_error. A pending fence fails at once.
+     - +test=reset_media, message model
    * - S2
      - A core reset clears the mask of an unsent header in the cycle in which the
        media side samples it, so a block starts with credits taken for lines that
        are no longer sent.
      - high
-     - A published header never changes. After a core reset the core passes its
-       write pointer to the media side by a four-phase handshake, the media side
-       skips the unsent blocks without credits, and the core writes no block
-       until acknowledged.
-     - +test=reset_core (planned), message model
+     - Fixed. A published header never changes. After a core reset the core
+       passes its write pointer to the media side by a four-phase handshake, the
+       media side finishes its block and skips the unsent ones without credits,
+       and the core writes no block until acknowledged.
+     - +test=reset_core (core reset in mid-egress planned), message model
    * - S3
      - A media reset sets its read pointer to zero, and the core's synchronizer
        sees the Gray count jump by several bits, so it can release entries of
        blocks that were never sent.
      - high
-     - The read pointer is held through a media reset and loaded from the
+     - Fixed. The read pointer is held through a media reset and loaded from the
        synchronized write pointer only after the core's answer. The request falls
        once the value has settled, and the core ignores the pointer until then.
-     - +test=reset_media (planned), message model
+     - +test=reset_media, message model
    * - S4
      - A stream of snoop hits to one quadrant takes its macros every cycle ahead of
        evictions and writes, so egress and writes wait without bound.
      - medium
-     - When an eviction beat, a bank write or a release has waited 16 cycles, new
-       snoops are held in D0 until it has been served.
-     - +test=snoop (planned), pipeline model
+     - Fixed. When an eviction beat, a bank write or a release has waited 16
+       cycles, new snoops are held in D0 until it has been served.
+     - +test=snoop, pipeline model
    * - S5
      - A tag read with a parity error has no defined outcome, so a lookup can miss
        a valid block, allocate a second entry for it, and send or return wrong
        data.
      - medium
-     - A parity error in a way that is not INVALID is fatal, with no further
-       responses or blocks, readies low, and a pending fence failed, until a core
-       reset.
-     - +test=errors (planned)
-
+     - Fixed. A parity error in a way that is not INVALID is fatal, with no
+       further responses or blocks, readies low, and a pending fence failed,
+       until a core reset.
+     - +test=errors
+   * - F1
+     - A stream at a power-of-two stride reaches only 16 of the 32 sets, because
+       with plain 2-bit and 3-bit groups both halves of the fold carry the parity
+       of the whole address, so only sets of even parity occur.
+     - medium
+     - Fixed. fold[4] also takes every fourth block address bit. With 24 sets,
+       96 consecutive blocks at any power-of-two stride reach every set.
+     - +test=stride, +test=conflict (full directory)
 
 Protocol model check
 ====================
 
-Two Murphi models in model/ check the protocol before the RTL is written, at the
-smallest size at which requests collide. The message model covers the core and
-media sides of the egress (blocks, pointers, credits, fences, and the core and
-media resets) and treats a message that a state does not expect as an error. The
-pipeline model covers the directory pipeline cycle by cycle, with its tables and
-only the stalls and bypasses that the design states. Both check ownership, data,
-order and deadlock, and ``make model`` runs them outside CI.
+Two Murphi models check the protocol at the smallest size at which requests
+collide. The message model covers the core and media sides of the egress (blocks,
+pointers, credits, fences, and the core and media resets) and treats a message that
+a state does not expect as an error. The pipeline model covers the directory
+pipeline cycle by cycle for one set, with its tables and only the stalls and
+bypasses that the design states. Both check ownership, data, order and deadlock,
+and ``make model`` runs them outside CI with every fix set, without an error. Each
+fix was also run once switched off, and every one of those runs failed.
+"Protocol models" gives the sizes, state counts and what each run leaves out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 38 22 18
+   :widths: 14 16 36 18 16
 
-   * - id
-     - model
-     - finding or decision
-     - outcome
+   * - finding
+     - model, run
+     - case
+     - fix
      - test
-   * - M1
-     -
-     - no finding recorded yet
-     -
-     -
+   * - (a) loss flag (S1)
+     - message, media
+     - A media reset drops blocks with no fence pending, and a later fence
+       completes without error.
+     - loss flag
+     - +test=reset_media
+   * - (b) headers kept (S2)
+     - message, core
+     - A core reset clears a published header's mask while the media side
+       samples it.
+     - headers never change, skip by handshake
+     - +test=reset_core
+   * - (c) read pointer held (S3)
+     - message, media
+     - A media reset sets the read pointer back and the core samples it before
+       the resynchronization request arrives.
+     - read pointer held through a media reset
+     - +test=reset_media
+   * - (e) fence not withdrawn
+     - message, core and media
+     - A core reset drops a raised fence request, and the next fence records P
+       while the media side still sees the old request. A media reset clearing
+       the acknowledge does the same. Without also stopping block writes under
+       the kept request, the fence port stays busy.
+     - keep the request and P until acknowledged, publish nothing meanwhile
+     - +test=reset_core, +test=reset_media
+   * - (f) read-out dropped
+     - message, media (liveness)
+     - A read-out is in progress when the resynchronization request arrives. The
+       core would answer only without one, and the read-out cannot publish while
+       the request is high, so the egress deadlocks.
+     - answer at once, drop the read-out and count it as lost
+     - +test=reset_media (read-out in progress)
+   * - late tag bypass
+     - pipeline, ownership
+     - Writes to (A,0), (B,0), (A,0) on consecutive cycles. The third compares
+       before the first's tag is in the macro and misses A.
+     - compare against D2 and one stage later
+     - +test=ordering (planned)
+   * - squash of younger writes (R1)
+     - pipeline, ownership
+     - A younger write to a line allocates after the release, and the older
+       write's replay merges over it.
+     - squash and replay in acceptance order
+     - +test=ordering
+   * - one victim (R4)
+     - pipeline, ownership
+     - A waiting write queues a second victim on its replay.
+     - record the victim
+     - +test=conflict
+   * - mask in D2 (R5)
+     - pipeline, ownership
+     - A read-out that takes its mask in D0 leaves out a line merged in D2.
+     - mask taken in the read-out's D2
+     - +test=age
+   * - release hold (R2)
+     - pipeline, snoops
+     - An entry is released while a third snoop waits, a write reuses the way,
+       and the snoop returns another block's line.
+     - hold the release while a snoop may still read the entry
+     - +test=snoop
+   * - torn snoop
+     - pipeline, snoops
+     - A snoop waits behind another, and a younger write to its line stores
+       beat 0, so the snoop reads beat 0 new and beat 1 old.
+     - the snoop answers miss while the write has stored one beat
+     - +test=snoop (two snoops back to back, write right after)
+   * - snoop hold (d) (S4)
+     - pipeline, starvation and stream
+     - A stream of snoop hits keeps one macro, so a write's second beat or an
+       eviction beat waits without bound.
+     - hold new snoops after a 16-cycle wait
+     - +test=snoop

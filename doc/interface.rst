@@ -349,7 +349,8 @@ Ports
      - scan chain outputs
 
 Every ready is driven by a flop, or by flops gated with the port's own valid
-inputs and the domain's reset. AXI4-Lite has no protection bits here. scan_en is low in the ``func``
+inputs, and every ready is gated with the domain's synchronous reset, so it is low
+from the first cycle of a reset. AXI4-Lite has no protection bits here. scan_en is low in the ``func``
 mode.
 
 
@@ -403,10 +404,10 @@ beat. Snoops are answered in acceptance order, one response at a time.
 
 host_rsp_id carries host_snp_id on every beat. A hit that meets no contention
 drives its first beat from edge 5 after its acceptance, one cycle inside the six
-that the host allows. A miss is answered no later than a hit
-would be. Contention is a write to the same line still in the ingress buffer, a
-higher-priority request in the directory, an older snoop ahead, or the starvation
-rule below.
+that the host allows, and a miss without contention is answered at edge 5 as well.
+Snoops enter the directory at most every other cycle. Contention is a write to the
+same line still in the ingress buffer, a read-out or write in the directory, an
+older snoop ahead, or the starvation rule below.
 
 Snoop starvation
 ----------------
@@ -435,12 +436,19 @@ cycles of both clocks.
 
 A fence completes with host_fence_error high in three cases:
 
-* a media reset resynchronized the egress while the fence was pending,
-* a media reset resynchronized the egress since the previous fence completed,
-  which the block keeps in a loss flag that this fence clears,
-* a tag parity error made the block fatal while the fence was pending.
+* a media reset resynchronized the egress while the fence was pending, and the
+  fence then completes as soon as the resynchronization request reaches the core,
+* a media reset resynchronized the egress since the previous fence completed (or
+  the last core reset) with blocks published in that time or a read-out in
+  progress, which the block keeps in a loss flag that every fence completion
+  clears,
+* a tag parity error made the block fatal while the fence was pending, and the
+  fence then completes at once.
 
-A fence in flight during a core reset gets no done pulse.
+The media reset at power-up finds nothing published, so the first fence after it
+completes without error. A fence in flight during a core reset gets no done pulse.
+Its handshake with the media side, if started, is finished by the block, and a
+fence accepted after the reset completes only after that.
 
 
 Media egress and credit ports
@@ -454,17 +462,22 @@ media_eg_beat name each beat. Between blocks media_eg_valid can be low, and with
 the next block waiting and enough credits the next block follows without a gap, so
 the port sustains one full block every eight cycles. A block address can appear
 again in a later block when it was written again after its earlier block started
-its read-out. Blocks leave in the order in which their read-outs started.
+its read-out. Blocks leave in the order in which their read-outs started. After a
+core reset the block that was being sent completes, and every other block then in
+the FIFO is skipped without credits.
 
 The credit counter starts at MEDIA_CREDITS (32) after a media reset. A block starts
 only when the counter holds at least the number of lines in its mask, and the
-counter drops by that number at the block's first beat. Each cycle with
+counter drops by that number when the block starts. A credit sampled at edge 0 is
+in the counter from edge 1, a block can start at edge 2 on it, and a block that
+starts at edge s drives its first beat from edge s + 3. Each cycle with
 media_cr_valid high returns one credit. The channel returns credits in issue order,
 resets its credit state with rst_media_n, and never returns a credit for a line
 sent before that reset. The counter never exceeds MEDIA_CREDITS. A credit that
-would take it beyond sets ERR_STATUS.CREDIT_OVERFLOW and is dropped. A credit in the
-cycle in which a block starts is added after the block's lines are taken, so it
-overflows only if the result exceeds MEDIA_CREDITS.
+would take it beyond sets ERR_STATUS.CREDIT_OVERFLOW and is dropped. A credit
+counted at the edge at which a block starts is added after the block's lines are
+taken, so it never overflows. Dropped credits less than eight clk_media cycles
+apart set CREDIT_OVERFLOW once.
 
 
 Register port
@@ -477,9 +490,11 @@ bits 1:0 are ignored. One write and one read can be in flight at once.
   and cfg_wready are high together, only in such a cycle, and never while a write
   response waits. cfg_bvalid rises at edge 1 and holds until cfg_bready.
 * A read is accepted on cfg_arvalid and cfg_arready. cfg_rvalid rises at edge 1
-  and holds with its data until cfg_rready. cfg_arready is low while read data
-  waits. Whether a new read is accepted at the edge at which the previous data is
-  taken is free, and the same holds for writes.
+  and holds with its data until cfg_rready. cfg_arready is high whenever no read
+  data waits, whatever cfg_arvalid is.
+* A new read is not accepted at the edge at which the previous data is taken,
+  only from the next edge on, and the same holds for writes. Back-to-back reads
+  therefore take two cycles each.
 * A byte of a register is written only where its strobe is set.
 * A defined offset answers OKAY. A write to a read-only register is ignored with
   OKAY. Any other offset reads zero, ignores writes, and answers SLVERR.
@@ -667,7 +682,7 @@ STATUS (0x010)
      - 23:16
      - RO
      - 0
-     - directory entries not INVALID (0 to 128)
+     - directory entries not INVALID (0 to 96)
 
 The reset column gives the values after a reset of all domains. STATUS shows the
 core's state, so a reset of clk_cfg alone does not change it.
@@ -693,7 +708,8 @@ ERR_STATUS (0x014)
      - 1
      - W1C
      - 0
-     - the core answered a media resynchronization and dropped the FIFO's blocks
+     - a media resynchronization reached the core, which dropped the FIFO's
+       blocks (also at power-up once the registers are out of reset)
    * - TAG_PARITY
      - 2
      - W1C
@@ -779,8 +795,10 @@ both.
        beat or later
      - The snoop is ordered after the write and returns its data as a hit.
    * - write and snoop to one line, snoop accepted before the write's last beat
-     - Free. The snoop returns either the line as it was before the write (or a
-       miss) or the written line, never a mix of the two.
+     - Free. The snoop returns the line as it was before the write, the written
+       line, or a miss, never a mix of the two. A miss can come even when the
+       line was valid before the write: a snoop answers miss while a write to its
+       line is placed and has stored only one beat.
    * - snoop and eviction of the same entry
      - The snoop hits and returns the data. The entry is not released until the
        snoop has read both beats, and the block is sent unchanged.
@@ -802,6 +820,16 @@ both.
        host_fence_done and FLUSH_DONE is free.
    * - two fences
      - The second is not accepted until the first is done.
+   * - fence and media reset
+     - A pending fence completes with host_fence_error as soon as the media
+       side's resynchronization request reaches the core. With no fence pending,
+       the next fence reports the loss as described under Fence port.
+   * - fence and core reset
+     - The fence gets no done pulse. A fence accepted after the reset waits until
+       the earlier fence's handshake with the media side has ended.
+   * - flush and tag parity error
+     - A flush in progress or started in the fatal state never completes, and
+       FLUSH_BUSY stays 1 until a core reset.
    * - register written and read in the same cycle
      - The read returns the value from before the write.
    * - ERR_STATUS event and W1C write of the same bit at one edge
@@ -840,7 +868,8 @@ sequence starts one edge later.
        acknowledge before its block enters the FIFO.
    * - rst_cfg_n
      - edge 3 of clk_cfg on the AXI4-Lite port
-     - The readies follow the valids. A write or read accepted before the
+     - cfg_awready and cfg_wready follow the valids, and cfg_arready is high
+       from that edge. A write or read accepted before the
        registers entered reset and not yet answered gets no response, so the
        master must be idle or reset with them.
    * - rst_media_n
@@ -857,7 +886,8 @@ What each reset does to the block, alone and together, is given in
   the other blocks then in the FIFO, and takes no credit for them.
 * A register reset returns the registers to their reset values. The other ports
   are unaffected, and an event that occurs during the reset is not recorded.
-* A media reset cuts the block in progress, drops every block in the FIFO when the
-  core answers, sets ERR_STATUS.MEDIA_RESET, and makes the pending or the next
-  fence complete with host_fence_error. Blocks that were still gathering are sent
+* A media reset cuts the block in progress, drops every block in the FIFO and any
+  read-out in progress when its request reaches the core, sets
+  ERR_STATUS.MEDIA_RESET, and makes the pending fence, or else the next one when
+  lines were lost, complete with host_fence_error. Blocks that were still gathering are sent
   later as usual.

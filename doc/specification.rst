@@ -5,7 +5,7 @@ Corncockle-WCB write combiner
 Corncockle-WCB is the write combiner of one DIMM channel of the persistent-memory
 host controller. The controller has four channels and places one combiner in each.
 The combiner takes 64-byte writeback lines from the host at clk_core, gathers them
-into aligned 256-byte media blocks in a 128-entry, four-way directory, and sends
+into aligned 256-byte media blocks in a 96-entry, four-way directory, and sends
 every block to the channel at clk_media as one credit group. Host reads snoop the
 directory and get hit lines back. A fence completes once every older block has been
 sent and the channel has returned its credits. The registers sit on AXI4-Lite at
@@ -53,14 +53,14 @@ line slot is bits 7:6 (line address bits 1:0).
      - value
      - meaning
    * - ENTRIES
-     - 128
-     - directory entries (96, 112 or 128 after trial synthesis)
+     - 96
+     - directory entries, chosen by trial synthesis
    * - WAYS
      - 4
      - ways per set
    * - SETS
-     - 32
-     - ENTRIES / 4 (24, 28 or 32)
+     - 24
+     - ENTRIES / 4
    * - INGRESS_LINES
      - 4
      - lines in the ingress buffer
@@ -74,7 +74,32 @@ line slot is bits 7:6 (line address bits 1:0).
      - 8
      - width of the age tick count and of each entry's stamp
 
-An entry is numbered {set, way} (7 bits).
+An entry is numbered {set, way} (7 bits), with sets 0 to 23.
+
+The plan sizes the directory at 128 entries and allows 96, 112 or 128 once trial
+synthesis has counted the design, against about 50,000 placed instances in the
+specification's requirements. Trial synthesis gave these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - ENTRIES
+     - synthesized cells
+     - placed instances
+   * - 128
+     - 47,456
+     - 60,055 in the first placement, with taps and repair buffers
+   * - 112
+     - 45,363
+     - not placed
+   * - 96
+     - 43,469
+     - not yet placed
+
+Placement added about 27% to the cell count at 128 entries. At that ratio 96
+entries place about 55,000 instances, the size nearest 50,000, so the design is
+built at 96 entries.
 
 Set index
 ---------
@@ -85,17 +110,26 @@ a reduction of the 44-bit address in D0 would not fit the cycle.
 
 * ``fold[1:0]`` is the XOR over k = 0 to 21 of ``block[2k+1:2k]``.
 * ``fold[4:2]`` is the XOR over k = 0 to 14 of ``block[3k+2:3k]``, where bits
-  above 43 read as 0.
+  above 43 read as 0, and ``fold[4]`` is further XORed with every fourth address
+  bit, ``block[0]``, ``block[4]``, up to ``block[40]``.
 * The set is ``fold`` if ``fold < SETS``, and ``fold - (32 - SETS)`` otherwise.
+  With 24 sets, folds 24 to 31 are moved down by 8 to sets 16 to 23.
 * The bank quadrant is ``set[1:0]``.
 
-The reduction subtracts 8 or 4, so it never changes the quadrant. Because bits 1:0
+The reduction subtracts a multiple of 4, so it never changes the quadrant. Because bits 1:0
 of the fold take every 2-bit group of the address, blocks at any power-of-two
 stride fall in different quadrants. The controller may interleave its channels on
 256-byte blocks, which fixes block address bits 1:0 in each combiner, and the fold
-still spreads such a stream over all quadrants and sets. A tag word holds the whole
-block address, so the correctness of a lookup does not depend on the index
-function.
+still spreads such a stream over all quadrants and sets. The extra term in
+``fold[4]`` is needed because with plain groups both halves of the fold carry the
+parity of the whole address, so only the 16 sets of even parity could be reached.
+With it, the 32 fold values are reached evenly: 128 consecutive blocks at any
+power-of-two stride give four blocks to each value when they start at block 0.
+Sets 16 to 23 take two fold values each, so they carry twice the load of sets 0 to
+15. Evaluated from the index function for strides 1 to 2^36, 96 consecutive blocks
+from block 0 reach all 24 sets, with two to eight blocks in one set. A tag word
+holds the whole block address, so the correctness of a lookup does not depend on
+the index function.
 
 
 Units and clock regions
@@ -170,12 +204,14 @@ Memories
    * - tags
      - fakeregfile_32x46 (1R1W)
      - 4
-     - one per way, row = set, word = {parity_hi, parity_lo, block[43:0]}
+     - one per way, row = set (rows 0 to 23 of 32 used), word = {parity_hi,
+       parity_lo, block[43:0]}
      - rclk and wclk on clk_core, ungated
    * - block data
      - fakeram7_64x256
      - 16
-     - one per quadrant q and line slot s, row = {set[4:2], way, beat}
+     - one per quadrant q and line slot s, row = {set[4:2], way, beat}, with
+       set[4:2] from 0 to 5 (48 of 64 rows used)
      - quadrant gate q
    * - egress FIFO
      - fakeregfile_64x64 (two clocks)
@@ -213,8 +249,19 @@ Directory pipeline
 ==================
 
 One request enters the directory per cycle. It is a write line lookup, a snoop
-lookup or an eviction tag read (the start of a read-out). Eviction tag reads win
-arbitration, then writes, then snoops.
+lookup or an eviction tag read (the start of a read-out). D0 grants them in this
+order:
+
+#. A read-out start wins, except that a write present in the same cycle goes
+   first once. A read-out that has been passed over once wins the next cycle.
+#. A write line, unless a waiting write holds the pipeline (see below).
+#. A snoop, when neither of the others is granted, no snoop is in D1 and the
+   starvation rule does not hold snoops back. Snoops are therefore granted at most
+   every other cycle.
+
+A write that lost D0 would cost the host a cycle, because the ingress buffer has no
+spare cycle at one line every two cycles. The response port needs two cycles for a
+hit, so snoops lose nothing by entering every other cycle.
 
 .. list-table::
    :header-rows: 1
@@ -260,13 +307,15 @@ entry merges, queued or not. A write that hits an EVICTING or ISSUED entry waits
 until that entry is released, then allocates a new entry. A write that misses
 takes the lowest free way. If the set has none, the oldest GATHERING entry of the
 set is queued for eviction (a conflict eviction), the write records that victim,
-and it waits. A replay queues another victim only when no way of the set is
+and it waits. The oldest is the entry with the oldest age stamp, and a tie goes to
+the lowest way. A replay queues another victim only when no way of the set is
 queued, EVICTING or ISSUED, so that one miss never sends more than one partial
 block to the media.
 
 Writes are placed in acceptance order. When a write waits, every younger write in
 D0 to D2 is squashed and replayed after it, and the ingress buffer holds the rest
-with host_wr_ready low. The start of a read-out is itself a directory request. It
+with host_wr_ready low. No write is granted again until an entry of the waiting
+write's set is released, and the waiting write then replays first. The start of a read-out is itself a directory request. It
 takes the line mask in its own D2, so merges ahead of it are included and merges
 behind it see EVICTING through the bypass.
 
@@ -275,6 +324,12 @@ in the same cycle, and it waits while such a line to its own line address is sti
 in the ingress buffer. The buffer holds a line until both its beats are in the
 quadrant's write stage. Snoops hit GATHERING, EVICTING and ISSUED entries, because a
 block stays readable until the media side has sent it.
+
+A snoop whose line has a placed write that has not yet stored both beats answers
+miss. Only a write accepted after the snoop can be in that state, so the miss is
+one of the outcomes that the ordering allows. Without this rule a snoop
+that waits behind another snoop could read the new first beat and the old second
+beat.
 
 
 Bank access and snoop latency
@@ -289,11 +344,13 @@ one cycle the order is:
 #. a write,
 #. any other eviction beat.
 
-A snoop hit takes its two beats on two consecutive cycles. Only a write accepted
-before the snoop can reach that macro ahead of them, so a snoop never returns a
-torn line or a reused way. An entry is not released while a snoop that hit it
-still has beats to read. A read of a row never passes a write to that row that was
-scheduled before it. The eviction sequencer reads the beats of a block in any
+A snoop hit takes its two beats on two consecutive cycles, and it starts them only
+when no write has stored just the first beat of that row pair. With the miss rule
+of the directory, a snoop never returns a torn line. An entry is not released
+while a snoop in D1 of its set, a snoop hit on it in D2, or a snoop response
+queued for it still has beats to read, so a snoop never returns a reused way. A
+read of a row never passes a write to that row that was scheduled before it, and
+an eviction beat skips a row whose earlier write is not yet stored. The eviction sequencer reads the beats of a block in any
 order, one beat a cycle, and skips a macro that is taken, so the egress FIFO gets
 one beat every core cycle. A write that loses a cycle to an eviction waits in the
 ingress buffer.
@@ -307,8 +364,9 @@ The quadrant enable covers the load of the write stage, the macro edge and the
 read register edge. The scheduler sets it one cycle before the first of these.
 
 A snoop that meets no contention returns its first beat five cycles after it is
-accepted, against six in the specification's requirements. The sixth cycle is kept
-as a spare for the route to the north edge.
+accepted, against six in the specification's requirements, and a miss is answered
+at the same edge. The sixth cycle is kept as a spare for the route to the north
+edge. Directed simulation of the RTL measured five cycles for hits and misses.
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +390,28 @@ as a spare for the route to the north edge.
      - response register, first beat on host_rsp
 
 Contention here means a write line to the same line address in the ingress
-buffer, an eviction tag read or a write taking D0, an older snoop ahead, or the
-16-cycle rule above.
+buffer, an eviction tag read or a write taking D0, an older snoop ahead, a snoop in
+D1, or the 16-cycle rule above.
+
+The other requests take these edges without contention, counted from edge 0 as
+named in each row (directed simulation of the RTL):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - request, edge 0
+     - edges
+   * - write line, last beat accepted
+     - D0 ends at edge 1, D1 at 2, D2 (placement) at 3. The ingress slot is free
+       once both beats are in the write stage.
+   * - read-out, start granted in D0 (evict_start)
+     - block address and mask to the egress at edge 2, first beat at edge 7, then
+       one beat a cycle unless a macro is taken
+   * - release, presented by the egress
+     - taken in the same cycle unless a snoop holds the entry, and the entry is
+       INVALID from the next edge
+
 
 
 Eviction and egress
@@ -346,12 +424,32 @@ in the FIFO, writes the block header (block address, line mask) into an
 eight-entry flop array, and then advances the block write pointer. The media side
 sees only whole blocks.
 
+The sequencer asks for a read-out only while the FIFO has room for one more block,
+counting slots reserved by read-outs in progress. A beat that the scheduler
+presents in one cycle is taken by the rising stage beside the FIFO at the end of
+that cycle, passes the falling-edge register half a cycle later, and is written
+into the four FIFO macros at the next rising edge. The header is written when the
+read-out's block address and mask arrive. The write pointer steps two edges after
+the last beat is taken, one edge after that beat is in the macros, so the media
+side never sees a block before its data. The block write and read pointers count
+to 16 for the 8 slots, so a full FIFO and an empty one differ, and both start at 0
+after every media reset.
+
 The media side starts a block when the credit counter holds at least as many
 credits as the block has lines. It sends the beats on consecutive cycles, lines in
 increasing slot order, beat 0 before beat 1, and advances the block read pointer at
 the last beat. With credits in hand and the next block in the FIFO, the next block
-follows without an idle cycle. The core side releases the entry when the
-synchronized read pointer passes its slot.
+follows without an idle cycle.
+
+On the media side a credit sampled at edge 0 is in the counter from edge 1. A block
+that starts at edge s takes its lines from the counter at edge s, reads the FIFO
+from edge s + 1 and drives its first beat on the port from edge s + 3. The media
+side fetches the next header while a block is sent, so a block of any size can
+follow the previous one without a gap.
+
+The core side releases the entry when the synchronized read pointer passes its
+slot. Releases go in slot order, one at a time, and a release that a snoop holds
+back waits (see Bank access and snoop latency).
 
 The age tick divides clk_core by AGE_PRESCALE in a divider on the ungated trunk.
 Each entry stamps the 8-bit tick count when it is allocated. A sweep after every
@@ -366,11 +464,19 @@ Fences and flush
 A fence starts once no write line accepted before it is still in the ingress
 buffer or the pipeline. A sweep then marks every GATHERING and EVICTING entry, and
 from then on the sequencer takes only marked entries. Once the sweep has visited
-every set and no marked entry is left, the core records the block write count P,
-holds further blocks back, and raises a four-phase request to the media side with
-P held stable. The media side acknowledges once its read pointer has reached P and
-every credit is home. The fence then completes (host_fence_done), the request
-falls, and the barrier lifts. One fence is outstanding at a time.
+every set and no marked entry is left, the core holds further blocks back. Once no
+read-out is in progress and the write pointer has been still for four cycles, so
+that P has settled in the media side's synchronizers, the core raises a
+four-phase request to the media side with the block write count P held stable. The
+media side acknowledges once its read pointer has reached P, every credit is home
+and no block is being sent. The fence then completes (host_fence_done), the
+request falls, and the barrier lifts. A new request waits until the previous
+acknowledge has fallen. One fence is outstanding at a time.
+
+A fence completes at once, with host_fence_done and host_fence_error, when the
+resynchronization request of a media reset reaches the core or when a tag parity
+error makes the block fatal while the fence is pending. Its request to the media
+side, if raised, is then dropped.
 
 P is recorded only after the sweep has ended, because a block marked in the last
 set may still be gathering when the first set's block has already gone out. P
@@ -379,7 +485,9 @@ the block counts wrap after 16 blocks of streaming.
 
 Flush marks every GATHERING entry through the same sweep. STATUS.FLUSH_BUSY falls
 and ERR_STATUS.FLUSH_DONE is set once the sweep has ended and every block that it
-marked is in the FIFO.
+marked is in the FIFO. A flush that is in progress or started after a tag parity
+error never completes, because no block starts in the fatal state. A core reset
+clears FLUSH_BUSY without FLUSH_DONE.
 
 
 Credits
@@ -392,6 +500,12 @@ that sets ERR_STATUS.CREDIT_OVERFLOW and is dropped. The channel must reset its
 credit state with rst_media_n and must return no credit for a line sent before
 that reset. MEDIA_CREDITS is at least 4, so a full block can always start, and an
 elaboration check enforces that bound.
+
+A dropped credit raises a level on the media side, held until eight clk_media
+cycles after the last dropped credit. The level crosses to clk_cfg through a
+two-flop synchronizer, and the registers set CREDIT_OVERFLOW at its rising edge.
+A run of dropped credits less than eight cycles apart therefore sets the bit once.
+The level is 0 in reset, so a media reset never sets the bit.
 
 
 Clocks and crossings
@@ -424,15 +538,17 @@ edge. An event that the core sends to the registers is a level held for exactly
 two clk_core cycles, so exactly one clk_cfg edge samples it. Status is a level.
 
 Every signal that crosses from or to clk_media is a Gray count that steps by one
-per source cycle, a level of a four-phase handshake, a toggle, or data held stable
-under one of these. Each count, level and toggle goes through a two-stage
+per source cycle, a level of a four-phase handshake, a status level, or data held
+stable under one of these. Each count, level and toggle goes through a two-stage
 synchronizer with a set_max_delay of one clk_media period, and the data held under
 them crosses plainly. The synchronized signals are the block write pointer (core to
 media), the block read pointer (media to core), the fence request and its
 acknowledge, the resynchronization request and answer, the core-reset request and
-its acknowledge, and the CREDIT_OVERFLOW toggle (media to clk_cfg). The header
-array, P and the core's write pointer after a core reset are held stable under
-them, and the beat data crosses in the two-clock FIFO macros. The synchronizers on
+its acknowledge, and the CREDIT_OVERFLOW level (media to clk_cfg). P is a binary
+count held stable for at least three core cycles before its request rises, and it
+also passes a two-flop synchronizer. The header array is held stable under the
+write pointer and read without a synchronizer, and the beat data crosses in the
+two-clock FIFO macros. Both have a maximum delay of one clk_media period. The synchronizers on
 the core side sit on the ungated trunk, so a fence can complete while the egress
 gate is off.
 
@@ -445,7 +561,8 @@ rst_media_n). A two-flop synchronizer per domain turns it into a synchronous res
 that reaches the logic two clock cycles after the pin falls and leaves it two
 cycles after the pin rises. Every other flop has a synchronous reset, because the
 scan flops of the kit have no asynchronous one. No port accepts a transfer while
-the logic behind it is in reset. "Corncockle-WCB interface" gives the first cycle in
+the logic behind it is in reset. Each ready is gated with its domain's synchronous
+reset, so it is low from the first cycle of the reset. "Corncockle-WCB interface" gives the first cycle in
 which each port accepts a transfer after its reset.
 
 The behaviour below is what each reset does alone.
@@ -464,37 +581,55 @@ The behaviour below is what each reset does alone.
        reset is lost. Neither this reset nor a media reset sets CREDIT_OVERFLOW.
    * - rst_core_n
      - The directory is emptied and its data dropped. Snoops in flight get no
-       response, and a fence in flight is dropped without host_fence_done. The FIFO pointers and
-       the published headers keep their values. The release map is cleared. After
-       the reset the core passes its block write pointer to the media side by a
-       four-phase handshake. The media side finishes the block that it is sending,
-       skips the unsent blocks up to that pointer without using credits, and
-       acknowledges. The core writes no block into the FIFO and records no fence P
-       until that acknowledge.
+       response, a flush in progress ends without FLUSH_DONE, and a fence in
+       flight is dropped without host_fence_done. The loss flag is cleared. The
+       FIFO pointers and the published headers keep their values, and the release
+       map is cleared, so blocks from before the reset release no entry. While the
+       reset is held the core raises a four-phase request that passes its block
+       write pointer to the media side. The media side finishes the block that it
+       is sending, drops a header that it has fetched but not started, skips the
+       other unsent blocks up to that pointer without using credits, and
+       acknowledges. The core starts no read-out and records no fence P until that
+       acknowledge. A fence request to the media side that is raised at the reset
+       is kept with its P until the media side acknowledges it (or resynchronizes),
+       and the handshake then ends without host_fence_done. While that request is
+       raised the core publishes no block.
    * - rst_media_n
-     - The media side resets, which stops a block in mid-send and sets the credit
-       counter to MEDIA_CREDITS. Its read pointer is held. It leaves reset with a
-       resynchronization request, a level held until answered. The core then
-       finishes any read-out in progress, starts no new one, releases the entries of
-       the blocks in the FIFO (their data is dropped), sets ERR_STATUS.MEDIA_RESET,
-       completes a pending fence with host_fence_error, drops any fence request, and
-       answers. If no fence is pending, a loss flag is set instead, and the next
-       fence completes with host_fence_error and clears it. The media side then
-       loads its read pointer from the synchronized write pointer, so the FIFO is
-       empty, and drops its request once the new value has settled in the core's
-       synchronizers. From the request until it falls, the core ignores the read
-       pointer and writes no block into the FIFO. Gathering entries are kept.
+     - The media side resets, which stops a block in mid-send, drops a fence
+       acknowledge and sets the credit counter to MEDIA_CREDITS. Its read pointer
+       is held. It leaves reset with a resynchronization request, a level held
+       until answered, and it sends no block and acknowledges no fence until the
+       resynchronization has ended. When the request reaches the core, the core
+       completes a pending fence at once with host_fence_done and
+       host_fence_error, drops its fence request, sets ERR_STATUS.MEDIA_RESET,
+       clears its write pointer and stops writing the FIFO. A read-out in progress
+       is dropped: it publishes no block and its entry is released. The entries of
+       the blocks in the FIFO are released and their data dropped. After four
+       quiet cycles the core answers. The media side then loads its read pointer
+       from the synchronized write pointer, so both pointers are 0 and the FIFO is
+       empty, and it drops its request six cycles later, once the value has
+       settled in the core's synchronizers. From the request until it falls, the
+       core ignores the read pointer. Gathering entries are kept.
    * - all three
-     - Every domain starts from its reset values, and both FIFO pointers start at
-       zero. The media side resynchronizes as after its own reset, so the first
-       fence completes with host_fence_error, and ERR_STATUS.MEDIA_RESET reads 1
-       unless the registers were still in reset when the core answered.
+     - Every domain starts from its reset values. The media side resynchronizes
+       as after its own reset, which brings both FIFO pointers to 0.
+       ERR_STATUS.MEDIA_RESET reads 1 unless the registers were still in reset
+       when the request reached the core. Nothing was lost, so the first fence
+       completes without error.
 
-Three rules keep these resets safe. A published header never changes, so the media
+The loss flag records lines that a media reset dropped when no fence was pending
+to report them. At the resynchronization it is set if a block has been published
+since the last fence completed or the last core reset, or if a read-out was in
+progress. The next fence to complete then has host_fence_error, and every fence
+completion clears the flag.
+
+Four rules keep these resets safe. A published header never changes, so the media
 side never samples a mask that a core reset is clearing. The media read pointer is
 never reset on its own, so the core never sees its Gray count jump. Every media
-resynchronization reports its loss through a fence, so a fence never reports
-success for blocks that were dropped.
+resynchronization that drops lines reports it through a fence, so a fence never
+reports success for blocks that were dropped. A fence request is never withdrawn
+by a reset while the other side may still see it, so P never changes under a
+raised request.
 
 A tag parity error in a way whose entry is not INVALID is fatal, because the
 directory can no longer prove that one entry holds each block. The block then stops
@@ -563,28 +698,28 @@ estimate until the clock tree run counts them.
        each 256 bits (4 x 4 x 256), and 16 data macros
      - 4,112
    * - scanner
-     - stamps (128 x 8), pending, fence mark and flush mark (128 x 3), sweep and
+     - stamps (96 x 8), pending, fence mark and flush mark (96 x 3), sweep and
        picker (about 40)
-     - 1,450
+     - 1,100
    * - egress
      - rising and falling stages into the FIFO (2 x 256 and about 10), header array
        (8 x 48), release map and sequencer (about 120), 4 FIFO write clocks
      - 1,030
    * - gated total
      -
-     - 6,590
+     - 6,240
    * - trunk
      - ingress buffer (4 x (512 + 46) and control, about 2,260), entry state and
-       line-valid (128 x 6) with D0 to D2 registers (about 300), scheduler
+       line-valid (96 x 6) with D0 to D2 registers (about 300), scheduler
        (about 380), snoop request and response registers (about 400), tick,
        synchronizers and tag inputs (about 130), 4 tag macros
-     - 4,240
+     - 4,050
    * - share gated
-     - 6,590 / 10,830
+     - 6,240 / 10,290
      - 61%
 
-The share is 61% against the specification's 40%. It would reach 40% only if the
-trunk grew to about 9,900 sinks. The quadrants alone hold 38%, so the scanner and
+The share is 61% against the specification's 40%. It would fall to 40% only if the
+trunk grew to about 9,400 sinks. The quadrants alone hold 40%, so the scanner and
 egress gates are needed to meet the target with margin.
 
 Insertion and skew
@@ -705,12 +840,12 @@ side, so it measures (W + 2m) x (H + 2m).
      - 208.6
      - 129.9
      - 21.4
-   * - trial synthesis
-     - to be measured
-     -
-     -
-     -
-     -
+   * - 6,361 (trial synthesis, 96 entries)
+     - 60,376
+     - 300.9
+     - 200.6
+     - 117.9
+     - 13.4
 
 A quadrant is two columns of two data macros whose pin edges face a 25 um channel.
 The channel holds the quadrant's write stage, read registers and muxes. A quadrant
@@ -797,8 +932,8 @@ static drop with the current fed at the M9 pins.
    * - lumped resistance for that drop
      - 0.175 ohm
 
-The logic figure assumes about 1.5 fF of clock load per sink. The 10,800 clk_core
-sinks then take 10,800 x 1.5 fF x (0.63 V)^2 x 900 MHz = 5.8 mW with every gate
+The logic figure assumes about 1.5 fF of clock load per sink. The 10,300 clk_core
+sinks then take 10,300 x 1.5 fF x (0.63 V)^2 x 900 MHz = 5.5 mW with every gate
 open, data switching is taken as much again, and the rest is margin. The workload
 run's activity replaces this assumption.
 
@@ -811,6 +946,61 @@ edge, about 19% density. The array draws 24 mW over 183 x 187 um, where M5 to M7
 straps are sparse, so the M8 and M9 mesh over the array feeds each macro's supply
 pins through its own via stacks.
 
-Cell counts are estimates until trial synthesis, at about 28,000 to 35,000
-synthesized cells and 40,000 to 45,000 placed instances against about 50,000 in the
-specification. SLVT cells stay under 28% of instances.
+The plan estimated 28,000 to 35,000 synthesized cells and 40,000 to 45,000 placed
+instances. Trial synthesis at 96 entries gave 43,469 cells (11,120 flops) with
+6,361 um2 of cell area and 165 SLVT cells (0.4%), so the placed count will come
+near the specification's 50,000 (see Addresses and sizes). SLVT cells stay under
+28% of instances.
+
+
+Departures from the plan
+========================
+
+The design as built differs from the architecture plan in these points. Each was
+forced by a failing case of the protocol models or by timing and size, as given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - point
+     - plan
+     - design, and why
+   * - directory size
+     - 128 entries (96 to 128 allowed)
+     - 96 entries, the size nearest 50,000 placed instances after trial synthesis
+   * - D0 order
+     - eviction tag reads win, then writes, then snoops
+     - a read-out start lets a write of the same cycle go first once, then wins,
+       because a write that loses D0 costs the host a cycle and the port must
+       take one line every two cycles
+   * - snoop grants
+     - one request of any kind per cycle
+     - at most one snoop every other cycle, which the two-beat response port
+       cannot exceed anyway
+   * - snoop and a younger write
+     - only an older write can reach the macro ahead of a snoop's beats
+     - a younger write can, so a snoop whose line has a placed write with one
+       beat stored answers miss, to avoid a torn line
+   * - headers at a core reset
+     - unsent headers have their masks cleared
+     - published headers never change, and the media side skips unsent blocks up
+       to a pointer passed by handshake, because a mask cleared while the media
+       side samples it takes credits for lines never sent
+   * - fence request at a core reset
+     - dropped with the core's state
+     - kept with its P until acknowledged, with no block published meanwhile,
+       because the media side may still see the old request
+   * - media read pointer
+     - reset with the media side
+     - held through a media reset and loaded after the core's answer, because a
+       reset pointer jumps by several bits in the core's synchronizer
+   * - read-out at a media reset
+     - the core finishes it before answering
+     - dropped at once, entry released and loss reported, because waiting for it
+       deadlocks while the request stops publishing
+   * - fence after a media reset
+     - the pending fence fails
+     - the pending fence, or else the next one, fails through the loss flag, so
+       lines dropped with no fence pending are still reported. The reset at power
+       up fails no fence.
