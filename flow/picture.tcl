@@ -9,6 +9,12 @@ foreach lef [concat $cell_lefs $memory_lefs] {
 }
 read_def $::env(DEF_FILE)
 
+# Take the width in pixels
+set image_width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set image_width $::env(IMAGE_WIDTH)
+}
+
 # Draw cells, macros and pins over the top supply mesh only
 # The display controls exist only inside the viewer, so the drawing runs
 # there, hidden, and the viewer closes once the image is saved.
@@ -19,6 +25,6 @@ proc draw_layout {} {
   gui::set_display_controls "Nets/Clock" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1600 $::env(IMAGE_FILE)
+  save_image -width $::image_width $::env(IMAGE_FILE)
 }
 gui::show draw_layout false

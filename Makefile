@@ -1,0 +1,33 @@
+# Corncockle-WCB build
+
+BUILD   ?= build
+THREADS ?= 4
+
+.PHONY: all ci ci-signoff ci-equiv ci-early clean
+
+all: place
+
+include tools/sim.mk
+include tools/synth.mk
+include tools/pnr.mk
+include model/model.mk
+
+# The layout starts from the synthesized netlist
+$(PNR_DIR)/1_floorplan.stamp: $(SYNTH_NET)
+
+# Continuous integration, as the README names it
+ci:
+	python3 scripts/ci.py
+
+ci-signoff:
+	signoff run signoff/wcb.toml --only lock,design,bench --out $(BUILD)/ci/signoff
+
+ci-equiv: place
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/4_place.v EQUIV_DIR=$(PNR_DIR)/equiv \
+	  EQUIV_SCAN=1 EQUIV_IGNORE="'TAPCELL_ASAP7_75t_R'"
+
+ci-early: place
+	signoff run signoff/wcb.toml --early $(PNR_DIR)/4_place.def --out $(BUILD)/ci/early
+
+clean:
+	rm -rf $(BUILD)/*
