@@ -190,9 +190,9 @@ module wcb_egress_core
   assign release_step = (fifo_blocks != 4'd0) && (!release_valid || release_ready) && (forced_release || (!view_hold && read_view != release_count));
 
   // Decide the resynchronization steps. Read-outs in flight at the request
-  // are dropped rather than waited for, because the directory may not finish
-  // them before the answer. Their beats still arrive and are discarded, and
-  // their entries are released with the blocks in the FIFO.
+  // are dropped rather than waited for, so that the answer never waits on the
+  // directory. Their beats still arrive and are discarded, and their entries
+  // are released after the blocks in the FIFO.
   logic in_flight;
   logic resync_start;
   logic dropped_all;
