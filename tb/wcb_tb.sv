@@ -1,0 +1,2945 @@
+// Write combiner testbench
+
+`timescale 1ns / 1ps
+
+module wcb_tb;
+
+  import wcb_pkg::*;
+  import wcb_model::*;
+
+  // Clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic clk_media = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic rst_media_n = 1'b0;
+
+  // Host write port
+  logic                  host_wr_valid = 1'b0;
+  logic                  host_wr_ready;
+  logic [LINE_BITS-1:0]  host_wr_addr = '0;
+  logic [BEAT_BITS-1:0]  host_wr_data = '0;
+  logic                  host_wr_last = 1'b0;
+
+  // Snoop and response ports
+  logic                  host_snp_valid = 1'b0;
+  logic                  host_snp_ready;
+  logic [LINE_BITS-1:0]  host_snp_addr = '0;
+  logic [7:0]            host_snp_id = '0;
+  logic                  host_rsp_valid;
+  logic [7:0]            host_rsp_id;
+  logic                  host_rsp_hit;
+  logic [BEAT_BITS-1:0]  host_rsp_data;
+  logic                  host_rsp_last;
+
+  // Fence port
+  logic                  host_fence_valid = 1'b0;
+  logic                  host_fence_ready;
+  logic                  host_fence_done;
+  logic                  host_fence_error;
+
+  // Media port
+  logic                  media_eg_valid;
+  logic                  media_eg_first;
+  logic                  media_eg_last;
+  logic [BLOCK_BITS-1:0] media_eg_addr;
+  logic [3:0]            media_eg_mask;
+  logic [1:0]            media_eg_slot;
+  logic                  media_eg_beat;
+  logic [BEAT_BITS-1:0]  media_eg_data;
+  logic                  media_cr_valid = 1'b0;
+
+  // Register port
+  logic        cfg_awvalid = 1'b0;
+  logic        cfg_awready;
+  logic [11:0] cfg_awaddr = '0;
+  logic        cfg_wvalid = 1'b0;
+  logic        cfg_wready;
+  logic [31:0] cfg_wdata = '0;
+  logic [3:0]  cfg_wstrb = '0;
+  logic        cfg_bvalid;
+  logic        cfg_bready = 1'b1;
+  logic [1:0]  cfg_bresp;
+  logic        cfg_arvalid = 1'b0;
+  logic        cfg_arready;
+  logic [11:0] cfg_araddr = '0;
+  logic        cfg_rvalid;
+  logic        cfg_rready = 1'b1;
+  logic [31:0] cfg_rdata;
+  logic [1:0]  cfg_rresp;
+  logic        cfg_irq;
+
+  // Scan
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  wcb dut (.*);
+
+  // Register offsets
+  localparam bit [11:0] REG_ID           = 12'h000;
+  localparam bit [11:0] REG_CTRL         = 12'h004;
+  localparam bit [11:0] REG_AGE_LIMIT    = 12'h008;
+  localparam bit [11:0] REG_AGE_PRESCALE = 12'h00c;
+  localparam bit [11:0] REG_STATUS       = 12'h010;
+  localparam bit [11:0] REG_ERR_STATUS   = 12'h014;
+  localparam bit [11:0] REG_IRQ_ENABLE   = 12'h018;
+
+  localparam int ERR_CREDIT_OVERFLOW = 0;
+  localparam int ERR_MEDIA_RESET     = 1;
+  localparam int ERR_TAG_PARITY      = 2;
+  localparam int ERR_WR_FRAMING      = 3;
+  localparam int ERR_FLUSH_DONE      = 4;
+
+  // Run settings
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  real         core_high_ns;
+  real         core_low_ns;
+  real         media_offset_ns;
+  longint      cycle_limit;
+
+  random_source  random;
+  memory_model   memory;
+  credit_model   credits;
+  register_model registers;
+
+  // Totals
+  longint lines_accepted = 0;
+  longint snoops_answered = 0;
+  longint egress_blocks = 0;
+
+  // Failure reporting
+  int    failures = 0;
+  string first_failure = "";
+  bit    finished = 1'b0;
+
+  // Print the first failures only; the watchdog ends a run that keeps failing
+  function automatic void fail(string reason);
+    failures++;
+    if (failures <= 50) begin
+      $display("[%0t] CHECK FAILED: %s", $time, reason);
+    end
+    if (first_failure == "") begin
+      first_failure = reason;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (failures == 0) begin
+      $display("[%0t] %s: %0d lines accepted, %0d blocks sent (%0d partial), %0d snoops answered",
+               $time, test_name, lines_accepted, memory.blocks_sent, memory.partial_blocks_sent,
+               snoops_answered);
+      $display("BENCH PASS");
+    end else begin
+      $display("[%0t] %s: %0d checks failed", $time, test_name, failures);
+      $display("BENCH FAIL %s", first_failure);
+      $error("BENCH FAIL %s", first_failure);
+    end
+    $finish;
+  endtask
+
+  function automatic void phase(string text);
+    $display("[%0t] %s: %s", $time, test_name, text);
+  endfunction
+
+  // Clock generation
+  // clk_cfg toggles in the same step as each rising clk_core edge, so both
+  // domains see their common rising edges in one time step.
+  bit clocks_running = 1'b0;
+
+  initial begin : core_clock
+    wait (clocks_running);
+    #(core_low_ns);
+    forever begin
+      clk_core = 1'b1;
+      clk_cfg = ~clk_cfg;
+      #(core_high_ns);
+      clk_core = 1'b0;
+      #(core_low_ns);
+    end
+  end
+
+  initial begin : media_clock
+    wait (clocks_running);
+    #(media_offset_ns);
+    forever begin
+      clk_media = 1'b1;
+      #0.5;
+      clk_media = 1'b0;
+      #0.5;
+    end
+  end
+
+  // Cycle counts, as seen at falling edges
+  longint core_cycle = 0;
+  longint media_cycle = 0;
+  longint cfg_cycle = 0;
+
+  // Reset windows
+  // The logic is in reset from edge 3 after the pin falls through edge 2 after it
+  // rises. A value seen at falling edge n is sampled at rising edge n + 1, so the
+  // readies must be low at falling edges fall + 2 to rise + 1.
+  longint core_reset_fall = -1;
+  longint core_reset_rise = 0;
+  longint media_reset_fall = -1;
+  longint media_reset_rise = 0;
+  longint cfg_reset_fall = -1;
+  longint cfg_reset_rise = 0;
+
+  function automatic bit in_reset(logic pin, longint fall, longint rise, longint now);
+    if (pin !== 1'b1) begin
+      return now >= fall + 2;
+    end
+    return now <= rise + 1;
+  endfunction
+
+  // A flop output still shows the edge before the reset reached it, one cycle later
+  function automatic bit outputs_in_reset(logic pin, longint fall, longint rise, longint now);
+    if (pin !== 1'b1) begin
+      return now >= fall + 3;
+    end
+    return now <= rise + 2;
+  endfunction
+
+  function automatic bit settled(logic pin, longint rise, longint now);
+    return pin === 1'b1 && now > rise + 1;
+  endfunction
+
+  // Write driver
+  typedef struct {
+    line_t       line;
+    int unsigned serial;
+    bit [1:0]    bad_framing;
+    int          gap;
+  } write_item_t;
+
+  write_item_t write_queue[$];
+  int unsigned next_sequence = 1;
+  bit          write_beat = 1'b0;
+  int unsigned presenting_last = 0;
+  longint      last_line_cycle = 0;
+  longint      first_beat_cycle = 0;
+  bit          first_write_wanted = 1'b0;
+  longint      first_write_cycle = 0;
+
+  // bad_framing bit 0 flips last on the first beat, bit 1 on the second
+  function automatic int unsigned push_write(line_t line, bit [1:0] bad_framing = 2'b00);
+    write_item_t item;
+    item.line = line;
+    item.serial = next_sequence;
+    item.bad_framing = bad_framing;
+    item.gap = 0;
+    next_sequence++;
+    write_queue.push_back(item);
+    return item.serial;
+  endfunction
+
+  // idle cycles on the write port
+  function automatic void push_gap(int cycles);
+    write_item_t item;
+    item.line = '0;
+    item.serial = 0;
+    item.bad_framing = 2'b00;
+    item.gap = cycles;
+    if (cycles > 0) begin
+      write_queue.push_back(item);
+    end
+  endfunction
+
+  function automatic void push_block(block_t block, bit [3:0] mask = 4'b1111);
+    for (int slot = 0; slot < 4; slot++) begin
+      if (mask[slot]) begin
+        void'(push_write({block, 2'(slot)}));
+      end
+    end
+  endfunction
+
+  function automatic void drive_write();
+    write_item_t item;
+    presenting_last = 0;
+    if (write_queue.size() == 0) begin
+      host_wr_valid = 1'b0;
+      host_wr_addr = 'x;
+      host_wr_data = 'x;
+      host_wr_last = 1'b0;
+      return;
+    end
+    item = write_queue[0];
+    if (item.gap > 0) begin
+      host_wr_valid = 1'b0;
+      host_wr_addr = 'x;
+      host_wr_data = 'x;
+      host_wr_last = 1'b0;
+      write_queue[0].gap--;
+      if (write_queue[0].gap == 0) begin
+        void'(write_queue.pop_front());
+      end
+      return;
+    end
+    host_wr_valid = 1'b1;
+    host_wr_addr = write_beat ? {LINE_BITS{1'bx}} : item.line;
+    host_wr_data = line_data(item.line, item.serial, write_beat);
+    host_wr_last = write_beat ^ item.bad_framing[write_beat];
+    if (write_beat) begin
+      presenting_last = item.serial;
+    end
+  endfunction
+
+  function automatic void accept_write();
+    write_item_t item;
+    if (write_queue.size() == 0 || host_wr_valid !== 1'b1 || host_wr_ready !== 1'b1) begin
+      return;
+    end
+    item = write_queue[0];
+    if (!write_beat) begin
+      first_beat_cycle = core_cycle + 1;
+      if (first_write_wanted) begin
+        first_write_wanted = 1'b0;
+        first_write_cycle = core_cycle + 1;
+      end
+      write_beat = 1'b1;
+      return;
+    end
+    write_beat = 1'b0;
+    void'(write_queue.pop_front());
+    begin
+      string error;
+      error = memory.accept(item.line, item.serial, core_cycle + 1);
+      if (error != "") begin
+        fail(error);
+      end
+    end
+    lines_accepted++;
+    last_line_cycle = core_cycle + 1;
+  endfunction
+
+  // Snoop driver and response monitor
+  typedef struct {
+    line_t       line;
+    bit          quiet;
+    int unsigned after_sequence;
+    int          after_delay;
+  } snoop_item_t;
+
+  typedef struct {
+    line_t       line;
+    bit [7:0]    id;
+    int unsigned limit;
+    longint      cycle;
+    bit          quiet;
+  } snoop_pending_t;
+
+  snoop_item_t    snoop_queue[$];
+  snoop_pending_t snoops_pending[$];
+  bit [7:0]       next_snoop_id = 8'h0;
+  bit             response_second = 1'b0;
+  line_t          response_line;
+  int unsigned    response_sequence;
+  longint         snoop_hits = 0;
+  longint         latency_total = 0;
+  longint         latency_count = 0;
+  longint         latency_max = 0;
+  longint         quiet_latency_max = 0;
+  longint         after_accept_cycle = 0;
+  bit             responses_forbidden = 1'b0;
+  bit             first_snoop_wanted = 1'b0;
+  longint         first_snoop_cycle = 0;
+
+  function automatic void push_snoop(line_t line, bit quiet = 1'b0, int unsigned after_sequence = 0,
+                                     int after_delay = 0);
+    snoop_item_t item;
+    item.line = line;
+    item.quiet = quiet;
+    item.after_sequence = after_sequence;
+    item.after_delay = after_delay;
+    snoop_queue.push_back(item);
+  endfunction
+
+  function automatic bit snoop_gate_open(snoop_item_t item);
+    if (item.after_sequence == 0) begin
+      return 1'b1;
+    end
+    if (item.after_delay == 0) begin
+      return presenting_last == item.after_sequence || memory.last_accepted >= item.after_sequence;
+    end
+    if (memory.last_accepted < item.after_sequence) begin
+      return 1'b0;
+    end
+    return core_cycle + 1 >= memory.accept_cycle[item.after_sequence] + item.after_delay;
+  endfunction
+
+  function automatic void drive_snoop();
+    snoop_item_t    item;
+    snoop_pending_t pending;
+    if (snoop_queue.size() == 0 || !snoop_gate_open(snoop_queue[0])) begin
+      host_snp_valid = 1'b0;
+      host_snp_addr = 'x;
+      host_snp_id = 'x;
+      return;
+    end
+    item = snoop_queue[0];
+    host_snp_valid = 1'b1;
+    host_snp_addr = item.line;
+    host_snp_id = next_snoop_id;
+  endfunction
+
+  function automatic void accept_snoop();
+    snoop_item_t    item;
+    snoop_pending_t pending;
+    if (host_snp_valid !== 1'b1 || host_snp_ready !== 1'b1) begin
+      return;
+    end
+    item = snoop_queue.pop_front();
+    if (first_snoop_wanted) begin
+      first_snoop_wanted = 1'b0;
+      first_snoop_cycle = core_cycle + 1;
+    end
+    pending.line = item.line;
+    pending.id = next_snoop_id;
+    pending.limit = memory.last_accepted;
+    pending.cycle = core_cycle + 1;
+    pending.quiet = item.quiet;
+    snoops_pending.push_back(pending);
+    next_snoop_id++;
+  endfunction
+
+  function automatic void monitor_response();
+    snoop_pending_t head;
+    line_t          line;
+    int unsigned    serial;
+    bit             beat;
+    string          error;
+    longint         latency;
+    if (host_rsp_valid !== 1'b1) begin
+      if (host_rsp_valid !== 1'b0) begin
+        fail("host_rsp_valid is unknown");
+      end else if (response_second) begin
+        fail($sformatf("second beat of the hit for %s is missing", line_text(response_line)));
+        response_second = 1'b0;
+      end
+      return;
+    end
+    if (responses_forbidden) begin
+      fail("a response was given after a fatal tag parity error");
+      return;
+    end
+    if (response_second) begin
+      response_second = 1'b0;
+      if (host_rsp_hit !== 1'b1 || host_rsp_last !== 1'b1) begin
+        fail($sformatf("second beat of a hit has hit %b last %b", host_rsp_hit, host_rsp_last));
+      end
+      if (response_sequence != 0 && (!decode_data(host_rsp_data, line, serial, beat) || line != response_line
+          || beat != 1'b1 || serial != response_sequence)) begin
+        fail($sformatf("second beat of the hit for %s is not beat 1 of write %0d: it decodes as %s write %0d beat %0d (torn or wrong line)",
+                       line_text(response_line), response_sequence, line_text(line), serial, beat));
+      end
+      return;
+    end
+    if (snoops_pending.size() == 0) begin
+      fail($sformatf("response id %h with no snoop outstanding", host_rsp_id));
+      return;
+    end
+    head = snoops_pending.pop_front();
+    snoops_answered++;
+    latency = core_cycle - head.cycle;
+    latency_total += latency;
+    latency_count++;
+    if (latency > latency_max) begin
+      latency_max = latency;
+    end
+    if (head.quiet) begin
+      if (latency > quiet_latency_max) begin
+        quiet_latency_max = latency;
+      end
+      if (latency > 6) begin
+        fail($sformatf("snoop id %h without contention answered %0d cycles after acceptance (at most 6)",
+                       head.id, latency));
+      end
+    end
+    if (host_rsp_id !== head.id) begin
+      fail($sformatf("response id %h, expected %h (responses out of order)", host_rsp_id, head.id));
+    end
+    if (host_rsp_hit === 1'b1) begin
+      snoop_hits++;
+      if (host_rsp_last !== 1'b0) begin
+        fail("first beat of a hit has last set");
+      end
+      if (!decode_data(host_rsp_data, line, serial, beat) || line != head.line || beat != 1'b0) begin
+        fail($sformatf("hit for snoop %h of %s: first beat is not beat 0 of a write to it (decodes as %s write %0d beat %0d%s)",
+                       head.id, line_text(head.line), line_text(line), serial, beat,
+                       decode_data(host_rsp_data, line, serial, beat) ? "" : ", not write data"));
+        response_second = 1'b1;
+        response_line = head.line;
+        response_sequence = 0;
+        return;
+      end
+      error = memory.check_snoop(head.line, head.limit, 1'b1, serial);
+      if (error != "") begin
+        fail($sformatf("%s (snoop %h accepted at core edge %0d)", error, head.id, head.cycle));
+      end
+      response_second = 1'b1;
+      response_line = line;
+      response_sequence = serial;
+    end else if (host_rsp_hit === 1'b0) begin
+      if (host_rsp_last !== 1'b1 || host_rsp_data !== '0) begin
+        fail($sformatf("miss for %s has last %b and data not zero", line_text(head.line), host_rsp_last));
+      end
+      error = memory.check_snoop(head.line, head.limit, 1'b0, 0);
+      if (error != "") begin
+        fail($sformatf("%s (snoop %h accepted at core edge %0d, write accepted at edge %0d, miss at %0d)", error,
+                       head.id, head.cycle, memory.accept_cycle[memory.newest_until(head.line, head.limit)],
+                       core_cycle));
+      end
+    end else begin
+      fail("host_rsp_hit is unknown");
+    end
+  endfunction
+
+  // Fence driver and monitor
+  bit          fence_request = 1'b0;
+  bit          fence_pending = 1'b0;
+  int unsigned fence_limit = 0;
+  longint      fence_accept_cycle = 0;
+  longint      fences_done = 0;
+  bit          fence_last_error = 1'b0;
+  // Loss flag of the media resynchronization: 0 clear, 1 set, 2 either
+  int          loss_state = 0;
+  bit          loss_ambiguous = 1'b0;
+  bit          fence_hit_by_media_reset = 1'b0;
+  longint      blocks_at_clean = 0;
+  longint      lines_at_clean = 0;
+  bit          fatal_expected = 1'b0;
+  bit          fatal_settled = 1'b0;
+  bit          first_fence_wanted = 1'b0;
+  longint      first_fence_cycle = 0;
+
+  function automatic void drive_fence();
+    host_fence_valid = fence_request;
+  endfunction
+
+  function automatic void accept_fence();
+    if (host_fence_valid === 1'b1 && host_fence_ready === 1'b1) begin
+      fence_request = 1'b0;
+      fence_pending = 1'b1;
+      fence_limit = memory.last_accepted;
+      fence_accept_cycle = core_cycle + 1;
+      if (first_fence_wanted) begin
+        first_fence_wanted = 1'b0;
+        first_fence_cycle = core_cycle + 1;
+      end
+    end
+  endfunction
+
+  function automatic void monitor_fence();
+    string error;
+    bit    expected_error;
+    if (host_fence_done === 1'b1) begin
+      if (!fence_pending) begin
+        fail("host_fence_done with no fence outstanding");
+        return;
+      end
+      fence_pending = 1'b0;
+      fences_done++;
+      fence_last_error = host_fence_error;
+      expected_error = loss_state == 1 || fatal_expected || fence_hit_by_media_reset;
+      if (host_fence_error !== expected_error && !(loss_state == 2 && !expected_error)) begin
+        fail($sformatf("fence done with error %b, expected %b", host_fence_error, expected_error));
+      end
+      loss_state = 0;
+      fence_hit_by_media_reset = 1'b0;
+      if (host_fence_error === 1'b1) begin
+        loss_ambiguous = loss_ambiguous || egress_blocks > blocks_at_clean;
+      end else begin
+        loss_ambiguous = 1'b0;
+      end
+      blocks_at_clean = egress_blocks;
+      lines_at_clean = lines_accepted;
+      if (host_fence_error === 1'b0) begin
+        error = memory.check_fence(fence_limit);
+        if (error != "") begin
+          fail(error);
+        end
+      end
+      if (host_fence_error !== 1'b1 && credits_owed_total() != 0) begin
+        fail($sformatf("fence done with %0d credits not yet returned", credits_owed_total()));
+      end
+    end else if (host_fence_done !== 1'b0) begin
+      fail("host_fence_done is unknown");
+    end else if (fence_pending && core_cycle > fence_accept_cycle && host_fence_ready !== 1'b0) begin
+      fail("host_fence_ready high while a fence is outstanding");
+    end
+  endfunction
+
+  // The loss flag is set at a media reset only if a block was published since
+  // the last good fence or core reset, or a read-out was in flight. A block seen
+  // on the media port was published; accepted lines may have been.
+  function automatic void note_media_reset();
+    if (fence_pending) begin
+      fence_hit_by_media_reset = 1'b1;
+    end
+    if (egress_blocks > blocks_at_clean) begin
+      loss_state = 1;
+    end else if (loss_state == 0 && (lines_accepted > lines_at_clean || loss_ambiguous)) begin
+      loss_state = 2;
+    end
+  endfunction
+
+  function automatic void note_core_reset();
+    loss_state = 0;
+    loss_ambiguous = 1'b0;
+    fence_hit_by_media_reset = 1'b0;
+    blocks_at_clean = egress_blocks;
+    lines_at_clean = lines_accepted;
+  endfunction
+
+  // Core agent
+  // Outputs are sampled at the falling edge and inputs driven there for the next
+  // rising edge. The readies are read a moment later, because a ready may follow
+  // its own valid.
+  always @(negedge clk_core) begin
+    core_cycle++;
+    if (in_reset(rst_core_n, core_reset_fall, core_reset_rise, core_cycle)) begin
+      if (host_wr_ready !== 1'b0 || host_snp_ready !== 1'b0 || host_fence_ready !== 1'b0) begin
+        fail($sformatf("core port ready while the core is in reset (write %b snoop %b fence %b)",
+                       host_wr_ready, host_snp_ready, host_fence_ready));
+      end
+      if (outputs_in_reset(rst_core_n, core_reset_fall, core_reset_rise, core_cycle)
+          && (host_rsp_valid !== 1'b0 || host_fence_done !== 1'b0)) begin
+        fail("response or fence done while the core is in reset");
+      end
+      if (core_cycle == core_reset_fall + 2) begin
+        snoops_pending.delete();
+        response_second = 1'b0;
+        fence_pending = 1'b0;
+        write_beat = 1'b0;
+        responses_forbidden = 1'b0;
+        fatal_expected = 1'b0;
+        fatal_settled = 1'b0;
+      end
+    end else if (settled(rst_core_n, core_reset_rise, core_cycle)) begin
+      monitor_response();
+      monitor_fence();
+    end
+    drive_write();
+    drive_snoop();
+    drive_fence();
+    #0.01;
+    if (settled(rst_core_n, core_reset_rise, core_cycle)) begin
+      if ($isunknown({host_wr_ready, host_snp_ready, host_fence_ready})) begin
+        fail("a core port ready is unknown after reset");
+      end
+      if (fatal_settled && (host_wr_ready !== 1'b0 || host_snp_ready !== 1'b0 || host_fence_ready !== 1'b0)) begin
+        fail("a host ready is high after a fatal tag parity error");
+      end
+    end
+    accept_write();
+    accept_snoop();
+    accept_fence();
+  end
+
+  // Media agent
+  typedef enum { CREDITS_PROMPT, CREDITS_RANDOM, CREDITS_HOLD } credit_mode_t;
+
+  credit_mode_t credit_mode = CREDITS_RANDOM;
+  longint       credits_due[$];
+  int           credits_extra = 0;
+  bit           egress_in_block = 1'b0;
+  bit [43:0]    egress_addr;
+  bit [3:0]     egress_mask;
+  int           egress_slot;
+  bit           egress_beat;
+  int unsigned  egress_sequence[4];
+  longint       block_starts[$];
+  longint       last_egress_cycle = 0;
+  longint       last_egress_core_cycle = 0;
+  bit [43:0]    egress_log_addr[$];
+  longint       block_sent_at[block_t];
+  realtime      egress_start_time;
+  realtime      core_reset_cutoff = 0.0;
+  longint       credit_at_cycle = -1;
+
+  function automatic int credits_owed_total();
+    return credits_due.size();
+  endfunction
+
+  function automatic int first_slot(bit [3:0] mask, int from);
+    for (int slot = from; slot < 4; slot++) begin
+      if (mask[slot]) begin
+        return slot;
+      end
+    end
+    return 4;
+  endfunction
+
+  function automatic void monitor_egress();
+    line_t       line;
+    int unsigned serial;
+    bit          beat;
+    string       error;
+    bit          final_beat;
+    if (media_eg_valid !== 1'b1) begin
+      if (media_eg_valid !== 1'b0) begin
+        fail("media_eg_valid is unknown");
+      end else if (egress_in_block) begin
+        fail($sformatf("block %h: beats are not on consecutive media cycles", egress_addr));
+        egress_in_block = 1'b0;
+      end
+      return;
+    end
+    if (!egress_in_block) begin
+      if (media_eg_first !== 1'b1) begin
+        fail("egress beat outside a block without first");
+        return;
+      end
+      if ($isunknown({media_eg_addr, media_eg_mask}) || media_eg_mask == 4'b0000) begin
+        fail($sformatf("block header unknown or empty (mask %b)", media_eg_mask));
+        return;
+      end
+      egress_addr = media_eg_addr;
+      egress_mask = media_eg_mask;
+      error = credits.start_block(egress_mask);
+      if (error != "") begin
+        fail(error);
+      end
+      egress_slot = first_slot(egress_mask, 0);
+      egress_beat = 1'b0;
+      egress_in_block = 1'b1;
+      block_starts.push_back(media_cycle);
+      egress_start_time = $realtime;
+    end else begin
+      if (media_eg_first !== 1'b0) begin
+        fail($sformatf("block %h: first set inside the block", egress_addr));
+      end
+      if (media_eg_addr !== egress_addr || media_eg_mask !== egress_mask) begin
+        fail($sformatf("block %h: address or mask changed inside the block", egress_addr));
+      end
+    end
+    if (media_eg_slot !== 2'(egress_slot) || media_eg_beat !== egress_beat) begin
+      fail($sformatf("block %h mask %b: slot %0d beat %0d sent, expected slot %0d beat %0d",
+                     egress_addr, egress_mask, media_eg_slot, media_eg_beat, egress_slot, egress_beat));
+    end
+    final_beat = egress_beat && first_slot(egress_mask, egress_slot + 1) == 4;
+    if (media_eg_last !== final_beat) begin
+      fail($sformatf("block %h: last is %b at slot %0d beat %0d", egress_addr, media_eg_last,
+                     egress_slot, egress_beat));
+    end
+    if (!decode_data(media_eg_data, line, serial, beat) || line != {egress_addr, 2'(egress_slot)}
+        || beat != egress_beat) begin
+      fail($sformatf("block %h slot %0d beat %0d: data is not that beat of a write to the line",
+                     egress_addr, egress_slot, egress_beat));
+      serial = 0;
+    end
+    if (!egress_beat) begin
+      egress_sequence[egress_slot] = serial;
+    end else begin
+      if (serial != egress_sequence[egress_slot]) begin
+        fail($sformatf("block %h slot %0d: beats of writes %0d and %0d (torn line)", egress_addr,
+                       egress_slot, egress_sequence[egress_slot], serial));
+      end
+      credits_due.push_back(media_cycle + credit_delay());
+    end
+    if (final_beat) begin
+      error = memory.check_block(egress_addr, egress_mask, egress_sequence);
+      if (error != "") begin
+        fail(error);
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        if (egress_mask[slot] && egress_sequence[slot] < memory.core_floor
+            && egress_start_time > core_reset_cutoff) begin
+          fail($sformatf("block %h started after the core reset with write %0d from before it",
+                         egress_addr, egress_sequence[slot]));
+        end
+      end
+      block_sent_at[egress_addr] = core_cycle;
+      egress_in_block = 1'b0;
+      egress_blocks++;
+      last_egress_cycle = media_cycle;
+      last_egress_core_cycle = core_cycle;
+      egress_log_addr.push_back(egress_addr);
+    end else if (egress_beat) begin
+      egress_slot = first_slot(egress_mask, egress_slot + 1);
+      egress_beat = 1'b0;
+    end else begin
+      egress_beat = 1'b1;
+    end
+  endfunction
+
+  function automatic longint credit_delay();
+    case (credit_mode)
+      CREDITS_PROMPT: return 1;
+      CREDITS_RANDOM: return random.chance(10) ? longint'(random.range(20, 60)) : longint'(random.range(1, 12));
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic void drive_credit();
+    media_cr_valid = 1'b0;
+    if (media_cycle == credit_at_cycle) begin
+      media_cr_valid = 1'b1;
+      return;
+    end
+    if (!settled(rst_media_n, media_reset_rise, media_cycle + 1)) begin
+      return;
+    end
+    if (credits_extra > 0) begin
+      media_cr_valid = 1'b1;
+      credits_extra--;
+      return;
+    end
+    if (credit_mode == CREDITS_HOLD || credits_due.size() == 0) begin
+      return;
+    end
+    if (credits_due[0] <= media_cycle) begin
+      media_cr_valid = 1'b1;
+      void'(credits_due.pop_front());
+    end
+  endfunction
+
+  always @(negedge clk_media) begin
+    media_cycle++;
+    if (in_reset(rst_media_n, media_reset_fall, media_reset_rise, media_cycle)) begin
+      if (outputs_in_reset(rst_media_n, media_reset_fall, media_reset_rise, media_cycle)
+          && media_eg_valid !== 1'b0) begin
+        fail("media_eg_valid high while the media side is in reset");
+      end
+      if (media_cycle == media_reset_fall + 2) begin
+        egress_in_block = 1'b0;
+        credits_due.delete();
+        credits.reset();
+      end
+    end else if (settled(rst_media_n, media_reset_rise, media_cycle)) begin
+      monitor_egress();
+      if (media_cr_valid === 1'b1) begin
+        int overflows;
+        overflows = credits.overflows;
+        credits.credit();
+        if (credits.overflows != overflows) begin
+          registers.errors[ERR_CREDIT_OVERFLOW] = 1'b1;
+          registers.errors_maybe[ERR_CREDIT_OVERFLOW] = 1'b1;
+        end
+      end
+    end
+    drive_credit();
+  end
+
+  // Register agent
+  function automatic void check_cfg_reset();
+    if (in_reset(rst_cfg_n, cfg_reset_fall, cfg_reset_rise, cfg_cycle)) begin
+      if (cfg_awready !== 1'b0 || cfg_wready !== 1'b0 || cfg_arready !== 1'b0) begin
+        fail("register port ready while the registers are in reset");
+      end
+      if (outputs_in_reset(rst_cfg_n, cfg_reset_fall, cfg_reset_rise, cfg_cycle)
+          && (cfg_bvalid !== 1'b0 || cfg_rvalid !== 1'b0)) begin
+        fail("register response while the registers are in reset");
+      end
+    end else if (settled(rst_cfg_n, cfg_reset_rise, cfg_cycle)) begin
+      if ($isunknown({cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid, cfg_irq})) begin
+        fail("a register port output is unknown after reset");
+      end
+    end
+  endfunction
+
+  always @(negedge clk_cfg) begin
+    cfg_cycle++;
+    check_cfg_reset();
+  end
+
+  task automatic cfg_step();
+    @(negedge clk_cfg);
+    #0.001;
+  endtask
+
+  // Present a write until its address and data are both taken. The two
+  // channels may be taken in different cycles, and each valid falls after its
+  // own transfer. On return the last transfer is at the coming edge.
+  task automatic cfg_write_present(bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
+                                   output bit accepted);
+    int wait_cycles;
+    bit address_taken;
+    bit data_taken;
+    cfg_awvalid = 1'b1;
+    cfg_awaddr = address;
+    cfg_wvalid = 1'b1;
+    cfg_wdata = data;
+    cfg_wstrb = strobe;
+    wait_cycles = 0;
+    accepted = 1'b0;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    forever begin
+      #0.01;
+      if (cfg_awvalid && cfg_awready === 1'b1) begin
+        address_taken = 1'b1;
+      end
+      if (cfg_wvalid && cfg_wready === 1'b1) begin
+        data_taken = 1'b1;
+      end
+      if (address_taken && data_taken) begin
+        accepted = 1'b1;
+        return;
+      end
+      cfg_step();
+      if (address_taken) begin
+        cfg_awvalid = 1'b0;
+        cfg_awaddr = 'x;
+      end
+      if (data_taken) begin
+        cfg_wvalid = 1'b0;
+        cfg_wdata = 'x;
+        cfg_wstrb = 'x;
+      end
+      wait_cycles++;
+      if (wait_cycles > 400) begin
+        fail($sformatf("register write to %h not accepted", address));
+        cfg_awvalid = 1'b0;
+        cfg_wvalid = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic cfg_write_response(bit [11:0] address, bit [1:0] expected);
+    int wait_cycles;
+    if (cfg_bvalid !== 1'b1) begin
+      fail($sformatf("write response to %h not at edge 1 after acceptance", address));
+      wait_cycles = 0;
+      while (cfg_bvalid !== 1'b1 && wait_cycles < 20) begin
+        cfg_step();
+        wait_cycles++;
+      end
+    end
+    if (cfg_bresp !== expected) begin
+      fail($sformatf("write to %h answered %b, expected %b", address, cfg_bresp, expected));
+    end
+  endtask
+
+  // Write a register; the model applies it at acceptance
+  task automatic cfg_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hf);
+    bit [1:0] expected;
+    bit       accepted;
+    cfg_step();
+    cfg_write_present(address, data, strobe, accepted);
+    if (!accepted) begin
+      return;
+    end
+    expected = registers.write(address, data, strobe);
+    cfg_step();
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_awaddr = 'x;
+    cfg_wdata = 'x;
+    cfg_wstrb = 'x;
+    cfg_write_response(address, expected);
+  endtask
+
+  task automatic cfg_read_present(bit [11:0] address, output bit accepted);
+    int wait_cycles;
+    cfg_arvalid = 1'b1;
+    cfg_araddr = address;
+    wait_cycles = 0;
+    accepted = 1'b0;
+    forever begin
+      #0.01;
+      if (cfg_arready === 1'b1) begin
+        accepted = 1'b1;
+        return;
+      end
+      cfg_step();
+      wait_cycles++;
+      if (wait_cycles > 400) begin
+        fail($sformatf("register read of %h not accepted", address));
+        cfg_arvalid = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic cfg_read_data(bit [11:0] address, output bit [31:0] data, output bit [1:0] response);
+    int wait_cycles;
+    if (cfg_rvalid !== 1'b1) begin
+      fail($sformatf("read data of %h not at edge 1 after acceptance", address));
+      wait_cycles = 0;
+      while (cfg_rvalid !== 1'b1 && wait_cycles < 20) begin
+        cfg_step();
+        wait_cycles++;
+      end
+    end
+    data = cfg_rdata;
+    response = cfg_rresp;
+  endtask
+
+  task automatic cfg_read(bit [11:0] address, output bit [31:0] data, output bit [1:0] response);
+    bit accepted;
+    cfg_step();
+    cfg_read_present(address, accepted);
+    if (!accepted) begin
+      data = 0;
+      response = 2'b11;
+      return;
+    end
+    cfg_step();
+    cfg_arvalid = 1'b0;
+    cfg_araddr = 'x;
+    cfg_read_data(address, data, response);
+  endtask
+
+  // Read a register and compare it with the model
+  task automatic cfg_check(bit [11:0] address);
+    bit [31:0] data;
+    bit [1:0]  response;
+    bit [31:0] expected;
+    bit [31:0] compare;
+    bit [1:0]  expected_response;
+    cfg_read(address, data, response);
+    registers.expect_read(address, expected, compare, expected_response);
+    if (response !== expected_response) begin
+      fail($sformatf("read of %h answered %b, expected %b", address, response, expected_response));
+    end
+    if ((data & compare) !== (expected & compare)) begin
+      fail($sformatf("register %h reads %h, expected %h (bits %h compared)", address, data, expected,
+                     compare));
+    end
+  endtask
+
+  task automatic read_status(output bit [31:0] status);
+    bit [1:0] response;
+    cfg_read(REG_STATUS, status, response);
+    if (response !== 2'b00) begin
+      fail("STATUS read did not answer OKAY");
+    end
+  endtask
+
+  // Waits
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic wait_writes(int limit, string what);
+    int count;
+    count = 0;
+    while (write_queue.size() != 0 || write_beat) begin
+      @(negedge clk_core);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("%s: %0d write lines not accepted after %0d cycles", what, write_queue.size(), limit));
+        write_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_snoops(int limit, string what);
+    int count;
+    count = 0;
+    while (snoop_queue.size() != 0 || snoops_pending.size() != 0 || response_second) begin
+      @(negedge clk_core);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("%s: %0d snoops not accepted and %0d not answered after %0d cycles", what,
+                       snoop_queue.size(), snoops_pending.size(), limit));
+        snoop_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic fence(int limit, string what);
+    int count;
+    fence_request = 1'b1;
+    count = 0;
+    while (fence_request || fence_pending) begin
+      @(negedge clk_core);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("%s: fence not %s after %0d cycles", what, fence_request ? "accepted" : "done",
+                       limit));
+        fence_request = 1'b0;
+        fence_pending = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // Flush, then wait for FLUSH_BUSY to fall
+  task automatic flush(int limit, string what);
+    bit [31:0] status;
+    int        count;
+    cfg_write(REG_CTRL, registers.ctrl | 32'h2);
+    count = 0;
+    do begin
+      read_status(status);
+      count++;
+      if (count > limit / 8) begin
+        fail($sformatf("%s: FLUSH_BUSY still set", what));
+        return;
+      end
+    end while (status[0]);
+    registers.errors[ERR_FLUSH_DONE] = 1'b1;
+  endtask
+
+  task automatic wait_until_accepted(int unsigned serial, int limit, string what);
+    int count;
+    count = 0;
+    while (memory.last_accepted < serial && count < limit) begin
+      @(negedge clk_core);
+      count++;
+    end
+    if (memory.last_accepted < serial) begin
+      fail($sformatf("%s: write %0d not accepted after %0d cycles", what, serial, limit));
+    end
+  endtask
+
+  task automatic wait_until_sent(longint blocks, int limit, string what);
+    int count;
+    count = 0;
+    while (egress_blocks < blocks && count < limit) begin
+      @(negedge clk_core);
+      count++;
+    end
+    if (egress_blocks < blocks) begin
+      fail($sformatf("%s: only %0d of %0d blocks sent after %0d cycles", what, egress_blocks, blocks, limit));
+    end
+  endtask
+
+  task automatic wait_until_egress(int limit, string what);
+    int count;
+    count = 0;
+    while (!egress_in_block && count < limit) begin
+      @(negedge clk_core);
+      count++;
+    end
+    if (!egress_in_block) begin
+      fail($sformatf("%s: no block on the media port after %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_egress_quiet(int quiet_cycles, int limit, string what);
+    int     count;
+    longint start;
+    count = 0;
+    start = core_cycle;
+    while (core_cycle - (last_egress_core_cycle > start ? last_egress_core_cycle : start) < quiet_cycles
+           || egress_in_block) begin
+      @(negedge clk_core);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("%s: egress did not go quiet", what));
+        return;
+      end
+    end
+  endtask
+
+  // Drain everything and compare the media image with the newest writes
+  task automatic drain_and_check(string what);
+    wait_writes(20000, what);
+    wait_snoops(4000, what);
+    flush(4000, what);
+    fence(20000, what);
+    wait_egress_quiet(40, 20000, what);
+    begin
+      string error;
+      error = memory.check_image();
+      if (error != "") begin
+        fail($sformatf("%s: %s", what, error));
+      end
+    end
+    if (credits_owed_total() != 0) begin
+      core_wait(200);
+    end
+  endtask
+
+  task automatic check_errors(string what);
+    core_wait(16);
+    registers.errors_maybe = '0;
+    cfg_check(REG_ERR_STATUS);
+  endtask
+
+  task automatic clear_errors();
+    cfg_write(REG_ERR_STATUS, 32'h1f);
+  endtask
+
+  // Resets
+  task automatic core_step();
+    @(negedge clk_core);
+    #0.001;
+  endtask
+
+  task automatic media_step();
+    @(negedge clk_media);
+    #0.001;
+  endtask
+
+  // With accesses, a write, a snoop and a fence wait through the reset, and
+  // each must be taken at the first edge that the interface allows.
+  task automatic reset_core(int cycles, bit accesses = 1'b0, line_t line = '0);
+    core_step();
+    rst_core_n = 1'b0;
+    core_reset_fall = core_cycle;
+    for (int count = 0; count < cycles; count++) begin
+      core_step();
+      if (accesses && count == 3) begin
+        while (write_queue.size() != 0 && write_queue[0].gap != 0) begin
+          void'(write_queue.pop_front());
+        end
+        if (write_queue.size() == 0) begin
+          void'(push_write(line));
+        end
+        push_snoop(line);
+        fence_request = 1'b1;
+      end
+    end
+    rst_core_n = 1'b1;
+    core_reset_rise = core_cycle;
+    memory.core_reset();
+    note_core_reset();
+    core_reset_cutoff = $realtime + 12.0 * period_ns;
+    if (accesses) begin
+      first_write_wanted = 1'b1;
+      first_snoop_wanted = 1'b1;
+      first_fence_wanted = 1'b1;
+    end
+  endtask
+
+  task automatic reset_media(int cycles);
+    media_step();
+    rst_media_n = 1'b0;
+    media_reset_fall = media_cycle;
+    note_media_reset();
+    repeat (cycles) media_step();
+    rst_media_n = 1'b1;
+    media_reset_rise = media_cycle;
+  endtask
+
+  // Address helpers
+  block_t set_blocks[SETS][$];
+
+  function automatic block_t random_block();
+    return {random.next(), random.next()} & {BLOCK_BITS{1'b1}};
+  endfunction
+
+  // Not every set need be reachable by the index, so the search is bounded
+  bit set_reachable[SETS];
+  int last_set;
+
+  function automatic void find_reachable_sets();
+    block_t candidate;
+    for (int set = 0; set < SETS; set++) begin
+      set_reachable[set] = 1'b0;
+    end
+    candidate = random_block();
+    for (int count = 0; count < 4096; count++) begin
+      set_reachable[set_index(candidate)] = 1'b1;
+      candidate = candidate + BLOCK_BITS'(count * 7 + 1);
+    end
+    last_set = 0;
+    for (int set = 0; set < SETS; set++) begin
+      if (set_reachable[set]) begin
+        last_set = set;
+      end
+    end
+  endfunction
+
+  function automatic block_t block_in_set(int set, block_t base);
+    block_t candidate;
+    candidate = base;
+    for (int count = 0; count < 65536; count++) begin
+      if (set_index(candidate) == set) begin
+        return candidate;
+      end
+      candidate++;
+    end
+    fail($sformatf("no block address maps to set %0d", set));
+    return base;
+  endfunction
+
+  function automatic int reachable_set(int choice);
+    int set;
+    set = choice % SETS;
+    while (!set_reachable[set]) begin
+      set = (set + 1) % SETS;
+    end
+    return set;
+  endfunction
+
+  // Power-on
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_media_n = 1'b0;
+    clocks_running = 1'b1;
+    core_reset_fall = 0;
+    media_reset_fall = 0;
+    cfg_reset_fall = 0;
+    repeat (8) core_step();
+    rst_cfg_n = 1'b1;
+    cfg_reset_rise = cfg_cycle;
+    rst_core_n = 1'b1;
+    core_reset_rise = core_cycle;
+    media_step();
+    rst_media_n = 1'b1;
+    media_reset_rise = media_cycle;
+    core_wait(40);
+    // the media side resynchronizes at power-on, so the first fence reports a loss
+    registers.errors_maybe[ERR_MEDIA_RESET] = 1'b1;
+    phase("out of reset");
+  endtask
+
+  function automatic void release_credits();
+    credit_mode = CREDITS_PROMPT;
+    for (int index = 0; index < credits_due.size(); index++) begin
+      credits_due[index] = media_cycle + 1;
+    end
+  endfunction
+
+  // Use up the credits so that the next blocks wait in the FIFO
+  task automatic exhaust_credits(block_t base);
+    credit_mode = CREDITS_HOLD;
+    for (int round = 0; round < 12 && credits.count >= 4; round++) begin
+      push_block(base);
+      base++;
+      wait_writes(2000, "blocks to use up credits");
+      core_wait(40);
+    end
+  endtask
+
+  task automatic wait_sent(block_t block, longint since, int limit, string what, output longint cycles);
+    int count;
+    count = 0;
+    while (!(block_sent_at.exists(block) && block_sent_at[block] >= since)) begin
+      @(negedge clk_core);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("%s: block %h not sent within %0d cycles", what, block, limit));
+        cycles = -1;
+        return;
+      end
+    end
+    cycles = block_sent_at[block] - since;
+  endtask
+
+  function automatic block_t block_in_quadrant(int quadrant, block_t base);
+    block_t candidate;
+    candidate = base;
+    while (set_index(candidate) % 4 != quadrant) begin
+      candidate++;
+    end
+    return candidate;
+  endfunction
+
+  // Start every run the same way
+  task automatic start_run();
+    power_on();
+    cfg_check(REG_ID);
+    fence(400, "first fence");
+    clear_errors();
+    registers.errors_maybe = '0;
+  endtask
+
+  // Workload run
+  task automatic test_workload();
+    block_t      base;
+    longint      stream_first;
+    longint      stream_last;
+    longint      stream_lines;
+    real         core_per_line;
+    real         media_per_block;
+    realtime     stream_start_ns;
+    realtime     stream_end_ns;
+    bit [31:0]   status;
+    int          waiting;
+    int          first_index;
+    int          snoop_count;
+    block_t      recent[$];
+
+    start_run();
+    cfg_write(REG_AGE_LIMIT, 32'd8);
+    cfg_write(REG_AGE_PRESCALE, 32'd64);
+    cfg_write(REG_IRQ_ENABLE, 32'h1f);
+    base = random_block();
+
+    // stream with snoops and random credit delays
+    // The figure is the write stream's own, so its window has no snoops; the
+    // stride run checks the stream with snoops.
+    phase("stream of 512 full blocks at stride 1, random credit delay");
+    credit_mode = CREDITS_RANDOM;
+    for (int index = 0; index < 512; index++) begin
+      push_block(base + BLOCK_BITS'(index));
+    end
+    stream_lines = write_queue.size();
+    stream_first = -1;
+    while (write_queue.size() != 0 || write_beat) begin
+      @(negedge clk_core);
+      if (stream_first < 0 && write_beat) begin
+        stream_first = first_beat_cycle - 1;
+        stream_start_ns = $realtime;
+      end
+      if (core_cycle % 2000 == 0) begin
+        phase($sformatf("%0d lines accepted, %0d blocks sent", lines_accepted, egress_blocks));
+      end
+      if (core_cycle > cycle_limit) begin
+        break;
+      end
+    end
+    stream_last = last_line_cycle;
+    core_per_line = real'(stream_last - stream_first) / real'(stream_lines);
+    phase($sformatf("stream: %0d lines in %0d cycles", stream_lines, stream_last - stream_first));
+
+    // continue the stream with snoops for the activity
+    phase("stream of 192 more full blocks with a snoop every 8 cycles");
+    for (int index = 512; index < 704; index++) begin
+      push_block(base + BLOCK_BITS'(index));
+    end
+    snoop_count = 0;
+    while (write_queue.size() != 0 || write_beat) begin
+      @(negedge clk_core);
+      if (core_cycle % 8 == 0) begin
+        line_t line;
+        line = {base + BLOCK_BITS'(random.below(32'(lines_accepted / 4))), 2'(random.below(4))};
+        if (random.chance(10)) begin
+          line = {random_block(), 2'b00};
+        end
+        push_snoop(line);
+        snoop_count++;
+      end
+      if (core_cycle > cycle_limit) begin
+        break;
+      end
+    end
+    stream_end_ns = $realtime;
+    phase($sformatf("stream with snoops: %0d snoops, %0d blocks sent", snoop_count, egress_blocks));
+    $display("FIGURE core_cycles_per_line %0.3f", core_per_line);
+    $display("FIGURE stream_start_ns %0.0f", stream_start_ns);
+    $display("FIGURE stream_end_ns %0.0f", stream_end_ns);
+    if (core_per_line > 2.0) begin
+      fail($sformatf("full-block stream took %0.3f core cycles per line (at most 2.0)", core_per_line));
+    end
+    wait_snoops(2000, "stream snoops");
+
+    // hold credits so the FIFO fills, then let it drain
+    phase("credits held back while 48 more blocks stream in");
+    credit_mode = CREDITS_HOLD;
+    for (int index = 704; index < 752; index++) begin
+      push_block(base + BLOCK_BITS'(index));
+    end
+    core_wait(1500);
+    read_status(status);
+    waiting = status[11:8];
+    phase($sformatf("FIFO holds %0d blocks, %0d entries in use, %0d lines still queued", waiting,
+                    status[23:16], write_queue.size()));
+    if (waiting < 2) begin
+      fail($sformatf("FIFO holds only %0d blocks with credits held back", waiting));
+      waiting = 2;
+    end
+    first_index = block_starts.size();
+    credit_mode = CREDITS_PROMPT;
+    for (int index = 0; index < credits_due.size(); index++) begin
+      credits_due[index] = media_cycle + 1;
+    end
+    phase("credits released");
+    begin
+      int count;
+      count = 0;
+      while (block_starts.size() < first_index + waiting && count < 4000) begin
+        @(negedge clk_core);
+        count++;
+      end
+    end
+    if (block_starts.size() < first_index + waiting) begin
+      fail("FIFO did not drain after credits were released");
+      media_per_block = 99.0;
+    end else begin
+      media_per_block = real'(block_starts[first_index + waiting - 1] - block_starts[first_index])
+                        / real'(waiting - 1);
+    end
+    phase($sformatf("drain: %0d blocks started while another waited", waiting - 1));
+    $display("FIGURE media_cycles_per_block %0.3f", media_per_block);
+    if (media_per_block > 8.0) begin
+      fail($sformatf("queued blocks took %0.3f media cycles each (at most 8.0)", media_per_block));
+    end
+
+    // fence under traffic, then a partial tail that ages out
+    phase("fence behind the stream");
+    credit_mode = CREDITS_RANDOM;
+    wait_writes(20000, "held stream");
+    fence(20000, "fence behind the stream");
+    for (int index = 0; index < 64; index++) begin
+      push_block(base + BLOCK_BITS'(800 + index), 4'(random.range(1, 15)));
+    end
+    wait_writes(4000, "partial blocks");
+    phase("partial blocks age out");
+    core_wait(1200);
+    drain_and_check("workload end");
+    check_errors("workload end");
+  endtask
+
+  // Snoop run
+  task automatic test_snoop();
+    block_t      base;
+    block_t      block;
+    line_t       line;
+    int unsigned serial;
+    longint      cycles;
+    longint      hits_before;
+
+    start_run();
+    cfg_write(REG_CTRL, 32'h0);
+    base = random_block();
+    credit_mode = CREDITS_PROMPT;
+
+    phase("snoops of GATHERING entries and misses, one at a time and without contention");
+    for (int index = 0; index < 16; index++) begin
+      push_block(base + BLOCK_BITS'(index * 7), 4'(random.range(1, 14)));
+    end
+    wait_writes(2000, "partial blocks");
+    core_wait(20);
+    for (int index = 0; index < 16; index++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        push_snoop({base + BLOCK_BITS'(index * 7), 2'(slot)}, 1'b1);
+        wait_snoops(100, "snoop without contention");
+        core_wait(2);
+      end
+    end
+    for (int index = 0; index < 4; index++) begin
+      push_snoop({random_block(), 2'(index)}, 1'b1);
+      wait_snoops(100, "snoop of a line never written");
+      core_wait(2);
+    end
+    phase($sformatf("snoops without contention: %0d hits, latency at most %0d cycles", snoop_hits,
+                    quiet_latency_max));
+
+    phase("snoops of ISSUED entries while credits are held, and of INVALID entries after");
+    exhaust_credits(base + 1000);
+    for (int index = 0; index < 6; index++) begin
+      push_block(base + BLOCK_BITS'(1100 + index));
+    end
+    wait_writes(2000, "blocks held in the FIFO");
+    core_wait(200);
+    hits_before = snoop_hits;
+    for (int index = 0; index < 6; index++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        push_snoop({base + BLOCK_BITS'(1100 + index), 2'(slot)});
+      end
+    end
+    wait_snoops(1000, "snoops of held blocks");
+    if (snoop_hits - hits_before != 24) begin
+      fail($sformatf("snoops of blocks held in the FIFO gave %0d hits of 24", snoop_hits - hits_before));
+    end
+    release_credits();
+    wait_egress_quiet(60, 4000, "held blocks");
+    hits_before = snoop_hits;
+    for (int index = 0; index < 6; index++) begin
+      push_snoop({base + BLOCK_BITS'(1100 + index), 2'(index % 4)});
+    end
+    wait_snoops(1000, "snoops of sent blocks");
+    if (snoop_hits != hits_before) begin
+      fail("snoops of blocks already sent returned hits");
+    end
+
+    phase("snoops 0 to 19 cycles after a block fills, across GATHERING, EVICTING and ISSUED");
+    credit_mode = CREDITS_RANDOM;
+    for (int delay = 0; delay < 20; delay++) begin
+      block = base + BLOCK_BITS'(2000 + delay);
+      push_block(block);
+      serial = next_sequence - 1;
+      push_snoop({block, 2'(delay % 4)}, 1'b0, serial, delay);
+      push_snoop({block, 2'((delay + 1) % 4)}, 1'b0, serial, delay + 1);
+      push_snoop({block, 2'((delay + 2) % 4)}, 1'b0, serial, delay + 2);
+      wait_writes(1000, "filling block");
+      wait_snoops(1000, "snoops after the fill");
+    end
+
+    phase("snoop hits during an eviction in the same quadrant, with a new block of the set and a rewrite");
+    for (int round = 0; round < 10; round++) begin
+      block_t victim;
+      block_t other;
+      int     gap;
+      victim = base + BLOCK_BITS'(3000 + round * 16);
+      other = block_in_set(int'(set_index(victim)), victim + 1);
+      line = {victim, 2'(round % 4)};
+      exhaust_credits(base + BLOCK_BITS'(3500 + round * 16));
+      push_block(victim);
+      serial = next_sequence - 1;
+      push_snoop(line, 1'b0, serial, round % 5);
+      wait_writes(1000, "victim block");
+      core_wait(60);
+      push_snoop(line);
+      push_block(other);
+      void'(push_write(line));
+      push_snoop(line);
+      push_snoop({other, 2'(round % 4)});
+      gap = int'(random.range(0, 12));
+      core_wait(gap);
+      release_credits();
+      for (int index = 0; index < 8; index++) begin
+        push_snoop(line);
+        push_snoop({other, 2'(index % 4)});
+      end
+      wait_writes(2000, "rewrite after the victim");
+      wait_snoops(2000, "snoops around the victim");
+      push_snoop(line);
+      wait_snoops(200, "snoop of the rewritten line");
+    end
+
+    phase("steady snoop hits to one line of a block under read-out, with blocks streaming and a fence");
+    credit_mode = CREDITS_PROMPT;
+    wait_egress_quiet(40, 4000, "before the hit stream");
+    block = base + BLOCK_BITS'(5000);
+    line = {block, 2'b10};
+    push_block(block);
+    serial = next_sequence - 1;
+    for (int index = 0; index < 1000; index++) begin
+      push_snoop(line, 1'b0, serial, 1);
+    end
+    for (int index = 1; index <= 24; index++) begin
+      push_block(block_in_quadrant(int'(set_index(block)) % 4, block + BLOCK_BITS'(index * 8)));
+    end
+    wait_until_accepted(serial, 2000, "block under read-out");
+    fence_request = 1'b1;
+    wait_sent(block, memory.accept_cycle[serial], 400, "block under a snoop stream", cycles);
+    phase($sformatf("block under the snoop stream sent %0d cycles after it filled", cycles));
+    fence(4000, "fence during the snoop stream");
+    phase($sformatf("fence done with %0d snoops of the stream still to go", snoop_queue.size()));
+    if (snoop_queue.size() == 0) begin
+      fail("the snoop stream ended before the fence completed, so the fence was not tested under it");
+    end
+    wait_snoops(4000, "snoop stream");
+    phase($sformatf("snoop latency mean %0.1f, max %0d cycles", real'(latency_total)
+                    / real'(latency_count > 0 ? latency_count : 1), latency_max));
+
+    drain_and_check("snoop end");
+    check_errors("snoop end");
+  endtask
+
+  // Ordering run
+  task automatic test_ordering();
+    block_t      base;
+    block_t      block;
+    line_t       line;
+    int unsigned first;
+    int unsigned second;
+
+    start_run();
+    cfg_write(REG_CTRL, 32'h0);
+    base = random_block();
+
+    phase("two writes to one line of an ISSUED block (R1)");
+    for (int round = 0; round < 6; round++) begin
+      exhaust_credits(base + BLOCK_BITS'(round * 32));
+      block = base + BLOCK_BITS'(round * 32 + 20);
+      push_block(block);
+      wait_writes(1000, "block to hold");
+      core_wait(80);
+      line = {block, 2'(round % 4)};
+      first = push_write(line);
+      second = push_write(line);
+      push_snoop(line, 1'b0, second, 1);
+      core_wait(100);
+      if (block_sent_at.exists(block)) begin
+        fail("a block held by missing credits was sent");
+      end
+      release_credits();
+      wait_writes(2000, "rewrites of the held line");
+      wait_snoops(2000, "snoop after the rewrites");
+      core_wait(60);
+      push_snoop(line);
+      wait_snoops(200, "snoop after the release");
+    end
+
+    phase("two writes to one line while its block is read out (R1)");
+    credit_mode = CREDITS_RANDOM;
+    for (int round = 0; round < 16; round++) begin
+      block = base + BLOCK_BITS'(400 + round);
+      line = {block, 2'(round % 4)};
+      push_block(block);
+      push_gap(round % 8);
+      first = push_write(line);
+      push_gap(round / 8);
+      second = push_write(line);
+      push_snoop(line, 1'b0, first, 1);
+      push_snoop(line, 1'b0, second, 1);
+      wait_writes(2000, "rewrites during the read-out");
+      wait_snoops(2000, "snoops during the read-out");
+    end
+
+    phase("write and snoop of one line in the same cycle and in the next");
+    for (int round = 0; round < 24; round++) begin
+      if (round % 3 == 0) begin
+        block = random_block();
+      end
+      line = {block, 2'(random.below(4))};
+      first = push_write(line);
+      push_snoop(line, 1'b0, first, 0);
+      push_snoop(line, 1'b0, first, 1);
+      if (round % 6 == 5) begin
+        push_block(block);
+        second = next_sequence - 1;
+        push_snoop({block, 2'b00}, 1'b0, second, 0);
+        push_snoop({block, 2'b11}, 1'b0, second, 1);
+      end
+      wait_writes(1000, "write beside a snoop");
+      wait_snoops(1000, "snoop beside a write");
+    end
+
+    phase("two snoops back to back in one quadrant, a write to the second line right after");
+    for (int round = 0; round < 16; round++) begin
+      line_t  other;
+      block = random_block();
+      other = {block_in_quadrant(int'(set_index(block)) % 4, block + 1), 2'(round % 4)};
+      line = {block, 2'(round % 4)};
+      void'(push_write(line));
+      void'(push_write(other));
+      wait_writes(200, "lines for the snoop pair");
+      core_wait(10);
+      push_snoop(line);
+      push_snoop(other);
+      push_gap(round % 4);
+      void'(push_write(other));
+      wait_writes(200, "write behind the snoop pair");
+      wait_snoops(200, "snoop pair");
+      push_snoop(other);
+      wait_snoops(200, "snoop after the pair");
+    end
+
+    drain_and_check("ordering end");
+    check_errors("ordering end");
+  endtask
+
+  // Fence and flush run
+  task automatic test_fence_flush();
+    block_t base;
+    block_t first_set;
+    block_t last_set_block;
+    longint start;
+    longint sent_before;
+
+    start_run();
+    cfg_write(REG_CTRL, 32'h0);
+    base = random_block();
+    credit_mode = CREDITS_RANDOM;
+
+    phase("fence with older partial blocks in the first and the last set (R10)");
+    for (int round = 0; round < 4; round++) begin
+      first_set = block_in_set(0, random_block());
+      last_set_block = block_in_set(last_set, random_block());
+      push_block(first_set, 4'(random.range(1, 14)));
+      for (int index = 0; index < 6; index++) begin
+        push_block(random_block(), 4'(random.range(1, 14)));
+      end
+      push_block(last_set_block, 4'(random.range(1, 14)));
+      wait_writes(1000, "partial blocks");
+      fence(4000, "fence over the first and last set");
+    end
+
+    phase("flush with older partial blocks in the first and the last set (R10)");
+    for (int round = 0; round < 3; round++) begin
+      first_set = block_in_set(0, random_block());
+      last_set_block = block_in_set(last_set, random_block());
+      push_block(last_set_block, 4'(random.range(1, 14)));
+      for (int index = 0; index < 6; index++) begin
+        push_block(random_block(), 4'(random.range(1, 14)));
+      end
+      push_block(first_set, 4'(random.range(1, 14)));
+      wait_writes(1000, "partial blocks");
+      core_wait(20);
+      flush(4000, "flush over the first and last set");
+      start = core_cycle;
+      while (memory.unsent_lines() != 0 && core_cycle - start < 600) begin
+        @(negedge clk_core);
+      end
+      if (memory.unsent_lines() != 0) begin
+        fail($sformatf("%0d lines written before a flush not sent 600 cycles after FLUSH_BUSY fell",
+                       memory.unsent_lines()));
+      end
+    end
+
+    phase("fence after more than 16 streamed blocks, traffic continuing (R6)");
+    for (int index = 0; index < 80; index++) begin
+      push_block(base + BLOCK_BITS'(index));
+    end
+    sent_before = egress_blocks;
+    wait_until_sent(sent_before + 20, 4000, "start of the stream");
+    fence(6000, "fence in the stream");
+    phase($sformatf("fence done with %0d blocks sent, %0d lines still queued", egress_blocks - sent_before,
+                    write_queue.size()));
+    if (write_queue.size() == 0) begin
+      fail("the stream ended before the fence completed");
+    end
+    wait_writes(4000, "stream after the fence");
+
+    phase("fence with the FIFO empty and the block otherwise idle (R16)");
+    wait_egress_quiet(60, 4000, "before the idle fence");
+    core_wait(200);
+    start = core_cycle;
+    fence(100, "idle fence");
+    phase($sformatf("idle fence done in %0d cycles", core_cycle - start));
+
+    phase("fence held while credits are out");
+    exhaust_credits(base + 500);
+    push_block(base + 520);
+    wait_writes(1000, "block behind the held credits");
+    fence_request = 1'b1;
+    core_wait(400);
+    if (!fence_pending) begin
+      fail("fence done while blocks and credits were held");
+    end
+    release_credits();
+    start = core_cycle;
+    while ((fence_pending || fence_request) && core_cycle - start < 2000) begin
+      @(negedge clk_core);
+    end
+    if (fence_pending || fence_request) begin
+      fail("fence not done after the credits came home");
+      fence_pending = 1'b0;
+      fence_request = 1'b0;
+    end
+
+    phase("fence against flush");
+    credit_mode = CREDITS_RANDOM;
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 10; index++) begin
+        push_block(random_block(), 4'(random.range(1, 14)));
+      end
+      wait_writes(1000, "partial blocks");
+      fork
+        flush(4000, "flush beside a fence");
+        begin
+          core_wait(round * 3);
+          fence(4000, "fence beside a flush");
+        end
+      join
+    end
+
+    drain_and_check("fence_flush end");
+    check_errors("fence_flush end");
+  endtask
+
+  // Age run
+  task automatic age_case(int limit, int prescale, string what);
+    block_t block;
+    longint cycles;
+    int     acting_limit;
+    int     acting_prescale;
+    acting_limit = limit == 0 ? 1 : limit;
+    acting_prescale = prescale < 32 ? 32 : prescale;
+    cfg_write(REG_AGE_PRESCALE, 32'(prescale));
+    cfg_write(REG_AGE_LIMIT, 32'(limit));
+    wait_egress_quiet(40, 4000, what);
+    core_wait(20);
+    block = random_block();
+    void'(push_write({block, 2'(random.below(4))}));
+    wait_writes(100, what);
+    wait_sent(block, last_line_cycle, acting_limit * acting_prescale + 400, what, cycles);
+    phase($sformatf("%s: sent %0d cycles after acceptance (queued after more than %0d, by about %0d)", what,
+                    cycles, (acting_limit - 1) * acting_prescale, acting_limit * acting_prescale + 32));
+    if (cycles >= 0 && cycles <= (acting_limit - 1) * acting_prescale) begin
+      fail($sformatf("%s: partial block sent %0d cycles after acceptance, before its age", what, cycles));
+    end
+    if (cycles > acting_limit * acting_prescale + 32 + 100) begin
+      fail($sformatf("%s: partial block sent %0d cycles after acceptance, later than its age allows", what,
+                     cycles));
+    end
+  endtask
+
+  task automatic test_age();
+    block_t block;
+    longint start;
+
+    start_run();
+    credit_mode = CREDITS_PROMPT;
+
+    phase("one partial block ages out with the block otherwise idle (R16)");
+    age_case(1, 32, "AGE_LIMIT 1, AGE_PRESCALE 32");
+    age_case(127, 32, "AGE_LIMIT 127, AGE_PRESCALE 32");
+    age_case(3, 5, "AGE_LIMIT 3, AGE_PRESCALE 5 acting as 32");
+    age_case(0, 40, "AGE_LIMIT 0 acting as 1, AGE_PRESCALE 40");
+    age_case(2, 300, "AGE_LIMIT 2, AGE_PRESCALE 300");
+
+    phase("no aging while AGE_EN is clear");
+    cfg_write(REG_AGE_PRESCALE, 32'd32);
+    cfg_write(REG_AGE_LIMIT, 32'd1);
+    cfg_write(REG_CTRL, 32'h0);
+    block = random_block();
+    void'(push_write({block, 2'b01}));
+    wait_writes(100, "line without aging");
+    core_wait(600);
+    if (block_sent_at.exists(block)) begin
+      fail("a partial block aged out with AGE_EN clear");
+    end
+    start = core_cycle;
+    cfg_write(REG_CTRL, 32'h1);
+    begin
+      longint cycles;
+      wait_sent(block, start, 300, "aging after AGE_EN is set", cycles);
+    end
+
+    phase("age evictions meeting writes to the same block (R5)");
+    for (int round = 0; round < 32; round++) begin
+      block = random_block();
+      void'(push_write({block, 2'b00}));
+      push_gap(2 + round * 3);
+      void'(push_write({block, 2'b01}));
+      push_gap(round % 3);
+      void'(push_write({block, 2'b10}));
+      void'(push_write({block, 2'b11}));
+      if (round % 4 == 3) begin
+        void'(push_write({block, 2'b01}));
+      end
+      wait_writes(1000, "writes against the age sweep");
+    end
+    core_wait(300);
+
+    drain_and_check("age end");
+    check_errors("age end");
+  endtask
+
+  // Set conflict run
+  task automatic test_conflict();
+    block_t blocks[5];
+    block_t base;
+    int     set;
+    int     partial_before;
+    int     log_before;
+    bit [31:0] status;
+    block_t oldest[SETS];
+    int     used_entries;
+
+    start_run();
+    cfg_write(REG_CTRL, 32'h0);
+    cfg_write(REG_AGE_PRESCALE, 32'd32);
+    credit_mode = CREDITS_PROMPT;
+
+    phase("five blocks in one set, one line each (R4)");
+    for (int round = 0; round < 6; round++) begin
+      set = reachable_set(int'(random.below(SETS)));
+      base = random_block();
+      for (int way = 0; way < 5; way++) begin
+        blocks[way] = block_in_set(set, base);
+        base = blocks[way] + 1;
+      end
+      read_status(status);
+      used_entries = status[23:16];
+      for (int way = 0; way < 4; way++) begin
+        void'(push_write({blocks[way], 2'(random.below(4))}));
+        push_gap(70);
+      end
+      wait_writes(1000, "four blocks of one set");
+      core_wait(20);
+      read_status(status);
+      if (status[23:16] != used_entries + 4) begin
+        fail($sformatf("ENTRIES_USED went from %0d to %0d with four partial blocks", used_entries,
+                       status[23:16]));
+      end
+      partial_before = memory.partial_blocks_sent;
+      log_before = egress_log_addr.size();
+      if (round % 2 == 0) begin
+        void'(push_write({blocks[4], 2'(random.below(4))}));
+      end else begin
+        push_block(blocks[4]);
+      end
+      wait_writes(1000, "fifth block of the set");
+      wait_egress_quiet(100, 2000, "conflict eviction");
+      if (memory.partial_blocks_sent - partial_before != 1) begin
+        fail($sformatf("a write to a full set sent %0d partial blocks (one expected)",
+                       memory.partial_blocks_sent - partial_before));
+      end else if (egress_log_addr[log_before] != blocks[0]) begin
+        fail($sformatf("conflict eviction sent block %h, the oldest of the set is %h", egress_log_addr[log_before],
+                       blocks[0]));
+      end
+      phase($sformatf("set %0d: %0d partial block sent for the fifth block", set,
+                      memory.partial_blocks_sent - partial_before));
+      flush(4000, "flush after the conflict");
+      wait_egress_quiet(60, 2000, "flush after the conflict");
+    end
+
+    phase("full directory: four one-line blocks in every set");
+    begin
+      int reachable;
+      reachable = 0;
+      for (set = 0; set < SETS; set++) begin
+        reachable += int'(set_reachable[set]);
+      end
+      if (reachable != SETS) begin
+        fail($sformatf("the set index reaches only %0d of %0d sets, so %0d directory entries can never be used",
+                       reachable, SETS, 4 * (SETS - reachable)));
+      end
+      used_entries = 4 * reachable;
+    end
+    base = random_block();
+    for (int way = 0; way < 4; way++) begin
+      for (set = 0; set < SETS; set++) begin
+        block_t block;
+        if (!set_reachable[set]) begin
+          continue;
+        end
+        block = block_in_set(set, base + BLOCK_BITS'(way * 4096 + set * 64));
+        if (way == 0) begin
+          oldest[set] = block;
+        end
+        void'(push_write({block, 2'(random.below(4))}));
+      end
+      push_gap(70);
+    end
+    wait_writes(2000, "filling the directory");
+    core_wait(20);
+    read_status(status);
+    phase($sformatf("directory full: ENTRIES_USED %0d of %0d", status[23:16], ENTRIES));
+    if (status[23:16] != used_entries) begin
+      fail($sformatf("ENTRIES_USED is %0d with every way of the %0d reachable sets taken", status[23:16],
+                     used_entries / 4));
+    end
+    partial_before = memory.partial_blocks_sent;
+    log_before = egress_log_addr.size();
+    begin
+      int sets[$];
+      for (set = 0; set < SETS; set++) begin
+        if (set_reachable[set]) begin
+          sets.push_back(set);
+        end
+      end
+      for (int index = 0; index < 8; index++) begin
+        void'(push_write({block_in_set(sets[index * sets.size() / 8], random_block()), 2'b00}));
+      end
+    end
+    wait_writes(2000, "writes to a full directory");
+    wait_egress_quiet(100, 4000, "conflicts in a full directory");
+    if (memory.partial_blocks_sent - partial_before != 8) begin
+      fail($sformatf("eight writes to a full directory sent %0d partial blocks", memory.partial_blocks_sent
+                     - partial_before));
+    end
+    for (int index = log_before; index < egress_log_addr.size(); index++) begin
+      if (egress_log_addr[index] != oldest[set_index(egress_log_addr[index])]) begin
+        fail($sformatf("conflict in set %0d sent block %h, the oldest is %h", set_index(egress_log_addr[index]),
+                       egress_log_addr[index], oldest[set_index(egress_log_addr[index])]));
+      end
+    end
+    read_status(status);
+    if (status[23:16] != used_entries) begin
+      fail($sformatf("ENTRIES_USED is %0d after the conflicts", status[23:16]));
+    end
+    flush(4000, "flush of the full directory");
+    wait_egress_quiet(100, 4000, "flush of the full directory");
+    read_status(status);
+    if (status[23:16] != 0 || status[11:8] != 0) begin
+      fail($sformatf("ENTRIES_USED %0d and FIFO_BLOCKS %0d after the flush", status[23:16], status[11:8]));
+    end
+
+    drain_and_check("conflict end");
+    check_errors("conflict end");
+  endtask
+
+  // Stride run
+  task automatic stride_stream(int stride);
+    block_t base;
+    longint first;
+    longint lines;
+    real    per_line;
+    longint start_lines;
+    base = random_block();
+    start_lines = lines_accepted;
+    latency_total = 0;
+    latency_count = 0;
+    latency_max = 0;
+    for (int index = 0; index < 200; index++) begin
+      push_block(base + BLOCK_BITS'(index * stride));
+    end
+    lines = write_queue.size();
+    first = -1;
+    while (write_queue.size() != 0 || write_beat) begin
+      @(negedge clk_core);
+      if (first < 0 && write_beat) begin
+        first = first_beat_cycle - 1;
+      end
+      if (core_cycle % 5 == 0 && lines_accepted - start_lines > 16) begin
+        longint index;
+        index = (lines_accepted - start_lines) / 4 - 1 - longint'(random.below(24));
+        if (index < 0) begin
+          index = 0;
+        end
+        push_snoop({base + BLOCK_BITS'(index * stride), 2'(random.below(4))});
+      end
+    end
+    per_line = real'(last_line_cycle - first) / real'(lines);
+    wait_snoops(2000, "stride snoops");
+    phase($sformatf("stride %0d: %0.3f core cycles per line, %0d snoops, latency mean %0.1f max %0d", stride,
+                    per_line, latency_count, real'(latency_total) / real'(latency_count > 0 ? latency_count : 1),
+                    latency_max));
+    if (per_line > 2.0) begin
+      fail($sformatf("stride %0d stream took %0.3f core cycles per line (at most 2.0)", stride, per_line));
+    end
+  endtask
+
+  task automatic test_stride();
+    block_t block;
+    block_t hot;
+    line_t  hot_line;
+    longint cycles;
+    longint worst;
+
+    start_run();
+    credit_mode = CREDITS_RANDOM;
+
+    phase("stream at a stride of 1 block with snoops (R3)");
+    stride_stream(1);
+    phase("stream at a stride of 4 blocks with snoops (R3)");
+    stride_stream(4);
+    phase("stream at a stride of 64 blocks with snoops");
+    stride_stream(64);
+
+    phase("hot line rewritten at full rate in the quadrant of a block under eviction (R12)");
+    credit_mode = CREDITS_PROMPT;
+    worst = 0;
+    for (int round = 0; round < 6; round++) begin
+      int unsigned serial;
+      block = random_block();
+      hot = block_in_quadrant(int'(set_index(block)) % 4, block + 1);
+      hot_line = {hot, 2'(round % 4)};
+      void'(push_write(hot_line));
+      push_block(block);
+      serial = next_sequence - 1;
+      for (int index = 0; index < 160; index++) begin
+        void'(push_write(hot_line));
+      end
+      wait_until_accepted(serial, 2000, "block beside a hot line");
+      wait_sent(block, memory.accept_cycle[serial], 200, "block beside a hot line", cycles);
+      if (cycles > worst) begin
+        worst = cycles;
+      end
+      wait_writes(2000, "hot line");
+    end
+    phase($sformatf("blocks beside a hot line sent at most %0d cycles after they filled", worst));
+
+    drain_and_check("stride end");
+    check_errors("stride end");
+  endtask
+
+  // Register run
+  task automatic check_irq(bit expected, string what);
+    repeat (2) cfg_step();
+    if (cfg_irq !== expected) begin
+      fail($sformatf("%s: cfg_irq is %b, expected %b", what, cfg_irq, expected));
+    end
+  endtask
+
+  task automatic check_all_registers(string what);
+    cfg_check(REG_ID);
+    cfg_check(REG_CTRL);
+    cfg_check(REG_AGE_LIMIT);
+    cfg_check(REG_AGE_PRESCALE);
+    cfg_check(REG_ERR_STATUS);
+    cfg_check(REG_IRQ_ENABLE);
+  endtask
+
+  // Write one register and read another, both presented in one cycle
+  task automatic cfg_write_and_read(bit [11:0] write_address, bit [31:0] data, bit [11:0] read_address);
+    bit [31:0] expected;
+    bit [31:0] compare;
+    bit [1:0]  expected_response;
+    bit [1:0]  write_response;
+    bit [31:0] read_value;
+    bit [1:0]  read_response;
+    cfg_step();
+    cfg_awvalid = 1'b1;
+    cfg_awaddr = write_address;
+    cfg_wvalid = 1'b1;
+    cfg_wdata = data;
+    cfg_wstrb = 4'hf;
+    cfg_arvalid = 1'b1;
+    cfg_araddr = read_address;
+    #0.01;
+    if (cfg_awready !== 1'b1 || cfg_wready !== 1'b1 || cfg_arready !== 1'b1) begin
+      fail($sformatf("an idle register port did not take a write and a read in one cycle (ready %b%b%b)",
+                     cfg_awready, cfg_wready, cfg_arready));
+    end
+    registers.expect_read(read_address, expected, compare, expected_response);
+    write_response = registers.write(write_address, data, 4'hf);
+    cfg_step();
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_arvalid = 1'b0;
+    if (cfg_bvalid !== 1'b1 || cfg_rvalid !== 1'b1) begin
+      fail("write response or read data missing at edge 1 after a joint access");
+    end
+    if (cfg_bresp !== write_response) begin
+      fail("joint write answered with the wrong response");
+    end
+    if ((cfg_rdata & compare) !== (expected & compare)) begin
+      fail($sformatf("read of %h in the cycle of a write to %h returned %h, the value before is %h",
+                     read_address, write_address, cfg_rdata, expected));
+    end
+  endtask
+
+  task automatic test_regs();
+    bit [31:0] status;
+    bit [31:0] data;
+    bit [1:0]  response;
+    bit        accepted;
+    bit [11:0] undefined[6] = '{12'h01c, 12'h020, 12'h100, 12'h800, 12'hffc, 12'h040};
+    bit [31:0] patterns[4] = '{32'hffff_fffd, 32'h0000_0000, 32'ha5a5_a5a5, 32'h5a5a_5a58};
+
+    power_on();
+    core_wait(200);
+
+    phase("reset values after power-on");
+    registers.errors[ERR_MEDIA_RESET] = 1'b1;
+    registers.errors_maybe = '0;
+    check_all_registers("power-on");
+    read_status(status);
+    if (status !== 32'h0) begin
+      fail($sformatf("STATUS reads %h after power-on", status));
+    end
+    fence(400, "first fence");
+    clear_errors();
+    cfg_check(REG_ERR_STATUS);
+
+    phase("every register written and read back");
+    foreach (patterns[index]) begin
+      cfg_write(REG_CTRL, patterns[index] & 32'hffff_fffd);
+      cfg_write(REG_AGE_LIMIT, patterns[index]);
+      cfg_write(REG_AGE_PRESCALE, patterns[index]);
+      cfg_write(REG_IRQ_ENABLE, patterns[index] & 32'hffff_ffef);
+      check_all_registers("pattern");
+    end
+    cfg_write(REG_IRQ_ENABLE, 32'h0);
+    cfg_write(REG_ID, 32'h0);
+    cfg_write(REG_STATUS, 32'hffff_ffff);
+    check_all_registers("writes to read-only registers");
+    cfg_read(REG_ID | 12'h003, data, response);
+    if (data !== 32'h5743_4201 || response !== 2'b00) begin
+      fail($sformatf("ID at byte offset 3 reads %h with response %b", data, response));
+    end
+
+    phase("byte strobes");
+    cfg_write(REG_AGE_PRESCALE, 32'h0000_1234);
+    cfg_write(REG_AGE_PRESCALE, 32'h0000_ab00, 4'b0010);
+    cfg_check(REG_AGE_PRESCALE);
+    cfg_write(REG_AGE_PRESCALE, 32'hffff_ffcd, 4'b0001);
+    cfg_check(REG_AGE_PRESCALE);
+    cfg_write(REG_AGE_PRESCALE, 32'hffff_ffff, 4'b1100);
+    cfg_write(REG_AGE_PRESCALE, 32'h0, 4'b0000);
+    cfg_check(REG_AGE_PRESCALE);
+    cfg_write(REG_AGE_LIMIT, 32'h0000_0011);
+    cfg_write(REG_AGE_LIMIT, 32'hffff_ff00, 4'b1110);
+    cfg_check(REG_AGE_LIMIT);
+    cfg_write(REG_IRQ_ENABLE, 32'hffff_ff00, 4'b1110);
+    cfg_write(REG_IRQ_ENABLE, 32'h0000_0003, 4'b0001);
+    cfg_check(REG_IRQ_ENABLE);
+    cfg_write(REG_CTRL, 32'h0000_0006, 4'b0000);
+    core_wait(40);
+    cfg_check(REG_CTRL);
+    cfg_check(REG_ERR_STATUS);
+
+    phase("undefined offsets answer SLVERR");
+    foreach (undefined[index]) begin
+      cfg_write(undefined[index], 32'hffff_ffff);
+      cfg_check(undefined[index]);
+    end
+    check_all_registers("after SLVERR accesses");
+
+    phase("W1C bits and the interrupt");
+    cfg_write(REG_IRQ_ENABLE, 32'h0);
+    cfg_write(REG_CTRL, 32'h1);
+    flush(400, "flush of an empty directory");
+    void'(push_write({random_block(), 2'b10}, 2'b01));
+    wait_writes(100, "framing error");
+    registers.errors[ERR_WR_FRAMING] = 1'b1;
+    core_wait(20);
+    cfg_check(REG_ERR_STATUS);
+    check_irq(1'b0, "all interrupts masked");
+    cfg_write(REG_IRQ_ENABLE, 32'h10);
+    check_irq(1'b1, "FLUSH_DONE enabled");
+    cfg_write(REG_ERR_STATUS, 32'h18, 4'b0000);
+    cfg_check(REG_ERR_STATUS);
+    cfg_write(REG_ERR_STATUS, 32'h08);
+    cfg_check(REG_ERR_STATUS);
+    check_irq(1'b1, "FLUSH_DONE still set");
+    cfg_write(REG_IRQ_ENABLE, 32'h08);
+    check_irq(1'b0, "only WR_FRAMING enabled, and it is clear");
+    cfg_write(REG_IRQ_ENABLE, 32'h10);
+    check_irq(1'b1, "FLUSH_DONE enabled again");
+    cfg_write(REG_ERR_STATUS, 32'h10);
+    check_irq(1'b0, "FLUSH_DONE cleared");
+    cfg_check(REG_ERR_STATUS);
+
+    phase("write and read in the same cycle");
+    cfg_write(REG_AGE_LIMIT, 32'h22);
+    cfg_write_and_read(REG_AGE_LIMIT, 32'h33, REG_AGE_LIMIT);
+    cfg_check(REG_AGE_LIMIT);
+    cfg_write_and_read(REG_IRQ_ENABLE, 32'h1f, REG_IRQ_ENABLE);
+    cfg_write_and_read(REG_IRQ_ENABLE, 32'h00, REG_AGE_PRESCALE);
+    cfg_check(REG_IRQ_ENABLE);
+
+    phase("responses held until the master takes them");
+    cfg_step();
+    cfg_bready = 1'b0;
+    cfg_rready = 1'b0;
+    cfg_step();
+    cfg_write_present(REG_AGE_LIMIT, 32'h44, 4'hf, accepted);
+    void'(registers.write(REG_AGE_LIMIT, 32'h44, 4'hf));
+    cfg_step();
+    cfg_awaddr = REG_AGE_PRESCALE;
+    cfg_wdata = 32'h55;
+    cfg_arvalid = 1'b1;
+    cfg_araddr = REG_AGE_LIMIT;
+    #0.01;
+    if (cfg_awready !== 1'b0 || cfg_wready !== 1'b0) begin
+      fail("a second write was taken while the first response waited");
+    end
+    if (cfg_arready !== 1'b1) begin
+      fail("a read was refused while only a write response waited");
+    end
+    cfg_step();
+    cfg_arvalid = 1'b0;
+    repeat (4) begin
+      #0.01;
+      if (cfg_bvalid !== 1'b1 || cfg_rvalid !== 1'b1) begin
+        fail("a response fell before the master took it");
+      end
+      if (cfg_awready !== 1'b0 || cfg_wready !== 1'b0) begin
+        fail("write ready high while a write response waits");
+      end
+      if (cfg_rdata !== 32'h44) begin
+        fail($sformatf("held read data is %h, expected 44", cfg_rdata));
+      end
+      cfg_step();
+    end
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_bready = 1'b1;
+    cfg_rready = 1'b1;
+    repeat (2) cfg_step();
+    check_all_registers("after held responses");
+
+    phase("STATUS while entries gather, blocks wait and a fence and a flush are outstanding");
+    cfg_write(REG_CTRL, 32'h0);
+    flush(400, "flush before the STATUS checks");
+    wait_egress_quiet(60, 2000, "flush before the STATUS checks");
+    read_status(status);
+    if (status !== 32'h0) begin
+      fail($sformatf("STATUS reads %h with the block idle and empty", status));
+    end
+    for (int index = 0; index < 3; index++) begin
+      push_block(random_block(), 4'b0101);
+    end
+    wait_writes(200, "partial blocks");
+    core_wait(20);
+    read_status(status);
+    if (status !== 32'h0003_0000) begin
+      fail($sformatf("STATUS reads %h with three partial blocks, expected 00030000", status));
+    end
+    exhaust_credits(random_block());
+    for (int index = 0; index < 8; index++) begin
+      push_block(random_block());
+    end
+    wait_writes(1000, "blocks behind held credits");
+    core_wait(200);
+    fence_request = 1'b1;
+    core_wait(60);
+    read_status(status);
+    if (status[11:8] != 8 || status[1] !== 1'b1 || status[23:16] != 11) begin
+      fail($sformatf("STATUS reads %h with 8 blocks held, a fence and 3 partial blocks", status));
+    end
+    cfg_write(REG_CTRL, 32'h2);
+    read_status(status);
+    if (status[0] !== 1'b1) begin
+      fail("FLUSH_BUSY not set after a flush write with the FIFO full");
+    end
+    core_wait(400);
+    read_status(status);
+    if (status[0] !== 1'b1) begin
+      fail("FLUSH_BUSY fell while the flushed blocks could not enter the full FIFO");
+    end
+    release_credits();
+    begin
+      int count;
+      count = 0;
+      do begin
+        read_status(status);
+        count++;
+      end while ((status[0] || status[1]) && count < 400);
+    end
+    if (status[0] || status[1]) begin
+      fail($sformatf("STATUS reads %h long after the credits came home", status));
+    end
+    registers.errors[ERR_FLUSH_DONE] = 1'b1;
+
+    drain_and_check("regs end");
+    check_errors("regs end");
+  endtask
+
+  // Error run
+  task automatic test_errors();
+    block_t    base;
+    block_t    injected;
+    block_t    trigger;
+    int        set;
+    bit [31:0] status;
+    longint    sent_before;
+
+    start_run();
+    cfg_write(REG_CTRL, 32'h0);
+    base = random_block();
+    credit_mode = CREDITS_PROMPT;
+
+    phase("write framing errors: last on a first beat, last missing on a second beat");
+    void'(push_write({base, 2'b00}, 2'b01));
+    void'(push_write({base, 2'b01}));
+    wait_writes(100, "framing error");
+    registers.errors[ERR_WR_FRAMING] = 1'b1;
+    check_errors("last on a first beat");
+    clear_errors();
+    void'(push_write({base, 2'b10}, 2'b10));
+    void'(push_write({base, 2'b11}));
+    wait_writes(100, "framing error");
+    registers.errors[ERR_WR_FRAMING] = 1'b1;
+    check_errors("last missing on a second beat");
+    clear_errors();
+    push_snoop({base, 2'b00});
+    push_snoop({base, 2'b10});
+    wait_snoops(200, "snoops of the framed lines");
+    fence(2000, "fence after framing errors");
+
+    phase("credit beyond MEDIA_CREDITS with the counter full");
+    credits_extra = 1;
+    core_wait(40);
+    check_errors("credit beyond the limit");
+    clear_errors();
+
+    phase("credit for a line sent before a media reset (R9)");
+    exhaust_credits(base + 16);
+    reset_media(5);
+    registers.errors[ERR_MEDIA_RESET] = 1'b1;
+    core_wait(60);
+    memory.allow_drop();
+    credits_extra = 1;
+    core_wait(40);
+    check_errors("stale credit after a media reset");
+    clear_errors();
+    fence(2000, "fence after the media reset");
+
+    phase("counter stays at MEDIA_CREDITS: 34 one-line blocks with credits held");
+    credit_mode = CREDITS_HOLD;
+    sent_before = egress_blocks;
+    for (int index = 0; index < 34; index++) begin
+      void'(push_write({base + BLOCK_BITS'(64 + index * 3), 2'b01}));
+    end
+    wait_writes(1000, "one-line blocks");
+    core_wait(40);
+    cfg_write(REG_CTRL, 32'h2);
+    core_wait(1000);
+    if (egress_blocks - sent_before != MEDIA_CREDITS) begin
+      fail($sformatf("%0d one-line blocks sent on a full counter of %0d credits", egress_blocks - sent_before,
+                     MEDIA_CREDITS));
+    end
+    release_credits();
+    core_wait(300);
+    registers.errors[ERR_FLUSH_DONE] = 1'b1;
+    check_errors("after the held one-line blocks");
+    clear_errors();
+
+    phase("tag parity error with a fence pending");
+    exhaust_credits(base + 256);
+    push_block(base + 300);
+    wait_writes(200, "block held in the FIFO");
+    core_wait(100);
+    fence_request = 1'b1;
+    core_wait(80);
+    fatal_expected = 1'b1;
+    set = reachable_set(int'(random.below(SETS)));
+    injected = block_in_set(set, random_block());
+    trigger = block_in_set(set, injected + 1);
+    cfg_write(REG_CTRL, 32'h4);
+    void'(push_write({injected, 2'b00}));
+    wait_writes(100, "line with a bad tag");
+    core_wait(10);
+    cfg_write(REG_CTRL, 32'h0);
+    core_wait(10);
+    void'(push_write({trigger, 2'b01}));
+    wait_writes(100, "lookup of the bad set");
+    memory.allow_drop();
+    core_wait(40);
+    memory.allow_drop();
+    fatal_settled = 1'b1;
+    responses_forbidden = 1'b1;
+    if (fence_pending) begin
+      fail("a pending fence did not complete at the fatal parity error");
+    end else if (fence_last_error !== 1'b1) begin
+      fail("the fence pending at the fatal parity error completed without error");
+    end
+    registers.errors[ERR_TAG_PARITY] = 1'b1;
+    check_errors("tag parity");
+    read_status(status);
+    if (status[2] !== 1'b1) begin
+      fail("STATUS.FATAL not set after a tag parity error");
+    end
+    cfg_write(REG_CTRL, 32'h2);
+    release_credits();
+    core_wait(400);
+    if (block_sent_at.exists(injected)) begin
+      fail("the block with the bad tag was sent");
+    end
+
+    phase("core reset leaves the fatal state");
+    fatal_expected = 1'b0;
+    reset_core(6, 1'b1, {injected, 2'b00});
+    core_wait(20);
+    check_first_accesses("core reset after the fatal state");
+    read_status(status);
+    if (status[2] !== 1'b0) begin
+      fail("STATUS.FATAL still set after a core reset");
+    end
+    wait_snoops(200, "snoop after the fatal state");
+    fence(2000, "fence after the fatal state");
+    for (int index = 0; index < 20; index++) begin
+      push_block(base + BLOCK_BITS'(500 + index), 4'(random.range(1, 15)));
+    end
+    credit_mode = CREDITS_RANDOM;
+
+    drain_and_check("errors end");
+    registers.errors_maybe[ERR_CREDIT_OVERFLOW] = 1'b0;
+    check_errors("errors end");
+  endtask
+
+  // The write, snoop and fence held through a core reset go at edge 4
+  task automatic check_first_accesses(string what);
+    longint expected;
+    expected = core_reset_rise + 4;
+    phase($sformatf("%s: first write beat, snoop and fence at edges %0d, %0d and %0d after the pin rose", what,
+                    first_write_cycle - core_reset_rise, first_snoop_cycle - core_reset_rise,
+                    first_fence_cycle - core_reset_rise));
+    if (first_write_wanted || first_write_cycle != expected) begin
+      fail($sformatf("%s: first write beat at edge %0d after the pin rose, expected 4", what,
+                     first_write_cycle - core_reset_rise));
+    end
+    if (first_snoop_wanted || first_snoop_cycle != expected) begin
+      fail($sformatf("%s: first snoop at edge %0d after the pin rose, expected 4", what,
+                     first_snoop_cycle - core_reset_rise));
+    end
+    if (first_fence_wanted || first_fence_cycle != expected) begin
+      fail($sformatf("%s: first fence at edge %0d after the pin rose, expected 4", what,
+                     first_fence_cycle - core_reset_rise));
+    end
+    first_write_wanted = 1'b0;
+    first_snoop_wanted = 1'b0;
+    first_fence_wanted = 1'b0;
+  endtask
+
+  // Core reset run
+  task automatic test_reset_core();
+    block_t base;
+    line_t  line;
+    bit [31:0] status;
+
+    start_run();
+    cfg_write(REG_AGE_LIMIT, 32'd4);
+    cfg_write(REG_AGE_PRESCALE, 32'd32);
+    base = random_block();
+    credit_mode = CREDITS_RANDOM;
+
+    for (int round = 0; round < 3; round++) begin
+      phase($sformatf("traffic before core reset %0d", round + 1));
+      exhaust_credits(base + BLOCK_BITS'(round * 1000));
+      for (int index = 0; index < 40; index++) begin
+        push_block(base + BLOCK_BITS'(round * 1000 + 100 + index), index % 5 == 0 ? 4'(random.range(1, 14)) : 4'hf);
+      end
+      for (int index = 0; index < 30; index++) begin
+        push_snoop({base + BLOCK_BITS'(round * 1000 + 100 + index), 2'(index % 4)});
+      end
+      core_wait(300);
+      line = {base + BLOCK_BITS'(round * 1000 + 100), 2'b00};
+      release_credits();
+      credit_mode = CREDITS_RANDOM;
+      wait_until_egress(2000, "egress before the core reset");
+      phase($sformatf("core reset %0d in mid-egress, with a write, a snoop and a fence waiting", round + 1));
+      reset_core(4 + round * 3, 1'b1, line);
+      core_wait(10);
+      check_first_accesses($sformatf("core reset %0d", round + 1));
+      wait_snoops(2000, "snoops after the core reset");
+      fence(4000, "fence after the core reset");
+      wait_writes(6000, "traffic after the core reset");
+    end
+
+    phase("core reset while a fence request to the media side is raised, then a new fence");
+    exhaust_credits(base + BLOCK_BITS'(5000));
+    push_block(base + BLOCK_BITS'(5100));
+    push_block(base + BLOCK_BITS'(5101));
+    wait_writes(1000, "blocks behind held credits");
+    core_wait(100);
+    fence_request = 1'b1;
+    core_wait(150);
+    if (!fence_pending) begin
+      fail("fence done while its blocks waited for credits");
+    end
+    reset_core(5);
+    core_wait(20);
+    for (int index = 0; index < 4; index++) begin
+      push_block(base + BLOCK_BITS'(5200 + index));
+    end
+    core_wait(100);
+    release_credits();
+    core_wait(200);
+    fence(4000, "fence after a core reset that cut a raised fence request");
+    wait_writes(2000, "writes after a core reset that cut a raised fence request");
+    credit_mode = CREDITS_RANDOM;
+
+    phase("core reset while idle, then a write and a snoop of one line at edge 4");
+    drain_and_check("before the idle core reset");
+    line = {random_block(), 2'b01};
+    reset_core(5, 1'b1, line);
+    core_wait(10);
+    check_first_accesses("idle core reset");
+    wait_snoops(200, "snoop after the idle core reset");
+    fence(2000, "fence after the idle core reset");
+    core_wait(40);
+    read_status(status);
+    if (status[23:16] != 0 && status[23:16] != 1) begin
+      fail($sformatf("ENTRIES_USED is %0d after a core reset and one write", status[23:16]));
+    end
+
+    drain_and_check("reset_core end");
+    check_errors("reset_core end");
+  endtask
+
+  // Register reset run
+  task automatic test_reset_cfg();
+    block_t    base;
+    bit        write_accepted;
+    bit        read_accepted;
+    longint    write_edge;
+    longint    read_edge;
+    longint    address_edge;
+    longint    data_edge;
+    longint    lines_before;
+    bit [31:0] status;
+
+    start_run();
+    base = random_block();
+    cfg_write(REG_CTRL, 32'h0);
+    cfg_write(REG_AGE_LIMIT, 32'd5);
+    cfg_write(REG_AGE_PRESCALE, 32'd100);
+    cfg_write(REG_IRQ_ENABLE, 32'h1f);
+
+    phase("partial blocks gathering and a flush held by missing credits");
+    for (int index = 0; index < 12; index++) begin
+      push_block(base + BLOCK_BITS'(index * 5), 4'(random.range(1, 14)));
+    end
+    wait_writes(1000, "partial blocks");
+    exhaust_credits(base + 200);
+    for (int index = 0; index < 8; index++) begin
+      push_block(base + BLOCK_BITS'(300 + index));
+    end
+    wait_writes(1000, "blocks to fill the FIFO");
+    core_wait(100);
+    cfg_write(REG_CTRL, 32'h2);
+
+    phase("register reset in mid-traffic, with a write and a read held through it");
+    for (int index = 0; index < 40; index++) begin
+      push_block(base + BLOCK_BITS'(400 + index));
+    end
+    for (int index = 0; index < 20; index++) begin
+      push_snoop({base + BLOCK_BITS'(index * 5), 2'(index % 4)});
+    end
+    lines_before = lines_accepted;
+    cfg_step();
+    rst_cfg_n = 1'b0;
+    cfg_reset_fall = cfg_cycle;
+    cfg_awvalid = 1'b1;
+    cfg_awaddr = REG_AGE_LIMIT;
+    cfg_wvalid = 1'b1;
+    cfg_wdata = 32'd1;
+    cfg_wstrb = 4'hf;
+    cfg_arvalid = 1'b1;
+    cfg_araddr = REG_IRQ_ENABLE;
+    repeat (6) cfg_step();
+    rst_cfg_n = 1'b1;
+    cfg_reset_rise = cfg_cycle;
+    registers.reset();
+    write_accepted = 1'b0;
+    read_accepted = 1'b0;
+    address_edge = 0;
+    data_edge = 0;
+    for (int count = 0; count < 20 && !(write_accepted && read_accepted); count++) begin
+      #0.01;
+      if (cfg_awvalid && cfg_awready === 1'b1) begin
+        address_edge = cfg_cycle + 1 - cfg_reset_rise;
+      end
+      if (cfg_wvalid && cfg_wready === 1'b1) begin
+        data_edge = cfg_cycle + 1 - cfg_reset_rise;
+      end
+      if (!write_accepted && address_edge > 0 && data_edge > 0) begin
+        write_accepted = 1'b1;
+        write_edge = address_edge > data_edge ? address_edge : data_edge;
+        void'(registers.write(REG_AGE_LIMIT, 32'd1, 4'hf));
+      end
+      if (!read_accepted && cfg_arready === 1'b1) begin
+        read_accepted = 1'b1;
+        read_edge = cfg_cycle + 1 - cfg_reset_rise;
+      end
+      cfg_step();
+      if (address_edge > 0) begin
+        cfg_awvalid = 1'b0;
+      end
+      if (data_edge > 0) begin
+        cfg_wvalid = 1'b0;
+      end
+      if (read_accepted) begin
+        cfg_arvalid = 1'b0;
+      end
+      if (write_accepted && write_edge == cfg_cycle - cfg_reset_rise && cfg_bvalid !== 1'b1) begin
+        fail("no write response at edge 1 after the first write after the register reset");
+      end
+      if (read_accepted && read_edge == cfg_cycle - cfg_reset_rise) begin
+        if (cfg_rvalid !== 1'b1 || cfg_rdata !== 32'h0) begin
+          fail($sformatf("first read after the register reset returned %b/%h, expected IRQ_ENABLE 0",
+                         cfg_rvalid, cfg_rdata));
+        end
+      end
+    end
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_arvalid = 1'b0;
+    if (!write_accepted || write_edge != 3 || !read_accepted || read_edge != 3) begin
+      fail($sformatf("first register write at edge %0d and read at edge %0d after the pin rose, expected 3",
+                     write_edge, read_edge));
+    end
+    phase($sformatf("first write and read after the register reset at edges %0d and %0d", write_edge,
+                    read_edge));
+    registers.errors_maybe = 5'h1f;
+    check_all_registers("after the register reset");
+    read_status(status);
+    if (status[0] !== 1'b1) begin
+      fail("FLUSH_BUSY no longer shows the flush after the register reset");
+    end
+    release_credits();
+    credit_mode = CREDITS_RANDOM;
+    if (lines_accepted == lines_before) begin
+      fail("the write port stopped during the register reset");
+    end
+
+    phase("flush goes on through the register reset");
+    begin
+      int count;
+      count = 0;
+      do begin
+        read_status(status);
+        count++;
+      end while (status[0] && count < 800);
+      if (status[0]) begin
+        fail("FLUSH_BUSY did not fall after the register reset");
+      end
+    end
+    registers.errors_maybe = '0;
+    registers.errors[ERR_FLUSH_DONE] = 1'b1;
+    cfg_check(REG_ERR_STATUS);
+
+    phase("the core works with the registers' new values");
+    cfg_write(REG_AGE_PRESCALE, 32'd32);
+    age_case(1, 32, "aging after the register reset");
+
+    drain_and_check("reset_cfg end");
+    check_errors("reset_cfg end");
+  endtask
+
+  // Media reset run
+  task automatic test_reset_media();
+    block_t base;
+    block_t block;
+    bit [31:0] status;
+
+    start_run();
+    cfg_write(REG_CTRL, 32'h0);
+    base = random_block();
+
+    phase("partial blocks gathering, full blocks behind held credits, a fence pending");
+    for (int index = 0; index < 10; index++) begin
+      push_block(base + BLOCK_BITS'(index * 3), 4'(random.range(1, 14)));
+    end
+    wait_writes(1000, "partial blocks");
+    for (int index = 0; index < 10; index++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (memory.written({base + BLOCK_BITS'(index * 3), 2'(slot)})) begin
+          memory.require({base + BLOCK_BITS'(index * 3), 2'(slot)});
+        end
+      end
+    end
+    exhaust_credits(base + 100);
+    for (int index = 0; index < 12; index++) begin
+      push_block(base + BLOCK_BITS'(200 + index));
+    end
+    core_wait(300);
+    fence_request = 1'b1;
+    core_wait(40);
+    release_credits();
+    credit_mode = CREDITS_RANDOM;
+    wait_until_egress(2000, "egress before the media reset");
+
+    phase("media reset in mid-block, with a credit at edge 3 after it");
+    media_step();
+    rst_media_n = 1'b0;
+    media_reset_fall = media_cycle;
+    note_media_reset();
+    repeat (5) media_step();
+    rst_media_n = 1'b1;
+    media_reset_rise = media_cycle;
+    credit_at_cycle = media_cycle + 2;
+    memory.allow_drop();
+    core_wait(80);
+    memory.allow_drop();
+    registers.errors[ERR_MEDIA_RESET] = 1'b1;
+    begin
+      int count;
+      count = 0;
+      while (fence_pending && count < 2000) begin
+        @(negedge clk_core);
+        count++;
+      end
+    end
+    if (fence_pending) begin
+      fail("the fence pending at the media reset did not complete");
+    end else if (fence_last_error !== 1'b1) begin
+      fail("the fence pending at the media reset completed without error");
+    end
+    check_errors("media reset with a credit at edge 3");
+    clear_errors();
+
+    phase("a block written after the reset is sent, and the next fence has no error");
+    block = base + BLOCK_BITS'(900);
+    push_block(block);
+    wait_writes(4000, "block after the media reset");
+    begin
+      longint cycles;
+      wait_sent(block, 0, 2000, "block after the media reset", cycles);
+    end
+    fence(4000, "fence after the media reset");
+
+    phase("media reset after a good fence with nothing published, then a fence without error");
+    wait_egress_quiet(40, 4000, "before the idle media reset");
+    reset_media(4);
+    core_wait(60);
+    registers.errors[ERR_MEDIA_RESET] = 1'b1;
+    check_errors("idle media reset");
+    clear_errors();
+    fence(2000, "fence after the idle media reset");
+    if (fence_last_error !== 1'b0) begin
+      fail("a fence after a media reset with nothing published since the last fence reported an error");
+    end
+
+    phase("media reset after a block was sent, then the next fence reports it");
+    block = base + BLOCK_BITS'(950);
+    push_block(block);
+    wait_writes(1000, "block before the second media reset");
+    begin
+      longint cycles;
+      wait_sent(block, 0, 2000, "block before the second media reset", cycles);
+    end
+    wait_egress_quiet(40, 4000, "before the second media reset");
+    reset_media(4);
+    core_wait(60);
+    registers.errors[ERR_MEDIA_RESET] = 1'b1;
+    check_errors("media reset after a sent block");
+    clear_errors();
+    fence(2000, "fence after the second media reset");
+    if (fence_last_error !== 1'b1) begin
+      fail("the first fence after a media reset that followed a sent block completed without error");
+    end
+    fence(2000, "second fence after the media reset");
+
+    phase("media reset while blocks are read out");
+    for (int round = 0; round < 3; round++) begin
+      credit_mode = CREDITS_PROMPT;
+      for (int index = 0; index < 24; index++) begin
+        push_block(base + BLOCK_BITS'(1000 + round * 100 + index));
+      end
+      wait_until_accepted(next_sequence - 40, 2000, "stream before the media reset");
+      core_wait(int'(random.below(8)));
+      reset_media(3 + round);
+      core_wait(60);
+      memory.allow_drop();
+      wait_writes(4000, "stream after the media reset");
+      core_wait(100);
+      memory.allow_drop();
+      registers.errors[ERR_MEDIA_RESET] = 1'b1;
+      fence(4000, "fence after a media reset in mid-read-out");
+      if (fence_last_error !== 1'b1) begin
+        fail("the fence after a media reset in a stream completed without error");
+      end
+      fence(4000, "second fence after a media reset in mid-read-out");
+    end
+    check_errors("media resets in mid-read-out");
+    clear_errors();
+
+    phase("gathering blocks kept through the media resets are sent");
+    drain_and_check("reset_media end");
+    check_errors("reset_media end");
+  endtask
+
+  // Run selection
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    begin
+      int period_ps;
+      period_ps = int'(period_ns * 1000.0);
+      core_high_ns = real'(period_ps / 2) / 1000.0;
+      core_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    end
+    random = new(64'(seed) * 64'd1_000_003 + 64'(test_name.len()));
+    memory = new();
+    find_reachable_sets();
+    credits = new(MEDIA_CREDITS);
+    registers = new();
+    media_offset_ns = 0.1 + real'(random.below(900)) / 1000.0;
+    begin
+      int offset_ps;
+      if ($value$plusargs("media_offset_ps=%d", offset_ps)) begin
+        media_offset_ns = real'(offset_ps) / 1000.0;
+      end
+    end
+    cycle_limit = 60000;
+    $display("[%0t] %s: seed %0d, clk_core %0.3f ns, clk_media offset %0.3f ns", $time, test_name, seed,
+             period_ns, media_offset_ns);
+    case (test_name)
+      "workload": test_workload();
+      "snoop": test_snoop();
+      "fence_flush": test_fence_flush();
+      "age": test_age();
+      "conflict": test_conflict();
+      "stride": test_stride();
+      "regs": test_regs();
+      "errors": test_errors();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_media": test_reset_media();
+      "ordering": test_ordering();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    wait (clocks_running);
+    while (core_cycle < cycle_limit && failures < 500) begin
+      #100;
+    end
+    if (failures < 500) begin
+      fail($sformatf("watchdog: run not finished after %0d core cycles", cycle_limit));
+    end
+    finish_run();
+  end
+
+endmodule
