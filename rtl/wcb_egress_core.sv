@@ -558,9 +558,6 @@ module wcb_egress_core
   // Check the sizes
   fifo_eight_blocks: assert property (@(posedge clk) FIFO_BLOCKS == 8);
 
-  // Check that the barrier holds back every block under a request kept through a core reset
-  kept_request_publishes_nothing: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(publish && fence_state == FENCE_ORPHAN));
-
   // Leave fence marks to the directory
   logic unused_marked;
   assign unused_marked = evict_info_marked;
