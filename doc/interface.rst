@@ -486,8 +486,11 @@ Register port
 The registers are 32 bits wide at word offsets of a 12-bit byte address. Address
 bits 1:0 are ignored. One write and one read can be in flight at once.
 
-* A write is accepted when cfg_awvalid and cfg_wvalid are both high. cfg_awready
-  and cfg_wready are high together, only in such a cycle, and never while a write
+* The write address and the write data are taken on their own handshakes, in one
+  cycle or in either order. cfg_awready and cfg_wready are driven by flops and do
+  not follow the valids. A channel that is taken first is held, and its ready
+  stays low until the other channel has been taken. The write is accepted at the
+  edge at which the second channel is taken, and both readies are low while its
   response waits. cfg_bvalid rises at edge 1 and holds until cfg_bready.
 * A read is accepted on cfg_arvalid and cfg_arready. cfg_rvalid rises at edge 1
   and holds with its data until cfg_rready. cfg_arready is high whenever no read
@@ -501,7 +504,8 @@ bits 1:0 are ignored. One write and one read can be in flight at once.
 * cfg_irq is a registered OR of ERR_STATUS and IRQ_ENABLE, so it follows a change of
   either at the next clk_cfg edge.
 
-A write takes effect at its acceptance edge. The core sees a new register value at
+A write takes effect at its acceptance edge, so a read accepted at the same edge
+returns the value from before the write. The core sees a new register value at
 its next edge, because the two clocks are timed together. A core event reaches
 ERR_STATUS at the single clk_cfg edge that samples it. CREDIT_OVERFLOW crosses from
 clk_media through a two-flop synchronizer and is set a few clk_cfg cycles after the

@@ -215,6 +215,10 @@ module wcb
   logic [SET_BITS-1:0]  snp_req_set;
   logic [7:0]           snp_req_id;
   logic                 snp_req_take;
+  logic                 snp_req_passed;
+  logic                 pass_valid;
+  logic [LINE_BITS-1:0] pass_line;
+  logic [1:0]           pass_id;
   logic                 rsp_valid;
   logic                 rsp_hit;
   logic                 rsp_last;
@@ -236,7 +240,11 @@ module wcb
     .snp_req_line     (snp_req_line),
     .snp_req_set      (snp_req_set),
     .snp_req_id       (snp_req_id),
+    .snp_req_passed   (snp_req_passed),
     .snp_req_take     (snp_req_take),
+    .pass_valid       (pass_valid),
+    .pass_line        (pass_line),
+    .pass_id          (pass_id),
     .rsp_valid        (rsp_valid),
     .rsp_hit          (rsp_hit),
     .rsp_last         (rsp_last),
@@ -302,6 +310,9 @@ module wcb
   logic                    snoop_lookup_hit;
   logic [1:0]              snoop_lookup_way;
   logic [3:0]              snoop_write_pending;
+  logic [1:0]              snoop_request_quadrant;
+  logic [1:0]              snoop_request_slot;
+  logic                    snoop_queue_ahead;
   logic                    snoop_result_valid;
   logic                    snoop_result_hit;
   logic [7:0]              snoop_result_id;
@@ -345,7 +356,11 @@ module wcb
     .snp_req_line           (snp_req_line),
     .snp_req_set            (snp_req_set),
     .snp_req_id             (snp_req_id),
+    .snp_req_passed         (snp_req_passed),
     .snp_req_take           (snp_req_take),
+    .pass_valid             (pass_valid),
+    .pass_line              (pass_line),
+    .pass_id                (pass_id),
     .evict_ready            (evict_ready),
     .evict_start            (evict_start),
     .evict_info_valid       (evict_info_valid),
@@ -387,6 +402,9 @@ module wcb
     .snoop_lookup_hit       (snoop_lookup_hit),
     .snoop_lookup_way       (snoop_lookup_way),
     .snoop_write_pending    (snoop_write_pending),
+    .snoop_request_quadrant (snoop_request_quadrant),
+    .snoop_request_slot     (snoop_request_slot),
+    .snoop_queue_ahead      (snoop_queue_ahead),
     .snoop_result_valid     (snoop_result_valid),
     .snoop_result_hit       (snoop_result_hit),
     .snoop_result_id        (snoop_result_id),
@@ -423,6 +441,9 @@ module wcb
     .snoop_lookup_hit       (snoop_lookup_hit),
     .snoop_lookup_way       (snoop_lookup_way),
     .snoop_write_pending    (snoop_write_pending),
+    .snoop_request_quadrant (snoop_request_quadrant),
+    .snoop_request_slot     (snoop_request_slot),
+    .snoop_queue_ahead      (snoop_queue_ahead),
     .snoop_result_valid     (snoop_result_valid),
     .snoop_result_hit       (snoop_result_hit),
     .snoop_result_id        (snoop_result_id),

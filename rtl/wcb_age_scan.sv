@@ -285,6 +285,7 @@ module wcb_age_scan
   logic [SET_BITS-1:0]      visit_set;
   logic [3:0]               visit_gathering;
   logic [STAMP_BITS-1:0]    visit_stamp [4];
+  logic [STAMP_BITS-1:0]    visit_tick;
   logic [6:0]               age_limit;
 
   assign pass_start = ~pass_active & (age_request | fence_request | flush_request);
@@ -329,8 +330,12 @@ module wcb_age_scan
     end
   end
 
+  // Copy the tick count for the visit
+  // The count fans out to every stamp, so the visit compares against its own
+  // copy, which holds the value that the count takes at this edge.
   always_ff @(posedge clk_scan) begin
     visit_set <= pass_set;
+    visit_tick <= tick_count + STAMP_BITS'(tick_next);
     visit_gathering <= sweep_gathering;
     for (int way = 0; way < 4; way++) begin
       visit_stamp[way] <= stamp[{pass_set, 2'(way)}];
@@ -345,7 +350,7 @@ module wcb_age_scan
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      visit_old[way] = visit_age & cfg_age_en & ((tick_count - visit_stamp[way]) >= {1'b0, age_limit});
+      visit_old[way] = visit_age & cfg_age_en & ((visit_tick - visit_stamp[way]) >= {1'b0, age_limit});
     end
   end
 

@@ -29,6 +29,9 @@ module wcb_bank_sched
   input  logic                     snoop_lookup_hit,
   input  logic [1:0]               snoop_lookup_way,
   output logic [3:0]               snoop_write_pending,
+  input  logic [1:0]               snoop_request_quadrant,
+  input  logic [1:0]               snoop_request_slot,
+  output logic                     snoop_queue_ahead,
 
   // snoop result, from the directory's D2 registers
   input  logic                     snoop_result_valid,
@@ -143,6 +146,16 @@ module wcb_bank_sched
     end
   end
 
+  // Find queued writes on the macro of the snoop in D0
+  always_comb begin
+    snoop_queue_ahead = 1'b0;
+    for (int id = 0; id < INGRESS_LINES; id++) begin
+      if (queue_valid[id] && queue_set[id][1:0] == snoop_request_quadrant && queue_slot[id] == snoop_request_slot) begin
+        snoop_queue_ahead = 1'b1;
+      end
+    end
+  end
+
   // Eviction block queue, head first
   logic [1:0]               block_valid;
   logic [ENTRY_BITS-1:0]    block_entry_q [2];
@@ -198,10 +211,27 @@ module wcb_bank_sched
   // Pick an eviction beat
   // Without priority the eviction keeps off the head write's macro, even when
   // that write is itself held this cycle.
+  // The head's macro is matched per queue place first and then selected, so
+  // the head pointer does not pass through the compare.
+  logic [3:0]               queue_on_slot [INGRESS_LINES];
+  logic [3:0]               place_on_slot;
+  logic [3:0]               head_on_slot;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int id = 0; id < INGRESS_LINES; id++) begin
+        queue_on_slot[id][s] = (queue_set[id][1:0] == evict_quadrant) & (queue_slot[id] == 2'(s));
+      end
+      place_on_slot[s] = place_valid & (place_id == head_pointer) & (place_set[1:0] == evict_quadrant)
+                       & (place_slot == 2'(s));
+      head_on_slot[s] = head_from_queue ? queue_on_slot[head_pointer][s] : place_on_slot[s];
+    end
+  end
+
   always_comb begin
     for (int index = 0; index < 8; index++) begin
       evict_available[index] = evict_candidate[index] & ~reserved[evict_quadrant][index / 2]
-                             & (evict_aged | ~(head_valid & head_quadrant == evict_quadrant & head_slot == 2'(index / 2)));
+                             & (evict_aged | ~head_on_slot[index / 2]);
     end
   end
 
@@ -214,22 +244,35 @@ module wcb_bank_sched
     end
   end
 
+  // Isolate the picked beat without encoding it first
+  logic [7:0]               evict_first;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      evict_first[index] = evict_available[index] & ((evict_available & ((8'd1 << index) - 8'd1)) == 8'h00);
+    end
+  end
+
   // Find the last beat
   logic                     one_left;
 
   assign one_left = (block_remaining[0] & (block_remaining[0] - 8'd1)) == 8'h00;
   assign evict_go = |evict_available;
-  assign evict_remaining_next = block_remaining[0] & ~(8'(evict_go) << evict_pick);
+  assign evict_remaining_next = block_remaining[0] & ~evict_first;
   assign evict_last = evict_go & one_left;
   assign block_pop = evict_last;
 
   // Count cycles that a beat waits for a macro
+  // The write count runs a cycle behind on a registered wait flag, so the
+  // grant does not reach the counter, and its limit is one less to match.
   logic [WAIT_BITS-1:0]     write_wait;
+  logic                     write_waited;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       evict_wait <= '0;
       write_wait <= '0;
+      write_waited <= 1'b0;
     end
     else begin
       if (evict_go || evict_candidate == 8'h00) begin
@@ -238,7 +281,8 @@ module wcb_bank_sched
       else if (evict_wait != '1) begin
         evict_wait <= evict_wait + 1'b1;
       end
-      if (write_go || !head_valid) begin
+      write_waited <= head_valid & ~write_go;
+      if (!write_waited) begin
         write_wait <= '0;
       end
       else if (write_wait != '1) begin
@@ -252,7 +296,8 @@ module wcb_bank_sched
       starved <= 1'b0;
     end
     else begin
-      starved <= (evict_wait >= WAIT_BITS'(STARVE_LIMIT)) | (write_wait >= WAIT_BITS'(STARVE_LIMIT));
+      starved <= (evict_wait >= WAIT_BITS'(STARVE_LIMIT))
+               | (write_waited & (write_wait >= WAIT_BITS'(STARVE_LIMIT - 1)));
     end
   end
 

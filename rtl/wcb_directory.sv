@@ -26,7 +26,11 @@ module wcb_directory
   input  logic [LINE_BITS-1:0]     snp_req_line,
   input  logic [SET_BITS-1:0]      snp_req_set,
   input  logic [7:0]               snp_req_id,
+  input  logic                     snp_req_passed,
   output logic                     snp_req_take,
+  output logic                     pass_valid,
+  output logic [LINE_BITS-1:0]     pass_line,
+  output logic [1:0]               pass_id,
 
   // egress
   input  logic                     evict_ready,
@@ -74,6 +78,9 @@ module wcb_directory
   output logic                     snoop_lookup_hit,
   output logic [1:0]               snoop_lookup_way,
   input  logic [3:0]               snoop_write_pending,
+  output logic [1:0]               snoop_request_quadrant,
+  output logic [1:0]               snoop_request_slot,
+  input  logic                     snoop_queue_ahead,
   output logic                     snoop_result_valid,
   output logic                     snoop_result_hit,
   output logic [7:0]               snoop_result_id,
@@ -90,6 +97,7 @@ module wcb_directory
 );
 
   localparam int STARVE_LIMIT = 16;
+  localparam int YIELD_LIMIT = 8;
 
   typedef enum logic [1:0] {
     STATE_INVALID,
@@ -124,6 +132,7 @@ module wcb_directory
   logic [1:0]               d1_slot;
   logic [7:0]               d1_id;
   logic [1:0]               d1_way;
+  logic                     d1_passed;
 
   logic                     d2_valid;
   request_kind_t            d2_kind;
@@ -141,7 +150,6 @@ module wcb_directory
   logic [STAMP_BITS-1:0]    d2_age [4];
 
   logic                     d3_allocate;
-  logic [SET_BITS-1:0]      d3_set;
   logic [1:0]               d3_way;
   logic [BLOCK_BITS-1:0]    d3_block;
 
@@ -155,6 +163,7 @@ module wcb_directory
   logic                     d2_readout;
   logic                     d2_snoop;
   logic                     d2_updates;
+  logic                     d2_placing;
 
   assign d2_live = d2_valid & ~fatal_q;
   assign d2_write = d2_live & (d2_kind == KIND_WRITE);
@@ -165,6 +174,7 @@ module wcb_directory
   assign d2_readout = d2_valid & (d2_kind == KIND_READOUT);
   assign d2_snoop = d2_live & (d2_kind == KIND_SNOOP);
   assign d2_updates = d2_allocate | d2_merge | (d2_readout & ~fatal_q);
+  assign d2_placing = d2_allocate | d2_merge;
 
   // Release an entry
   // A snoop that may hit the entry and still has beats to read holds the
@@ -173,9 +183,12 @@ module wcb_directory
   logic                     release_fire;
   logic [4:0]               release_wait;
   logic                     hold_snoops;
+  logic [SET_BITS-1:0]      snoop_d1_set;
+  logic                     snoop_d2_hit;
+  logic [ENTRY_BITS-1:0]    snoop_d2_entry;
 
-  assign release_ready = ~(d1_valid & (d1_kind == KIND_SNOOP) & (d1_set == release_entry[6:2]))
-                       & ~(d2_snoop & d2_hit & ({d2_set, d2_way} == release_entry))
+  assign release_ready = ~(d1_valid & (d1_kind == KIND_SNOOP) & (snoop_d1_set == release_entry[6:2]))
+                       & ~(snoop_d2_hit & ~fatal_q & (snoop_d2_entry == release_entry))
                        & ~(snoop_busy_valid & (snoop_busy_entry == release_entry));
   assign release_fire = release_valid & release_ready;
 
@@ -220,12 +233,49 @@ module wcb_directory
     end
   end
 
+  // Keep a snoop off the macro of a write ahead of it
+  // The bank rate of writes equals the host rate, so a write beat that loses
+  // its macro to a snoop is never made up. A snoop waits while a write in D1,
+  // D2 or the write queue uses its macro, for at most YIELD_LIMIT cycles.
+  logic                     snoop_write_ahead;
+  logic                     snoop_yield;
+  logic [3:0]               yield_count;
+  logic                     ahead_d1_valid;
+  logic [3:0]               ahead_d1_macro;
+  logic                     ahead_d2_valid;
+  logic [3:0]               ahead_d2_macro;
+
+  assign snoop_request_quadrant = snp_req_set[1:0];
+  assign snoop_request_slot = snp_req_line[1:0];
+  assign snoop_write_ahead = snoop_queue_ahead
+                           | (ahead_d1_valid & (ahead_d1_macro == {snp_req_set[1:0], snp_req_line[1:0]}))
+                           | (ahead_d2_valid & (ahead_d2_macro == {snp_req_set[1:0], snp_req_line[1:0]}));
+  assign snoop_yield = snoop_write_ahead & (yield_count != 4'(YIELD_LIMIT));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      yield_count <= '0;
+    end
+    else if (snp_req_take) begin
+      yield_count <= '0;
+    end
+    else if (snp_req_valid && snoop_yield) begin
+      yield_count <= yield_count + 1'b1;
+    end
+  end
+
+  // Show the write in D1 to the snoop queue
+  assign pass_valid = d1_valid & (d1_kind == KIND_WRITE);
+  assign pass_line = {d1_block, d1_slot};
+  assign pass_id = d1_id[1:0];
+
   // Arbitrate D0
   // A read-out start lets a write of the same cycle go first once, then wins.
-  // The ingress buffer has no spare cycle at a line every two cycles, and a
-  // write delayed in D0 would cost the host one. A snoop reserves its macro
-  // whenever it could be granted, because the bank decision for its first
-  // beat is made in this same cycle.
+  // The ingress buffer has one spare cycle at a line every two cycles, so a
+  // write delayed in D0 more than once would cost the host one. A granted
+  // snoop reserves its macro at once, because the bank decision for its
+  // first beat is made in this same cycle. A snoop that is not granted
+  // reserves nothing.
   logic                     readout_ready;
   logic                     readout_deferred;
   logic                     write_ready;
@@ -249,7 +299,8 @@ module wcb_directory
       readout_deferred <= readout_ready & ~readout_grant;
     end
   end
-  assign snoop_allowed = snp_req_valid & ~(d1_valid & d1_kind == KIND_SNOOP) & ~hold_snoops & ~fatal_q;
+  assign snoop_allowed = snp_req_valid & ~(d1_valid & d1_kind == KIND_SNOOP) & ~hold_snoops & ~fatal_q
+                       & ~snoop_yield;
   assign snoop_grant = snoop_allowed & ~readout_grant & ~write_grant;
   assign any_grant = readout_grant | write_grant | snoop_grant;
 
@@ -269,7 +320,7 @@ module wcb_directory
   assign snp_req_take = snoop_grant;
   assign readout_take = readout_grant;
   assign evict_start = readout_grant;
-  assign snoop_reserve = snoop_allowed;
+  assign snoop_reserve = snoop_grant;
   assign snoop_reserve_quadrant = snp_req_set[1:0];
   assign snoop_reserve_slot = snp_req_line[1:0];
 
@@ -282,6 +333,9 @@ module wcb_directory
     end
   end
 
+  // Load the line only on a write or snoop grant
+  // A read-out compares against the last granted line. An idle snoop port
+  // may carry an unknown address, which would reach the compare.
   always_ff @(posedge clk) begin
     d1_set <= grant_set;
     d1_way <= readout_entry[1:0];
@@ -296,9 +350,72 @@ module wcb_directory
     end
     else begin
       d1_kind <= KIND_SNOOP;
-      d1_block <= snp_req_line[LINE_BITS-1:2];
-      d1_slot <= snp_req_line[1:0];
-      d1_id <= snp_req_id;
+      if (snoop_grant) begin
+        d1_passed <= snp_req_passed;
+        d1_block <= snp_req_line[LINE_BITS-1:2];
+        d1_slot <= snp_req_line[1:0];
+        d1_id <= snp_req_id;
+      end
+    end
+  end
+
+  // Compare the sets of D1 with D2 and D3 a cycle early
+  // The D1 view depends on these compares, and d2_set fans out to every
+  // entry, so they are taken from registers.
+  logic                     d1_same_d2;
+  logic                     d1_same_d3;
+
+  always_ff @(posedge clk) begin
+    if (readout_grant) begin
+      d1_same_d2 <= readout_entry[6:2] == d1_set;
+      d1_same_d3 <= readout_entry[6:2] == d2_set;
+    end
+    else if (write_grant) begin
+      d1_same_d2 <= ing_req_set == d1_set;
+      d1_same_d3 <= ing_req_set == d2_set;
+    end
+    else begin
+      d1_same_d2 <= snp_req_set == d1_set;
+      d1_same_d3 <= snp_req_set == d2_set;
+    end
+  end
+
+  // Keep own copies of the macros of writes in D1 and D2
+  // The snoop grant and the release decision use them, away from the wide
+  // fanout of the pipeline registers. A write in D2 counts until it leaves,
+  // placed or not.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead_d1_valid <= 1'b0;
+      ahead_d2_valid <= 1'b0;
+    end
+    else begin
+      ahead_d1_valid <= write_grant;
+      ahead_d2_valid <= ahead_d1_valid & ~d2_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_d1_macro <= {ing_req_set[1:0], ing_req_line[1:0]};
+    ahead_d2_macro <= ahead_d1_macro;
+  end
+
+  // Keep the set of a snoop in D1 and the entry of a snoop hit in D2
+  always_ff @(posedge clk) begin
+    if (snoop_grant) begin
+      snoop_d1_set <= snp_req_set;
+    end
+    if (snoop_lookup_valid) begin
+      snoop_d2_entry <= {d1_set, hit_way};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snoop_d2_hit <= 1'b0;
+    end
+    else begin
+      snoop_d2_hit <= snoop_lookup_valid & snoop_lookup_hit;
     end
   end
 
@@ -384,8 +501,8 @@ module wcb_directory
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      bypass_d2[way] = d2_allocate & (d2_set == d1_set) & (d2_way == 2'(way));
-      bypass_d3[way] = d3_allocate & (d3_set == d1_set) & (d3_way == 2'(way));
+      bypass_d2[way] = d2_allocate & d1_same_d2 & (d2_way == 2'(way));
+      bypass_d3[way] = d3_allocate & d1_same_d3 & (d3_way == 2'(way));
       if (bypass_d2[way]) begin
         match[way] = match_d2;
       end
@@ -406,7 +523,7 @@ module wcb_directory
         view_state[way] = STATE_INVALID;
         view_line_valid[way] = 4'b0000;
       end
-      else if (d2_updates && d2_set == d1_set && d2_way == 2'(way)) begin
+      else if (d2_updates && d1_same_d2 && d2_way == 2'(way)) begin
         if (d2_readout) begin
           view_state[way] = STATE_EVICTING;
         end
@@ -423,8 +540,8 @@ module wcb_directory
       view_valid[way] = view_state[way] != STATE_INVALID;
       view_busy[way] = (view_state[way] == STATE_EVICTING) | (view_state[way] == STATE_ISSUED);
       view_queued[way] = query_pending[way]
-                       | (queue_valid & queue_entry == {d1_set, 2'(way)})
-                       | (d2_merge & d2_full & d2_set == d1_set & d2_way == 2'(way));
+                       | (queue_valid & d1_same_d3 & (queue_entry[1:0] == 2'(way)))
+                       | (d2_merge & d2_full & d1_same_d2 & (d2_way == 2'(way)));
       view_slot_valid[way] = |(view_line_valid[way] & slot_bit);
       view_merged[way] = view_line_valid[way] | slot_bit;
       view_full[way] = view_merged[way] == 4'b1111;
@@ -511,7 +628,7 @@ module wcb_directory
   assign snoop_lookup_valid = d1_valid & (d1_kind == KIND_SNOOP);
   assign snoop_lookup_set = d1_set;
   assign snoop_lookup_slot = d1_slot;
-  assign snoop_lookup_hit = |(hit & view_slot_valid & ~snoop_write_pending);
+  assign snoop_lookup_hit = |(hit & view_slot_valid & ~snoop_write_pending) & ~d1_passed;
   assign snoop_lookup_way = hit_way;
 
   // Register the D1 result
@@ -597,7 +714,7 @@ module wcb_directory
   end
 
   // D2: results toward the scheduler, egress and scanner
-  assign place_valid = d2_allocate | d2_merge;
+  assign place_valid = d2_placing;
   assign place_id = d2_id[1:0];
   assign place_set = d2_set;
   assign place_way = d2_way;
@@ -641,7 +758,6 @@ module wcb_directory
   end
 
   always_ff @(posedge clk) begin
-    d3_set <= d2_set;
     d3_way <= d2_way;
     d3_block <= d2_block;
     queue_entry <= {d2_set, d2_conflict ? victim_way : d2_way};

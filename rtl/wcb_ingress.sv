@@ -76,7 +76,10 @@ module wcb_ingress
   assign framing_error = accept & (host_wr_last != second_beat);
 
   // Free done lines in order
-  assign free_now = (free_pointer != write_pointer) & slot_done[free_slot];
+  // A done frees its slot in the cycle it arrives. The second beat is read
+  // from the slot in that cycle and the next first beat lands a cycle later.
+  assign free_now = (free_pointer != write_pointer)
+                  & (slot_done[free_slot] | (ing_done & (ing_done_id == free_slot)));
 
   // Compute ready for the next cycle
   assign write_pointer_next = write_pointer + 3'(accept_first);

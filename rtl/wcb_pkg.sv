@@ -3,7 +3,7 @@
 package wcb_pkg;
 
   // directory
-  localparam int ENTRIES    = 128;
+  localparam int ENTRIES    = 96;
   localparam int WAYS       = 4;
   localparam int SETS       = ENTRIES / WAYS;
   localparam int SET_BITS   = 5;

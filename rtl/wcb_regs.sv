@@ -81,14 +81,72 @@ module wcb_regs (
   logic        credit_overflow_seen_q;
   logic        credit_overflow;
 
-  // Accept a write once address and data are both valid
-  // The readies follow the valids within the cycle, so the port's input to
-  // output path through one gate must fit both port budgets.
-  assign cfg_awready = cfg_awvalid & cfg_wvalid & ~cfg_bvalid & ~rst_cfg;
-  assign cfg_wready = cfg_awready;
-  assign write_fire = cfg_awready;
-  assign write_word = cfg_awaddr[11:2];
+  // Accept address and data on their own
+  // The readies come from flops, so no port input reaches a port output. A
+  // channel that is taken first is held until the other one arrives, and the
+  // write takes effect at the edge at which the second is taken.
+  logic        awready_q;
+  logic        wready_q;
+  logic        address_held_q;
+  logic        data_held_q;
+  logic [9:0]  address_word_q;
+  logic [15:0] data_q;
+  logic [1:0]  strobe_q;
+  logic        address_accept;
+  logic        data_accept;
+  logic        address_in;
+  logic        data_in;
+  logic        response_next;
+  logic [15:0] write_data;
+  logic [1:0]  write_strobe;
+
+  assign cfg_awready = awready_q & ~rst_cfg;
+  assign cfg_wready = wready_q & ~rst_cfg;
+  assign address_accept = cfg_awvalid & cfg_awready;
+  assign data_accept = cfg_wvalid & cfg_wready;
+  assign address_in = address_held_q | address_accept;
+  assign data_in = data_held_q | data_accept;
+  assign write_fire = address_in & data_in;
+  assign write_word = address_held_q ? address_word_q : cfg_awaddr[11:2];
+  assign write_data = data_held_q ? data_q : cfg_wdata[15:0];
+  assign write_strobe = data_held_q ? strobe_q : cfg_wstrb[1:0];
   assign write_defined = write_word <= WORD_IRQ_ENABLE;
+  assign response_next = write_fire | (cfg_bvalid & ~cfg_bready);
+
+  always_ff @(posedge clk_cfg) begin
+    if (rst_cfg) begin
+      address_held_q <= 1'b0;
+      data_held_q <= 1'b0;
+    end
+    else begin
+      address_held_q <= address_in & ~write_fire;
+      data_held_q <= data_in & ~write_fire;
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (address_accept) begin
+      address_word_q <= cfg_awaddr[11:2];
+    end
+    if (data_accept) begin
+      data_q <= cfg_wdata[15:0];
+      strobe_q <= cfg_wstrb[1:0];
+    end
+  end
+
+  // Set the readies for the next cycle
+  // They reset high and are gated by the reset, so the port takes a write
+  // from the first cycle out of reset, as it takes a read.
+  always_ff @(posedge clk_cfg) begin
+    if (rst_cfg) begin
+      awready_q <= 1'b1;
+      wready_q <= 1'b1;
+    end
+    else begin
+      awready_q <= ~(address_in & ~write_fire) & ~response_next;
+      wready_q <= ~(data_in & ~write_fire) & ~response_next;
+    end
+  end
 
   // Answer the write in the next cycle
   always_ff @(posedge clk_cfg) begin
@@ -121,28 +179,28 @@ module wcb_regs (
       irq_enable_q <= '0;
     end
     else if (write_fire) begin
-      if (write_word == WORD_CTRL && cfg_wstrb[0]) begin
-        age_en_q <= cfg_wdata[0];
-        parity_inject_q <= cfg_wdata[2];
+      if (write_word == WORD_CTRL && write_strobe[0]) begin
+        age_en_q <= write_data[0];
+        parity_inject_q <= write_data[2];
       end
-      if (write_word == WORD_AGE_LIMIT && cfg_wstrb[0]) begin
-        age_limit_q <= cfg_wdata[6:0];
+      if (write_word == WORD_AGE_LIMIT && write_strobe[0]) begin
+        age_limit_q <= write_data[6:0];
       end
-      if (write_word == WORD_AGE_PRESCALE && cfg_wstrb[0]) begin
-        age_prescale_q[7:0] <= cfg_wdata[7:0];
+      if (write_word == WORD_AGE_PRESCALE && write_strobe[0]) begin
+        age_prescale_q[7:0] <= write_data[7:0];
       end
-      if (write_word == WORD_AGE_PRESCALE && cfg_wstrb[1]) begin
-        age_prescale_q[15:8] <= cfg_wdata[15:8];
+      if (write_word == WORD_AGE_PRESCALE && write_strobe[1]) begin
+        age_prescale_q[15:8] <= write_data[15:8];
       end
-      if (write_word == WORD_IRQ_ENABLE && cfg_wstrb[0]) begin
-        irq_enable_q <= cfg_wdata[4:0];
+      if (write_word == WORD_IRQ_ENABLE && write_strobe[0]) begin
+        irq_enable_q <= write_data[4:0];
       end
     end
   end
 
   // Pulse FLUSH for one cycle
   // A FLUSH write while FLUSH_BUSY reads 1 has no effect.
-  assign flush_write = write_fire & cfg_wstrb[0] & (write_word == WORD_CTRL) & cfg_wdata[1] & ~flush_busy;
+  assign flush_write = write_fire & write_strobe[0] & (write_word == WORD_CTRL) & write_data[1] & ~flush_busy;
 
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
@@ -197,7 +255,7 @@ module wcb_regs (
   // An event in the cycle of a clearing write sets its bit again, so that
   // it is never lost.
   assign err_set = {evt_flush_done, evt_wr_framing, evt_tag_parity, evt_media_reset, credit_overflow};
-  assign err_clear = (write_fire && cfg_wstrb[0] && write_word == WORD_ERR_STATUS) ? cfg_wdata[4:0] : 5'd0;
+  assign err_clear = (write_fire && write_strobe[0] && write_word == WORD_ERR_STATUS) ? write_data[4:0] : 5'd0;
 
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin

@@ -19,7 +19,12 @@ module wcb_snoop
   output logic [LINE_BITS-1:0]     snp_req_line,
   output logic [SET_BITS-1:0]      snp_req_set,
   output logic [7:0]               snp_req_id,
+  output logic                     snp_req_passed,
   input  logic                     snp_req_take,
+
+  input  logic                     pass_valid,
+  input  logic [LINE_BITS-1:0]     pass_line,
+  input  logic [1:0]               pass_id,
 
   input  logic                     rsp_valid,
   input  logic                     rsp_hit,
@@ -45,6 +50,10 @@ module wcb_snoop
   logic [SET_BITS-1:0]      tail_set;
   logic [7:0]               tail_id;
   logic [INGRESS_LINES-1:0] tail_wait;
+  logic                     head_passed;
+  logic                     tail_passed;
+  logic                     head_pass_seen;
+  logic                     tail_pass_seen;
 
   logic                     ready_q;
   logic                     accept;
@@ -114,23 +123,42 @@ module wcb_snoop
         head_id <= host_snp_id;
         head_wait <= incoming_wait;
       end
+    end
+    else begin
+      head_wait <= head_wait & ing_pending;
+    end
+  end
+
+  // Load the tail whenever it is empty
+  // A snoop is accepted only while the tail is empty, because a full queue
+  // holds the ready low, so the load does not wait for the take.
+  always_ff @(posedge clk) begin
+    if (!tail_valid) begin
       tail_line <= host_snp_addr;
       tail_set <= incoming_set;
       tail_id <= host_snp_id;
       tail_wait <= incoming_wait;
     end
     else begin
-      head_wait <= head_wait & ing_pending;
-      if (tail_valid) begin
-        tail_wait <= tail_wait & ing_pending;
-      end
-      else begin
-        tail_line <= host_snp_addr;
-        tail_set <= incoming_set;
-        tail_id <= host_snp_id;
-        tail_wait <= incoming_wait;
-      end
+      tail_wait <= tail_wait & ing_pending;
     end
+  end
+
+  // Mark a snoop that a younger write to its line has passed
+  // A write in D1 whose slot is not in the snoop's wait set was accepted
+  // after the snoop. Such a snoop answers miss, because while it waits the
+  // write can store both beats, and that data is not ordered before it.
+  assign head_pass_seen = head_valid & pass_valid & (pass_line == head_line) & ~head_wait[pass_id];
+  assign tail_pass_seen = tail_valid & pass_valid & (pass_line == tail_line) & ~tail_wait[pass_id];
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head_passed <= tail_valid & (tail_passed | tail_pass_seen);
+    end
+    else begin
+      head_passed <= head_passed | head_pass_seen;
+    end
+    tail_passed <= tail_valid & (tail_passed | tail_pass_seen);
   end
 
   // Present the head once no earlier line to it is pending
@@ -138,6 +166,7 @@ module wcb_snoop
   assign snp_req_line = head_line;
   assign snp_req_set = head_set;
   assign snp_req_id = head_id;
+  assign snp_req_passed = head_passed;
 
   // Register the response
   // A miss, or an idle cycle, drives zero data.
