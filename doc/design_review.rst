@@ -6,9 +6,10 @@ The plan of the write combiner was reviewed against the specification's
 requirements before design work began, by working concrete cases through it. A
 second review of the plan covered resets, fences and errors. Each row gives the
 failing case, its severity, the fix now in the design or the reason for none, and
-the testbench run or flow run that covers it. Every testbench run named here
-exists. A case marked planned is not yet in its run, and a row is covered only
-once its run passes.
+the testbench run or flow run that covers it. The testbench's twelve runs all
+pass on the current RTL at seed 1, in Verilator and in the four-state simulator,
+and a run marked "passes" is one of them. A case marked planned is not yet in any
+run.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ once its run passes.
      - high
      - Writes are placed in acceptance order, and every younger write in D0 to D2
        is squashed and replayed behind a waiting one.
-     - +test=ordering, pipeline model
+     - +test=ordering (passes), pipeline model
    * - R2
      - A snoop that hit an ISSUED entry is delayed by an eviction on its quadrant.
        The entry is released and reused, so the snoop returns another block's data
@@ -34,7 +35,7 @@ once its run passes.
      - high
      - Snoop hit beats go first on consecutive cycles, and an entry is not
        released while a snoop that hit it has beats left.
-     - +test=snoop, pipeline model
+     - +test=snoop (passes), pipeline model
    * - R3
      - Blocks at a stride of four all map to one quadrant and a quarter of the
        sets, so one read port serves both eviction and snoops and one of them
@@ -42,28 +43,29 @@ once its run passes.
      - high
      - XOR fold of the whole block address for the set index, and separate snoop
        and eviction read paths per quadrant.
-     - +test=stride, +test=workload
+     - +test=stride (passes, strides 1, 4 and 64 with snoops at 2.000 cycles
+       per line), +test=workload (passes)
    * - R4
      - A miss on a set of four partial blocks queues a new victim at every replay
        and sends all four blocks to the media.
      - medium
      - The write records its victim, and a replay queues another only when no way
        of the set is queued, EVICTING or ISSUED.
-     - +test=conflict
+     - +test=conflict (passes)
    * - R5
      - The age sweep starts a read-out in the cycle in which a write merges a
        line into the same block, and the read-out takes the mask without that line.
      - high
      - The start of a read-out is a directory request that takes the mask in its
        own D2, ordered against merges by the bypass.
-     - +test=age, pipeline model
+     - +test=age (passes), pipeline model
    * - R6
      - A fence compares a wrapped 4-bit block count after 16 streamed blocks and
        completes while blocks are still in the FIFO.
      - high
      - The core sends P under a four-phase request, and the media side
        acknowledges once its read pointer has reached P with every credit home.
-     - +test=fence_flush, message model
+     - +test=fence_flush (passes), message model
    * - R7
      - A core reset clears the FIFO write pointer while the media side sends. The
        core then sees blocks outstanding that were never written, and the pointer
@@ -71,7 +73,8 @@ once its run passes.
      - high
      - A core reset keeps the FIFO pointers and clears the release map, and the
        media side finishes its block and skips the unsent ones (refined by S2).
-     - +test=reset_core (core reset in mid-egress planned), message model
+     - +test=reset_core (passes, three core resets in mid-egress), message
+       model
    * - R8
      - A media reset clears its counts before the core knows. A pending fence
        completes without error, and the media side resends old FIFO slots.
@@ -79,14 +82,14 @@ once its run passes.
      - The media side leaves reset with a resynchronization request. The core
        drops the FIFO's blocks, fails the fence and answers, and the media side
        then takes the write pointer as its read pointer.
-     - +test=reset_media, message model
+     - +test=reset_media (passes), message model
    * - R9
      - A credit for a line sent before a media reset arrives after it, and the
        counter exceeds MEDIA_CREDITS. Below 4 credits a full block never starts.
      - medium
      - The counter is capped at MEDIA_CREDITS (at least 4), and an extra credit
        sets CREDIT_OVERFLOW and is dropped.
-     - +test=errors, elaboration check
+     - +test=errors (passes), elaboration check
    * - R10
      - The fence sweep has not reached the last set when the sequencer runs out of
        marked entries, so P is recorded with an older block still gathering. Flush
@@ -94,7 +97,7 @@ once its run passes.
      - high
      - P is recorded, and flush completes, only after the sweep has visited every
        set and no marked entry is left.
-     - +test=fence_flush
+     - +test=fence_flush (passes)
    * - R11
      - Trunk and leaf tree together reach 340 to 390 ps at the farthest sinks,
        over 350 ps with the derate.
@@ -108,7 +111,7 @@ once its run passes.
      - medium
      - An eviction beat that has waited two cycles goes ahead of writes, and the
        write waits in the ingress buffer.
-     - +test=stride
+     - +test=stride (passes)
    * - R13
      - With 24 or 28 sets, a modulo of the 44-bit block address in D0 takes 450 to
        600 ps.
@@ -130,8 +133,8 @@ once its run passes.
      - medium
      - The array is placed first, flush with the east, north and south edges, and
        buses cross it on M5 to M7.
-     - floorplan run and the floorplan check in CI, after trial synthesis
-       (planned)
+     - floorplan of placement runs pnr-1 and pnr-2 (array flush with the east,
+       north and south edges), and ``scripts/check_floorplan.py`` in CI
    * - R16
      - With the tick divider and the crossing synchronizers behind gates, an idle
        partial block never ages out and a fence with an idle egress never sees its
@@ -139,16 +142,18 @@ once its run passes.
      - medium
      - The tick divider, the tick count and every crossing synchronizer are on the
        ungated trunk.
-     - +test=age, +test=fence_flush
+     - +test=age (passes), +test=fence_flush (passes)
    * - S1
      - The media side resets while no fence is pending, and the core drops the
        FIFO's blocks. A later fence finds nothing older left and completes without
        error, although those writes were lost.
      - high
      - Fixed. A loss flag, set at a resynchronization when blocks were published
-       since the last fence or a read-out was in progress, makes the next fence
-       complete with host_fence_error. A pending fence fails at once.
-     - +test=reset_media, message model
+       since the last fence or core reset or a read-out was in progress, makes
+       the next fence complete with host_fence_error. A pending fence fails at
+       once. A core reset clears the flag, because it drops the directory's data
+       anyway.
+     - +test=reset_media (passes), message model
    * - S2
      - A core reset clears the mask of an unsent header in the cycle in which the
        media side samples it, so a block starts with credits taken for lines that
@@ -158,7 +163,8 @@ once its run passes.
        passes its write pointer to the media side by a four-phase handshake, the
        media side finishes its block and skips the unsent ones without credits,
        and the core writes no block until acknowledged.
-     - +test=reset_core (core reset in mid-egress planned), message model
+     - +test=reset_core (passes, three core resets in mid-egress), message
+       model
    * - S3
      - A media reset sets its read pointer to zero, and the core's synchronizer
        sees the Gray count jump by several bits, so it can release entries of
@@ -167,14 +173,14 @@ once its run passes.
      - Fixed. The read pointer is held through a media reset and loaded from the
        synchronized write pointer only after the core's answer. The request falls
        once the value has settled, and the core ignores the pointer until then.
-     - +test=reset_media, message model
+     - +test=reset_media (passes), message model
    * - S4
      - A stream of snoop hits to one quadrant takes its macros every cycle ahead of
        evictions and writes, so egress and writes wait without bound.
      - medium
      - Fixed. When an eviction beat, a bank write or a release has waited 16
        cycles, new snoops are held in D0 until it has been served.
-     - +test=snoop, pipeline model
+     - +test=snoop (passes), pipeline model
    * - S5
      - A tag read with a parity error has no defined outcome, so a lookup can miss
        a valid block, allocate a second entry for it, and send or return wrong
@@ -183,7 +189,7 @@ once its run passes.
      - Fixed. A parity error in a way that is not INVALID is fatal, with no
        further responses or blocks, readies low, and a pending fence failed,
        until a core reset.
-     - +test=errors
+     - +test=errors (passes)
    * - F1
      - A stream at a power-of-two stride reaches only 16 of the 32 sets, because
        with plain 2-bit and 3-bit groups both halves of the fold carry the parity
@@ -191,7 +197,18 @@ once its run passes.
      - medium
      - Fixed. fold[4] also takes every fourth block address bit. With 24 sets,
        96 consecutive blocks at any power-of-two stride reach every set.
-     - +test=stride, +test=conflict (full directory)
+     - +test=conflict (passes, every set reached and the full directory of
+       96 entries filled), +test=stride (passes)
+   * - F2
+     - A stream of full-rate writes with a snoop every 5 cycles took 2.09 to 2.15
+       cycles per line (+test=stride, seed 1, before the fix). A snoop that reserved a data macro ahead of a write
+       cost that write a bank cycle, which is never made up at the host rate.
+     - medium
+     - Fixed. A snoop reserves its macro only when it wins D0 and waits there up
+       to 8 cycles while a write in D1, D2 or the write queue uses the macro.
+       The ingress buffer frees a slot in the cycle its done arrives. A snoop
+       that a younger write to its line passes while it waits answers miss.
+     - +test=stride (passes, 2.000 cycles per line at strides 1, 4 and 64)
 
 Protocol model check
 ====================
@@ -220,34 +237,39 @@ fix was also run once switched off, and every one of those runs failed.
      - A media reset drops blocks with no fence pending, and a later fence
        completes without error.
      - loss flag
-     - +test=reset_media
+     - +test=reset_media (passes)
    * - (b) headers kept (S2)
      - message, core
      - A core reset clears a published header's mask while the media side
        samples it.
      - headers never change, skip by handshake
-     - +test=reset_core
+     - +test=reset_core (passes)
    * - (c) read pointer held (S3)
      - message, media
      - A media reset sets the read pointer back and the core samples it before
        the resynchronization request arrives.
      - read pointer held through a media reset
-     - +test=reset_media
+     - +test=reset_media (passes)
    * - (e) fence not withdrawn
      - message, core and media
      - A core reset drops a raised fence request, and the next fence records P
        while the media side still sees the old request. A media reset clearing
        the acknowledge does the same. Without also stopping block writes under
        the kept request, the fence port stays busy.
-     - keep the request and P until acknowledged, publish nothing meanwhile
-     - +test=reset_core, +test=reset_media
+     - keep the request and P until acknowledged, start no read-out and hold a
+       new fence until it ends
+     - +test=reset_core (passes), +test=reset_media (passes, media reset with
+       a fence pending)
    * - (f) read-out dropped
      - message, media (liveness)
      - A read-out is in progress when the resynchronization request arrives. The
        core would answer only without one, and the read-out cannot publish while
        the request is high, so the egress deadlocks.
-     - answer at once, drop the read-out and count it as lost
-     - +test=reset_media (read-out in progress)
+     - answer 7 cycles after the request arrives, drop the read-out and count
+       it as lost
+     - +test=reset_media (passes, three media resets during a stream of
+       read-outs; the run does not check that a read-out was in flight at the
+       request)
    * - late tag bypass
      - pipeline, ownership
      - Writes to (A,0), (B,0), (A,0) on consecutive cycles. The third compares
@@ -259,32 +281,32 @@ fix was also run once switched off, and every one of those runs failed.
      - A younger write to a line allocates after the release, and the older
        write's replay merges over it.
      - squash and replay in acceptance order
-     - +test=ordering
+     - +test=ordering (passes)
    * - one victim (R4)
      - pipeline, ownership
      - A waiting write queues a second victim on its replay.
      - record the victim
-     - +test=conflict
+     - +test=conflict (passes)
    * - mask in D2 (R5)
      - pipeline, ownership
      - A read-out that takes its mask in D0 leaves out a line merged in D2.
      - mask taken in the read-out's D2
-     - +test=age
+     - +test=age (passes)
    * - release hold (R2)
      - pipeline, snoops
      - An entry is released while a third snoop waits, a write reuses the way,
        and the snoop returns another block's line.
      - hold the release while a snoop may still read the entry
-     - +test=snoop
+     - +test=snoop (passes)
    * - torn snoop
      - pipeline, snoops
      - A snoop waits behind another, and a younger write to its line stores
        beat 0, so the snoop reads beat 0 new and beat 1 old.
      - the snoop answers miss while the write has stored one beat
-     - +test=snoop (two snoops back to back, write right after)
+     - +test=ordering (passes, two snoops back to back, write right after)
    * - snoop hold (d) (S4)
      - pipeline, starvation and stream
      - A stream of snoop hits keeps one macro, so a write's second beat or an
        eviction beat waits without bound.
      - hold new snoops after a 16-cycle wait
-     - +test=snoop
+     - +test=snoop (passes)

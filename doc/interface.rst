@@ -348,9 +348,9 @@ Ports
      - west, south part
      - scan chain outputs
 
-Every ready is driven by a flop, or by flops gated with the port's own valid
-inputs, and every ready is gated with the domain's synchronous reset, so it is low
-from the first cycle of a reset. AXI4-Lite has no protection bits here. scan_en is low in the ``func``
+Every ready is driven by a flop and gated only with the domain's synchronous
+reset, so no ready depends on a valid input, and every ready is low from the first
+cycle of a reset. AXI4-Lite has no protection bits here. scan_en is low in the ``func``
 mode.
 
 
@@ -405,9 +405,21 @@ beat. Snoops are answered in acceptance order, one response at a time.
 host_rsp_id carries host_snp_id on every beat. A hit that meets no contention
 drives its first beat from edge 5 after its acceptance, one cycle inside the six
 that the host allows, and a miss without contention is answered at edge 5 as well.
-Snoops enter the directory at most every other cycle. Contention is a write to the
-same line still in the ingress buffer, a read-out or write in the directory, an
-older snoop ahead, or the starvation rule below.
+Snoops enter the directory at most every other cycle. A snoop meets contention
+when:
+
+* a write line to the same line address is still in the ingress buffer,
+* a read-out start or a write takes the directory in its cycle, or a snoop is
+  already in the directory's lookup stage,
+* a write on the same data macro (same bank quadrant and line slot) is in the
+  directory or waits for its bank cycle, which holds the snoop for up to 8 cycles
+  and includes writes that waiting eviction beats hold back,
+* an older snoop is ahead of it,
+* the starvation rule below holds snoops.
+
+Under a full-rate write stream with snoops, the mean latency is above six cycles.
+"Corncockle-WCB write combiner" (section Bank access and snoop latency) gives the
+figures that the testbench measured.
 
 Snoop starvation
 ----------------
@@ -441,14 +453,17 @@ A fence completes with host_fence_error high in three cases:
 * a media reset resynchronized the egress since the previous fence completed (or
   the last core reset) with blocks published in that time or a read-out in
   progress, which the block keeps in a loss flag that every fence completion
-  clears,
+  and every core reset clears,
 * a tag parity error made the block fatal while the fence was pending, and the
   fence then completes at once.
 
-The media reset at power-up finds nothing published, so the first fence after it
-completes without error. A fence in flight during a core reset gets no done pulse.
-Its handshake with the media side, if started, is finished by the block, and a
-fence accepted after the reset completes only after that.
+The media reset at power-up sets ERR_STATUS.MEDIA_RESET but finds nothing
+published, so the first fence after power-up completes without error. A fence in
+flight during a core reset gets no done pulse. Its handshake with the media side,
+if started, is finished by the block, and a fence accepted
+after the reset completes only after that. A core reset drops every line in the
+directory and clears the loss flag, so you must treat a core reset as the loss of
+every line that no completed fence covers.
 
 
 Media egress and credit ports
@@ -681,7 +696,9 @@ STATUS (0x010)
      - 11:8
      - RO
      - 0
-     - blocks in the egress FIFO as the core sees them (0 to 8)
+     - blocks in the egress FIFO as the core sees them (0 to 8). A read-out
+       dropped at a media resynchronization counts once its beats are complete,
+       until its entry is released.
    * - ENTRIES_USED
      - 23:16
      - RO
@@ -802,10 +819,15 @@ both.
      - Free. The snoop returns the line as it was before the write, the written
        line, or a miss, never a mix of the two. A miss can come even when the
        line was valid before the write: a snoop answers miss while a write to its
-       line is placed and has stored only one beat.
+       line is placed and has stored only one beat, and when the write enters the
+       directory while the snoop still waits to enter it.
    * - snoop and eviction of the same entry
      - The snoop hits and returns the data. The entry is not released until the
        snoop has read both beats, and the block is sent unchanged.
+   * - snoop and write on the same data macro
+     - A write that is in the directory or waits for its bank cycle goes first.
+       The snoop waits to enter the directory for up to 8 cycles. Once it has
+       entered, its two beats go ahead of any write on the macro.
    * - snoop and eviction on the same data macro
      - The snoop's two beats go first on consecutive cycles. The eviction reads
        another macro or waits, and the egress port is unaffected. The starvation
@@ -872,8 +894,8 @@ sequence starts one edge later.
        acknowledge before its block enters the FIFO.
    * - rst_cfg_n
      - edge 3 of clk_cfg on the AXI4-Lite port
-     - cfg_awready and cfg_wready follow the valids, and cfg_arready is high
-       from that edge. A write or read accepted before the
+     - cfg_awready, cfg_wready and cfg_arready are high from that edge. A
+       write or read accepted before the
        registers entered reset and not yet answered gets no response, so the
        master must be idle or reset with them.
    * - rst_media_n
@@ -893,5 +915,7 @@ What each reset does to the block, alone and together, is given in
 * A media reset cuts the block in progress, drops every block in the FIFO and any
   read-out in progress when its request reaches the core, sets
   ERR_STATUS.MEDIA_RESET, and makes the pending fence, or else the next one when
-  lines were lost, complete with host_fence_error. Blocks that were still gathering are sent
-  later as usual.
+  lines were lost, complete with host_fence_error. Blocks that were still
+  gathering are sent later as usual. The directory starts no read-out from the
+  request until the resynchronization has ended and every dropped read-out's
+  entry is released.

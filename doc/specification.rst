@@ -255,13 +255,15 @@ order:
 #. A read-out start wins, except that a write present in the same cycle goes
    first once. A read-out that has been passed over once wins the next cycle.
 #. A write line, unless a waiting write holds the pipeline (see below).
-#. A snoop, when neither of the others is granted, no snoop is in D1 and the
-   starvation rule does not hold snoops back. Snoops are therefore granted at most
+#. A snoop, when neither of the others is granted, no snoop is in D1, the
+   starvation rule does not hold snoops back and no write ahead of it uses its data
+   macro (see Bank access and snoop latency). Snoops are therefore granted at most
    every other cycle.
 
-A write that lost D0 would cost the host a cycle, because the ingress buffer has no
-spare cycle at one line every two cycles. The response port needs two cycles for a
-hit, so snoops lose nothing by entering every other cycle.
+The ingress buffer has one spare cycle at one line every two cycles, so a write
+can lose D0 once without slowing the host, but a second loss would cost the host a
+cycle. The response port needs two cycles for a hit, so snoops lose nothing by
+entering every other cycle.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +331,9 @@ A snoop whose line has a placed write that has not yet stored both beats answers
 miss. Only a write accepted after the snoop can be in that state, so the miss is
 one of the outcomes that the ordering allows. Without this rule a snoop
 that waits behind another snoop could read the new first beat and the old second
-beat.
+beat. For the same reason a snoop answers miss when a write to its line that was
+accepted after it passes through D1 while the snoop still waits for D0, because
+that write can store both beats before the snoop reads them.
 
 
 Bank access and snoop latency
@@ -344,8 +348,11 @@ one cycle the order is:
 #. a write,
 #. any other eviction beat.
 
-A snoop hit takes its two beats on two consecutive cycles, and it starts them only
-when no write has stored just the first beat of that row pair. With the miss rule
+A snoop reserves its data macro only in the cycle in which it wins D0, because the
+bank decision for its first beat is made in that cycle. A snoop that is not
+granted reserves nothing. A snoop hit takes its two beats on two consecutive
+cycles, and it starts them only when no write has stored just the first beat of
+that row pair. With the miss rule
 of the directory, a snoop never returns a torn line. An entry is not released
 while a snoop in D1 of its set, a snoop hit on it in D2, or a snoop response
 queued for it still has beats to read, so a snoop never returns a reused way. A
@@ -354,6 +361,11 @@ an eviction beat skips a row whose earlier write is not yet stored. The eviction
 order, one beat a cycle, and skips a macro that is taken, so the egress FIFO gets
 one beat every core cycle. A write that loses a cycle to an eviction waits in the
 ingress buffer.
+
+Writes use the data macros at exactly the host rate, so a bank cycle that a write
+loses to a snoop is never made up. A snoop therefore waits in D0 while a write in
+D1, in D2 or in the scheduler's write queue uses the same data macro (same
+quadrant and line slot), for at most 8 cycles, and is then granted as usual.
 
 Snoop hits cannot starve the other users of a macro. When an eviction beat, a
 write's bank write or a release has waited 16 cycles, new snoops are held in D0
@@ -366,7 +378,9 @@ read register edge. The scheduler sets it one cycle before the first of these.
 A snoop that meets no contention returns its first beat five cycles after it is
 accepted, against six in the specification's requirements, and a miss is answered
 at the same edge. The sixth cycle is kept as a spare for the route to the north
-edge. Directed simulation of the RTL measured five cycles for hits and misses.
+edge. The snoop run of the testbench (``+test=snoop``, seed 1) measured at most
+five cycles for its snoops without contention, in Verilator (28 hits) and in the
+four-state simulator (25 hits).
 
 .. list-table::
    :header-rows: 1
@@ -389,9 +403,42 @@ edge. Directed simulation of the RTL measured five cycles for hits and misses.
    * - 5
      - response register, first beat on host_rsp
 
-Contention here means a write line to the same line address in the ingress
-buffer, an eviction tag read or a write taking D0, an older snoop ahead, a snoop in
-D1, or the 16-cycle rule above.
+A snoop meets contention in any of these cases:
+
+* a write line to its line address is still in the ingress buffer,
+* a read-out start or a write takes D0, or a snoop is in D1,
+* a write in D1, D2 or the write queue uses its data macro (up to 8 cycles), also
+  when an eviction beat that has waited two cycles holds that write back,
+* an older snoop is ahead of it in the queue or still owns the response port,
+* the 16-cycle starvation hold is in force.
+
+Under load the latency grows. The stride run of the testbench (``+test=stride``,
+seed 1) streams 200 full blocks at the full host rate with a snoop every 5 cycles
+to a line written shortly before, at strides of 1, 4 and 64 blocks. It measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 27 27
+
+   * - stride (blocks)
+     - snoops
+     - mean latency (cycles), Verilator / four-state simulator
+     - maximum (cycles), Verilator / four-state simulator
+   * - 1
+     - 313 / 313
+     - 6.9 / 6.9
+     - 16 / 19
+   * - 4
+     - 313 / 314
+     - 6.6 / 6.5
+     - 12 / 12
+   * - 64
+     - 313 / 313
+     - 6.5 / 6.7
+     - 13 / 12
+
+The write stream held one line every 2.000 cycles in all six cases. The six-cycle
+bound of the requirements therefore holds only without contention.
 
 The other requests take these edges without contention, counted from edge 0 as
 named in each row (directed simulation of the RTL):
@@ -403,8 +450,10 @@ named in each row (directed simulation of the RTL):
    * - request, edge 0
      - edges
    * - write line, last beat accepted
-     - D0 ends at edge 1, D1 at 2, D2 (placement) at 3. The ingress slot is free
-       once both beats are in the write stage.
+     - D0 ends at edge 1, D1 at 2, D2 (placement) at 3. The ingress slot is freed
+       in the cycle in which its second beat is read out toward the write stage,
+       and the next line's first beat can be stored in it at the end of the next
+       cycle.
    * - read-out, start granted in D0 (evict_start)
      - block address and mask to the egress at edge 2, first beat at edge 7, then
        one beat a cycle unless a macro is taken
@@ -583,7 +632,9 @@ The behaviour below is what each reset does alone.
      - The directory is emptied and its data dropped. Snoops in flight get no
        response, a flush in progress ends without FLUSH_DONE, and a fence in
        flight is dropped without host_fence_done. The loss flag is cleared. The
-       FIFO pointers and the published headers keep their values, and the release
+       reset drops the directory's data anyway, and you must treat a core reset
+       as the loss of every line that no completed fence covers. The FIFO
+       pointers and the published headers keep their values, and the release
        map is cleared, so blocks from before the reset release no entry. While the
        reset is held the core raises a four-phase request that passes its block
        write pointer to the media side. The media side finishes the block that it
@@ -593,7 +644,8 @@ The behaviour below is what each reset does alone.
        acknowledge. A fence request to the media side that is raised at the reset
        is kept with its P until the media side acknowledges it (or resynchronizes),
        and the handshake then ends without host_fence_done. While that request is
-       raised the core publishes no block.
+       raised the core starts no read-out, and a fence accepted meanwhile waits
+       until the handshake has ended.
    * - rst_media_n
      - The media side resets, which stops a block in mid-send, drops a fence
        acknowledge and sets the credit counter to MEDIA_CREDITS. Its read pointer
@@ -603,25 +655,33 @@ The behaviour below is what each reset does alone.
        completes a pending fence at once with host_fence_done and
        host_fence_error, drops its fence request, sets ERR_STATUS.MEDIA_RESET,
        clears its write pointer and stops writing the FIFO. A read-out in progress
-       is dropped: it publishes no block and its entry is released. The entries of
-       the blocks in the FIFO are released and their data dropped. After four
-       quiet cycles the core answers. The media side then loads its read pointer
-       from the synchronized write pointer, so both pointers are 0 and the FIFO is
-       empty, and it drops its request six cycles later, once the value has
-       settled in the core's synchronizers. From the request until it falls, the
-       core ignores the read pointer. Gathering entries are kept.
+       is dropped. Its beats still arrive and are discarded, no block is published
+       for it, its entry is released after its last beat, and the loss flag
+       counts it. The entries of the blocks in the FIFO are released and their
+       data dropped. The core answers 7 core cycles after the request arrives at
+       its synchronizer, whatever is in flight. The media side then loads its
+       read pointer from the synchronized write pointer, so both pointers are 0
+       and the FIFO is empty, and it drops its request six cycles later, once the
+       value has settled in the core's synchronizers. From the request until it
+       falls, the core ignores the read pointer. The egress offers read-outs to
+       the directory again (evict_ready) once the request has fallen and every
+       dropped entry is released.
+       Gathering entries are kept.
    * - all three
      - Every domain starts from its reset values. The media side resynchronizes
        as after its own reset, which brings both FIFO pointers to 0.
-       ERR_STATUS.MEDIA_RESET reads 1 unless the registers were still in reset
-       when the request reached the core. Nothing was lost, so the first fence
-       completes without error.
+       The resynchronization sets ERR_STATUS.MEDIA_RESET, unless the registers
+       were still in reset when its request reached the core. It sets the loss
+       flag only if a block was published since the core reset or a read-out was
+       in flight, so the first fence after power-up completes without error
+       unless blocks were published before the resynchronization.
 
 The loss flag records lines that a media reset dropped when no fence was pending
-to report them. At the resynchronization it is set if a block has been published
-since the last fence completed or the last core reset, or if a read-out was in
-progress. The next fence to complete then has host_fence_error, and every fence
-completion clears the flag.
+to report them. When the resynchronization request reaches the core, the flag is
+set if a block has been published since the last fence completed at the media
+side or the last core reset, or if a read-out was in progress. The next fence to
+complete then has host_fence_error. Every fence completion and every core reset
+clears the flag.
 
 Four rules keep these resets safe. A published header never changes, so the media
 side never samples a mask that a core reset is clearing. The media read pointer is
@@ -972,16 +1032,22 @@ forced by a failing case of the protocol models or by timing and size, as given.
    * - D0 order
      - eviction tag reads win, then writes, then snoops
      - a read-out start lets a write of the same cycle go first once, then wins,
-       because a write that loses D0 costs the host a cycle and the port must
-       take one line every two cycles
+       because the ingress buffer has only one spare cycle at one line every two
+       cycles, and a write that loses D0 twice costs the host a cycle
    * - snoop grants
      - one request of any kind per cycle
      - at most one snoop every other cycle, which the two-beat response port
        cannot exceed anyway
+   * - snoop and writes on one data macro
+     - snoop beats go first
+     - a snoop reserves its macro only when it wins D0 and waits there up to 8
+       cycles while a write ahead uses the macro, because a write's lost bank
+       cycle is never made up at the host rate
    * - snoop and a younger write
      - only an older write can reach the macro ahead of a snoop's beats
      - a younger write can, so a snoop whose line has a placed write with one
-       beat stored answers miss, to avoid a torn line
+       beat stored, or that a younger write to its line passes in D1 while it
+       waits, answers miss, to avoid a torn line
    * - headers at a core reset
      - unsent headers have their masks cleared
      - published headers never change, and the media side skips unsent blocks up
@@ -989,18 +1055,21 @@ forced by a failing case of the protocol models or by timing and size, as given.
        side samples it takes credits for lines never sent
    * - fence request at a core reset
      - dropped with the core's state
-     - kept with its P until acknowledged, with no block published meanwhile,
-       because the media side may still see the old request
+     - kept with its P until acknowledged, with no read-out started meanwhile
+       and a new fence held until it ends, because the media side may still see
+       the old request
    * - media read pointer
      - reset with the media side
      - held through a media reset and loaded after the core's answer, because a
        reset pointer jumps by several bits in the core's synchronizer
    * - read-out at a media reset
      - the core finishes it before answering
-     - dropped at once, entry released and loss reported, because waiting for it
-       deadlocks while the request stops publishing
+     - dropped, with its beats discarded, its entry released after its last
+       beat and the loss reported, and the core answers 7 cycles after the
+       request arrives, because waiting for the read-out deadlocks while the
+       request stops publishing
    * - fence after a media reset
      - the pending fence fails
      - the pending fence, or else the next one, fails through the loss flag, so
-       lines dropped with no fence pending are still reported. The reset at power
-       up fails no fence.
+       lines dropped with no fence pending are still reported. The reset at
+       power-up fails no fence unless blocks were already published.
