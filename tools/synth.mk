@@ -15,7 +15,7 @@ EQUIV_SCAN    ?= 0
 EQUIV_IGNORE  ?=
 EQUIV_WALL    ?= 1800
 
-.PHONY: synth equiv equiv-negative
+.PHONY: synth equiv equiv-negative equiv-layout equiv-layout-negative
 
 synth: $(SYNTH_NET)
 
@@ -75,3 +75,46 @@ equiv-negative: $(SYNTH_NET)
 	@grep -q 'NOT-EQUIVALENT (exit 1)' $(SYNTH_DIR)/negative/equiv/eqcheck.out || \
 	  { echo "equiv-negative: FAIL (the check ended without a verdict of difference)"; exit 1; }
 	@echo "equiv-negative: PASS (the changed netlist was refused)"
+
+# Prove a layout netlist equal to the synthesized one, register by register.
+# The layout keeps every register's name and polarity, so the strict mode
+# pairs them at once; with the proof of the synthesized netlist against the
+# RTL this gives the layout netlist against the RTL. Tap cells carry no
+# function, and the stitched scan outputs are taken off both sides.
+LAYOUT_NETLIST ?= $(BUILD)/pnr/4_place.v
+LAYOUT_EQUIV   ?= $(BUILD)/pnr/equiv-layout
+
+equiv-layout: $(SYNTH_NET)
+	@rm -rf $(LAYOUT_EQUIV)
+	@mkdir -p $(LAYOUT_EQUIV)/in
+	@cp $(SYNTH_NET) $(LAYOUT_EQUIV)/in/golden.v
+	@cp $(LAYOUT_NETLIST) $(LAYOUT_EQUIV)/in/net.v
+	@perl -0pi -e 's/,\s*scan_out\b(?=[\s,)])//; s/\boutput\s+(\[15:0\]\s+)?scan_out\s*;/wire $$1scan_out;/' \
+	  $(LAYOUT_EQUIV)/in/golden.v $(LAYOUT_EQUIV)/in/net.v
+	@{ echo "input_paths: ['in/golden.v', 'in/net.v']"; \
+	   echo "verilog_design1_top: 'wcb'"; \
+	   echo "verilog_design2_top: 'wcb'"; \
+	   echo "liberty_files: [$$(sed "s/.*/'&'/" $(SYNTH_DIR)/wcb.libs.txt | paste -sd, -)]"; \
+	   echo "registers: paired"; \
+	   echo "clock: ['clk_core', 'clk_cfg', 'clk_media']"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"; \
+	   echo "budget_wall_s: $(EQUIV_WALL)"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'eqcheck.log'"; } > $(LAYOUT_EQUIV)/job.yaml
+	@echo "equiv-layout: eqcheck on $(LAYOUT_NETLIST) against $(SYNTH_NET), log in $(LAYOUT_EQUIV)/eqcheck.log"
+	@cd $$(readlink -f $(LAYOUT_EQUIV)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E 'Verdict|diagnosis' eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "equiv-layout: FAIL (eqcheck exit $$status)"; exit 1; fi; \
+	  echo "equiv-layout: PASS"
+
+# Show that equiv-layout fails on a layout netlist with one gate changed
+equiv-layout-negative: $(SYNTH_NET)
+	@mkdir -p $(BUILD)/pnr/negative
+	@perl -0pe 's/\bNAND2x1_ASAP7_75t_(\w+) /AND2x2_ASAP7_75t_$$1 /' $(LAYOUT_NETLIST) > $(BUILD)/pnr/negative/4_place.changed.v
+	@if cmp -s $(LAYOUT_NETLIST) $(BUILD)/pnr/negative/4_place.changed.v; then echo "equiv-layout-negative: no NAND2x1 to change"; exit 1; fi
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-layout LAYOUT_NETLIST=$(BUILD)/pnr/negative/4_place.changed.v \
+	  LAYOUT_EQUIV=$(BUILD)/pnr/negative/equiv-layout; then echo "equiv-layout-negative: FAIL (the changed netlist passed)"; exit 1; fi
+	@echo "equiv-layout-negative: PASS (the changed netlist was refused)"
