@@ -20,11 +20,14 @@ ci:
 	python3 scripts/ci.py
 
 ci-signoff:
-	signoff run signoff/wcb.toml --only lock,design,bench --out $(BUILD)/ci/signoff
+	signoff run signoff/wcb.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/signoff
 
+# The placed netlist against the RTL: the synthesized netlist is proved
+# equal to the RTL, and the placed one to the synthesized one register by
+# register.
 ci-equiv: place
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/4_place.v EQUIV_DIR=$(PNR_DIR)/equiv \
-	  EQUIV_SCAN=1 EQUIV_IGNORE="'TAPCELL_ASAP7_75t_R'"
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(PNR_DIR)/4_place.v
 
 ci-early: place
 	signoff run signoff/wcb.toml --early $(PNR_DIR)/4_place.def --out $(BUILD)/ci/early

@@ -7,7 +7,7 @@ import time
 
 # Each step is a make target; the order follows the flow
 STEPS = [
-    ("signoff lock, design and bench", ["make", "ci-signoff"]),
+    ("signoff lock, design, bench, mutants and coverage", ["make", "ci-signoff"]),
     ("flow through global placement", ["make", "ci-flow"]),
     ("equivalence of the placed netlist", ["make", "ci-equiv"]),
     ("early sign-off on the placed layout", ["make", "ci-early"]),
