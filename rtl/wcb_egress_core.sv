@@ -146,8 +146,8 @@ module wcb_egress_core
   restart_state_t restart_state;
 
   logic [3:0] write_count;
-  logic [3:0] info_count;
-  logic [3:0] data_count;
+  logic [2:0] info_count;
+  logic [2:0] data_count;
   logic [3:0] release_count;
   logic [3:0] read_view;
   logic [3:0] reserved;
@@ -175,7 +175,7 @@ module wcb_egress_core
   logic [3:0] expected_beats;
   logic       block_complete;
 
-  assign expected_beats = beats_of(header_mask[data_count[2:0]]);
+  assign expected_beats = beats_of(header_mask[data_count]);
   assign block_complete = (awaiting != 4'd0) && evict_data_valid && (beat_count + 4'd1 == expected_beats);
 
   // Decide the media view and releases
@@ -247,19 +247,19 @@ module wcb_egress_core
   // Slot pointers: follow the write pointer once the dropped blocks are gone
   always_ff @(posedge clk) begin
     if (rst) begin
-      info_count <= write_count;
-      data_count <= write_count;
+      info_count <= write_count[2:0];
+      data_count <= write_count[2:0];
       release_count <= write_count;
     end else if (dropped_all) begin
-      info_count <= 4'd0;
-      data_count <= 4'd0;
+      info_count <= 3'd0;
+      data_count <= 3'd0;
       release_count <= 4'd0;
     end else begin
       if (evict_info_valid) begin
-        info_count <= info_count + 4'd1;
+        info_count <= info_count + 3'd1;
       end
       if (block_complete) begin
-        data_count <= data_count + 4'd1;
+        data_count <= data_count + 3'd1;
       end
       if (release_step) begin
         release_count <= release_count + 4'd1;
@@ -539,12 +539,12 @@ module wcb_egress_core
     end else begin
       stage_valid <= evict_data_valid && !write_stop;
     end
-    stage_row <= {data_count[2:0], evict_data_slot, evict_data_beat};
+    stage_row <= {data_count, evict_data_slot, evict_data_beat};
     stage_data <= evict_data;
     if (evict_info_valid) begin
-      header_addr[info_count[2:0]] <= evict_info_addr;
-      header_mask[info_count[2:0]] <= evict_info_mask;
-      entry_map[info_count[2:0]] <= evict_info_entry;
+      header_addr[info_count] <= evict_info_addr;
+      header_mask[info_count] <= evict_info_mask;
+      entry_map[info_count] <= evict_info_entry;
     end
   end
 

@@ -78,3 +78,36 @@ figures appear once a run reaches those stages.
 The picture ``pnr-2.png`` was drawn from the placed DEF of pnr-2 by
 ``flow/picture.tcl`` (1600 pixels wide) and halved by
 ``scripts/shrink_png.py``.
+
+Verification runs
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - ci-2
+     - ``make ci`` at 96 entries, after the snoop and throughput fixes
+     - bench 12 of 12 runs pass (core 2.000 cycles per line, media 8.000
+       cycles per block), flow through placement, early sign-off and the
+       floorplan checks pass; the placed netlist against the RTL stayed
+       undecided after 866 s (fails)
+   * - mut-1
+     - ``signoff run --only mutants -j 4``
+     - passes the bars: 26 of 30 (86.7%) and 15 of 20 in control logic (75.0%),
+       nine survivors
+   * - cov-1
+     - ``signoff run --only coverage -j 4``
+     - passes: 99.5% of lines, 97.7% of branches
+   * - ci-3
+     - ``make ci`` on the committed state after mut-1
+     - five of six steps pass; the synthesized netlist against the RTL ended
+       undecided after 716 s (fails), on two unread count bits that
+       synthesis dropped
+   * - mut-2
+     - ``signoff run --only bench,mutants -j 4`` after the sharper tests and
+       the narrower egress slot counts
+     - passes the bars: 29 of 30 (96.7%) and 16 of 20 in control logic
+       (80.0%), five survivors listed in mut-2.rst

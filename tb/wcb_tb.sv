@@ -342,6 +342,7 @@ module wcb_tb;
   bit             response_second = 1'b0;
   line_t          response_line;
   int unsigned    response_sequence;
+  bit [7:0]       response_id;
   longint         snoop_hits = 0;
   longint         latency_total = 0;
   longint         latency_count = 0;
@@ -435,6 +436,9 @@ module wcb_tb;
       if (host_rsp_hit !== 1'b1 || host_rsp_last !== 1'b1) begin
         fail($sformatf("second beat of a hit has hit %b last %b", host_rsp_hit, host_rsp_last));
       end
+      if (host_rsp_id !== response_id) begin
+        fail($sformatf("second beat of the hit for snoop %h carries id %h", response_id, host_rsp_id));
+      end
       if (response_sequence != 0 && (!decode_data(host_rsp_data, line, serial, beat) || line != response_line
           || beat != 1'b1 || serial != response_sequence)) begin
         fail($sformatf("second beat of the hit for %s is not beat 1 of write %0d: it decodes as %s write %0d beat %0d (torn or wrong line)",
@@ -448,6 +452,7 @@ module wcb_tb;
     end
     head = snoops_pending.pop_front();
     snoops_answered++;
+    response_id = head.id;
     latency = core_cycle - head.cycle;
     latency_total += latency;
     latency_count++;
@@ -664,6 +669,8 @@ module wcb_tb;
   realtime      egress_start_time;
   realtime      core_reset_cutoff = 0.0;
   longint       credit_at_cycle = -1;
+  bit           egress_fields_known = 1'b0;
+  logic [BLOCK_BITS+8:0] egress_fields;
 
   function automatic int credits_owed_total();
     return credits_due.size();
@@ -690,9 +697,18 @@ module wcb_tb;
       end else if (egress_in_block) begin
         fail($sformatf("block %h: beats are not on consecutive media cycles", egress_addr));
         egress_in_block = 1'b0;
+      end else if (egress_fields_known
+                   && {media_eg_first, media_eg_last, media_eg_addr, media_eg_mask, media_eg_slot, media_eg_beat}
+                      !== egress_fields) begin
+        fail($sformatf("media beat fields changed while media_eg_valid is low (first %b last %b slot %0d beat %b)",
+                       media_eg_first, media_eg_last, media_eg_slot, media_eg_beat));
+        egress_fields_known = 1'b0;
       end
       return;
     end
+    // Keep the beat's fields, which hold until the next beat
+    egress_fields = {media_eg_first, media_eg_last, media_eg_addr, media_eg_mask, media_eg_slot, media_eg_beat};
+    egress_fields_known = 1'b1;
     if (!egress_in_block) begin
       if (media_eg_first !== 1'b1) begin
         fail("egress beat outside a block without first");
@@ -809,6 +825,7 @@ module wcb_tb;
           && media_eg_valid !== 1'b0) begin
         fail("media_eg_valid high while the media side is in reset");
       end
+      egress_fields_known = 1'b0;
       if (media_cycle == media_reset_fall + 2) begin
         egress_in_block = 1'b0;
         credits_due.delete();
@@ -1070,8 +1087,38 @@ module wcb_tb;
   // Flush, then wait for FLUSH_BUSY to fall
   task automatic flush(int limit, string what);
     bit [31:0] status;
+    bit [1:0]  response;
+    bit [1:0]  expected;
+    bit        accepted;
     int        count;
-    cfg_write(REG_CTRL, registers.ctrl | 32'h2);
+
+    // Read STATUS at the edge of the write response, where FLUSH_BUSY is already 1
+    cfg_step();
+    cfg_write_present(REG_CTRL, registers.ctrl | 32'h2, 4'hf, accepted);
+    if (!accepted) begin
+      return;
+    end
+    expected = registers.write(REG_CTRL, registers.ctrl | 32'h2, 4'hf);
+    cfg_step();
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_awaddr = 'x;
+    cfg_wdata = 'x;
+    cfg_wstrb = 'x;
+    cfg_write_response(REG_CTRL, expected);
+    cfg_arvalid = 1'b1;
+    cfg_araddr = REG_STATUS;
+    #0.01;
+    if (cfg_arready !== 1'b1) begin
+      fail($sformatf("%s: STATUS read not taken at the FLUSH write's response", what));
+    end
+    cfg_step();
+    cfg_arvalid = 1'b0;
+    cfg_araddr = 'x;
+    cfg_read_data(REG_STATUS, status, response);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("%s: FLUSH_BUSY reads 0 at the FLUSH write's response", what));
+    end
     count = 0;
     do begin
       read_status(status);
@@ -1428,7 +1475,21 @@ module wcb_tb;
     for (int index = 704; index < 752; index++) begin
       push_block(base + BLOCK_BITS'(index));
     end
-    core_wait(1500);
+    begin
+      longint start;
+      start = core_cycle;
+      while (core_cycle - start < 1400) begin
+        read_status(status);
+        if (status[11:8] > FIFO_BLOCKS) begin
+          fail($sformatf("STATUS.FIFO_BLOCKS reads %0d with credits held (at most %0d)", status[11:8],
+                         FIFO_BLOCKS));
+        end
+        core_wait(40);
+      end
+      while (core_cycle - start < 1500) begin
+        @(negedge clk_core);
+      end
+    end
     read_status(status);
     waiting = status[11:8];
     phase($sformatf("FIFO holds %0d blocks, %0d entries in use, %0d lines still queued", waiting,
@@ -1628,6 +1689,41 @@ module wcb_tb;
     start_run();
     cfg_write(REG_CTRL, 32'h0);
     base = random_block();
+
+    phase("writes to (A,0), (B,0), (A,0) of one set on back-to-back lines");
+    credit_mode = CREDITS_PROMPT;
+    for (int round = 0; round < 8; round++) begin
+      block_t      other;
+      int          sent_before;
+      int          sent_for_a;
+      int unsigned third;
+      int          set;
+      set = reachable_set(int'(random.below(SETS)));
+      block = block_in_set(set, random_block());
+      other = block_in_set(set, block + 1);
+      if (round % 2 == 1) begin
+        void'(push_write({block, 2'b01}));
+        push_gap(20);
+      end
+      void'(push_write({block, 2'b00}));
+      void'(push_write({other, 2'b00}));
+      third = push_write({block, 2'b00});
+      wait_writes(200, "late tag bypass writes");
+      core_wait(20);
+      sent_before = egress_log_addr.size();
+      flush(4000, "flush after the late tag bypass writes");
+      wait_egress_quiet(60, 2000, "flush after the late tag bypass writes");
+      sent_for_a = 0;
+      for (int index = sent_before; index < egress_log_addr.size(); index++) begin
+        if (egress_log_addr[index] == block) begin
+          sent_for_a++;
+        end
+      end
+      if (sent_for_a != 1 || memory.sent_version({block, 2'b00}) != third) begin
+        fail($sformatf("set %0d: %0d blocks sent for A after (A,0), (B,0), (A,0), line 0 sent as write %0d, newest %0d",
+                       set, sent_for_a, memory.sent_version({block, 2'b00}), third));
+      end
+    end
 
     phase("two writes to one line of an ISSUED block (R1)");
     for (int round = 0; round < 6; round++) begin
@@ -1860,6 +1956,47 @@ module wcb_tb;
     age_case(3, 5, "AGE_LIMIT 3, AGE_PRESCALE 5 acting as 32");
     age_case(0, 40, "AGE_LIMIT 0 acting as 1, AGE_PRESCALE 40");
     age_case(2, 300, "AGE_LIMIT 2, AGE_PRESCALE 300");
+
+    // Neighbouring sets are written 240 cycles apart, so a sweep that takes a
+    // stamp from the wrong set sends a block outside its window.
+    phase("age window per set: four blocks in every even set, then in every odd set 240 cycles later");
+    cfg_write(REG_AGE_PRESCALE, 32'd64);
+    cfg_write(REG_AGE_LIMIT, 32'd6);
+    wait_egress_quiet(40, 4000, "before the per-set windows");
+    begin
+      block_t      blocks[SETS][4];
+      int unsigned serials[SETS][4];
+      longint      cycles;
+      for (int half = 0; half < 2; half++) begin
+        for (int set = half; set < SETS; set += 2) begin
+          if (!set_reachable[set]) begin
+            continue;
+          end
+          for (int way = 0; way < 4; way++) begin
+            blocks[set][way] = block_in_set(set, way == 0 ? random_block() : blocks[set][way - 1] + 1);
+            serials[set][way] = push_write({blocks[set][way], 2'(random.below(4))});
+          end
+        end
+        wait_writes(600, "four lines in every set");
+        if (half == 0) begin
+          core_wait(240);
+        end
+      end
+      for (int set = 0; set < SETS; set++) begin
+        if (!set_reachable[set]) begin
+          continue;
+        end
+        for (int way = 0; way < 4; way++) begin
+          wait_sent(blocks[set][way], memory.accept_cycle[serials[set][way]], 6 * 64 + 800, "per-set age window",
+                    cycles);
+          if (cycles >= 0 && (cycles <= 5 * 64 || cycles > 6 * 64 + 32 + 250)) begin
+            fail($sformatf("set %0d: partial block %h sent %0d cycles after acceptance, outside %0d to %0d", set,
+                           blocks[set][way], cycles, 5 * 64 + 1, 6 * 64 + 32 + 250));
+          end
+        end
+      end
+      phase("every set aged its block within its own window");
+    end
 
     phase("no aging while AGE_EN is clear");
     cfg_write(REG_AGE_PRESCALE, 32'd32);
@@ -2266,6 +2403,41 @@ module wcb_tb;
     cfg_write(REG_ERR_STATUS, 32'h10);
     check_irq(1'b0, "FLUSH_DONE cleared");
     cfg_check(REG_ERR_STATUS);
+
+    phase("AGE_LIMIT address taken, data withheld, then the write completes");
+    cfg_write(REG_AGE_LIMIT, 32'h15);
+    cfg_step();
+    cfg_awvalid = 1'b1;
+    cfg_awaddr = REG_AGE_LIMIT;
+    cfg_wvalid = 1'b0;
+    cfg_wdata = 32'h6a;
+    cfg_wstrb = 4'hf;
+    #0.01;
+    if (cfg_awready !== 1'b1) begin
+      fail("an idle register port did not take a write address");
+    end
+    cfg_step();
+    cfg_awvalid = 1'b0;
+    cfg_awaddr = REG_ID;
+    repeat (3) cfg_step();
+    cfg_check(REG_AGE_LIMIT);
+    cfg_check(REG_AGE_LIMIT);
+    cfg_wvalid = 1'b1;
+    cfg_wdata = 32'h2b;
+    #0.01;
+    if (cfg_wready !== 1'b1) begin
+      fail("write data not taken while its address was held");
+    end
+    void'(registers.write(REG_AGE_LIMIT, 32'h2b, 4'hf));
+    cfg_step();
+    cfg_wvalid = 1'b0;
+    cfg_wdata = 32'h7f;
+    cfg_write_response(REG_AGE_LIMIT, 2'b00);
+    repeat (2) cfg_step();
+    cfg_check(REG_AGE_LIMIT);
+    cfg_awaddr = 'x;
+    cfg_wdata = 'x;
+    cfg_wstrb = 'x;
 
     phase("write and read in the same cycle");
     cfg_write(REG_AGE_LIMIT, 32'h22);

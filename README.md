@@ -24,9 +24,11 @@ tree, routing, GDS and the full sign-off run are still to come.
 | starting utilization | 54% in a 3:2 core | 53.7%, 302.40 x 200.88 um | pnr-2 |
 | placed instances | about 50,000 | 56,099 | pnr-2 |
 | SLVT share | at most 28% | 0.4% after synthesis | syn-5 |
-| core cycles per line | at most 2.0 | 2.068 with snoops in the window (fails) | bench on the RTL |
-| media cycles per block | at most 8.0 | 8.000 | bench on the RTL |
-| snoop hit latency | first beat within 6 core cycles | 5 cycles (unit bench) | bench on the RTL |
+| core cycles per line | at most 2.0 | 2.000 (2.000 also with snoops in the stride run) | ci-2 |
+| media cycles per block | at most 8.0 | 8.000 | ci-2 |
+| snoop hit latency | first beat within 6 core cycles without contention | 5 cycles | ci-2, +test=snoop |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | mut-2 |
+| line and branch coverage | at least 90% | 99.5% of lines, 97.7% of branches | cov-1 |
 | insertion delay | at most 350 ps | not run | |
 | skew | at most 80 ps | not run | |
 | gated share of clk_core sinks | at least 40% | 61% estimated from the RTL's flops | doc/specification.rst |
@@ -39,12 +41,15 @@ Every figure names the run in [runs/](runs/README.rst) that produced it.
 
 The test command is `make ci`; `.ci/run` calls it. It runs, in order:
 
-- `signoff run signoff/wcb.toml --only lock,design,bench` (the locked limits, the
-  design description and every testbench run in Verilator),
+- `signoff run signoff/wcb.toml --only lock,design,bench,mutants,coverage` (the
+  locked limits, the design description, every testbench run in Verilator, the
+  mutation bars and line and branch coverage),
 - the flow through global placement (`make place`, which first synthesizes),
   which fails on an unconstrained endpoint, a constraint that matches nothing,
   an illegal macro or an unconnected supply,
-- the equivalence check of the placed netlist against the RTL,
+- the equivalence of the placed netlist with the RTL, proved in two steps: the
+  synthesized netlist against the RTL, and the placed netlist against the
+  synthesized one register by register,
 - `signoff run --early` on the placed layout,
 - `scripts/check_floorplan.py`, which holds the placed design to the floorplan
   and scan targets, and a run that shows it refuses a misplaced pin.
