@@ -593,7 +593,8 @@ synchronizer with a set_max_delay of one clk_media period, and the data held und
 them crosses plainly. The synchronized signals are the block write pointer (core to
 media), the block read pointer (media to core), the fence request and its
 acknowledge, the resynchronization request and answer, the core-reset request and
-its acknowledge, and the CREDIT_OVERFLOW level (media to clk_cfg). P is a binary
+its acknowledge, the link-running status (media to core, low from a media reset
+until the resynchronization ends), and the CREDIT_OVERFLOW level (media to clk_cfg). P is a binary
 count held stable for at least three core cycles before its request rises, and it
 also passes a two-flop synchronizer. The header array is held stable under the
 write pointer and read without a synchronizer, and the beat data crosses in the
@@ -640,10 +641,17 @@ The behaviour below is what each reset does alone.
        write pointer to the media side. The media side finishes the block that it
        is sending, drops a header that it has fetched but not started, skips the
        other unsent blocks up to that pointer without using credits, and
-       acknowledges. The core starts no read-out and records no fence P until that
+       acknowledges. If the acknowledge of an earlier request is still high
+       when the reset starts, the core waits for it to fall and then raises the
+       request again. The core starts no read-out and records no fence P until that
        acknowledge. A fence request to the media side that is raised at the reset
        is kept with its P until the media side acknowledges it (or resynchronizes),
-       and the handshake then ends without host_fence_done. While that request is
+       and the handshake then ends without host_fence_done. This holds only while
+       the media link runs (the media side has ended its resynchronization). With
+       the link down the media side answers nothing, and the reset drops the
+       request. In reset, both handshakes depend only on synchronized levels that
+       the media reset sets, so a power-up with every reset asserted leaves no
+       unknown state in them. While that request is
        raised the core starts no read-out, and a fence accepted meanwhile waits
        until the handshake has ended.
    * - rst_media_n

@@ -613,6 +613,7 @@ module wcb
   logic                                   resync_answer;
   logic                                   restart_request;
   logic                                   restart_ack;
+  logic                                   link_running;
 
   wcb_egress_core u_egress_core (
     .clk                 (clk_core),
@@ -655,7 +656,8 @@ module wcb
     .read_gray           (read_gray),
     .fence_ack           (fence_ack),
     .resync_request      (resync_request),
-    .restart_ack         (restart_ack)
+    .restart_ack         (restart_ack),
+    .link_running        (link_running)
   );
 
   wcb_ram_fifo u_fifo_0 (
@@ -728,7 +730,8 @@ module wcb
     .read_gray                    (read_gray),
     .fence_ack                    (fence_ack),
     .resync_request               (resync_request),
-    .restart_ack                  (restart_ack)
+    .restart_ack                  (restart_ack),
+    .link_running                 (link_running)
   );
 
   // Registers

@@ -57,7 +57,8 @@ module wcb_egress_core
   input  logic [3:0]                             read_gray,
   input  logic                                   fence_ack,
   input  logic                                   resync_request,
-  input  logic                                   restart_ack
+  input  logic                                   restart_ack,
+  input  logic                                   link_running
 );
 
   localparam int QUIET_CYCLES = 4;
@@ -106,6 +107,7 @@ module wcb_egress_core
   logic       fence_ack_sync;
   logic       resync_request_sync;
   logic       restart_ack_sync;
+  logic       link_running_sync;
 
   wcb_sync #(.WIDTH(4)) u_sync_read (
     .clk (clk),
@@ -129,6 +131,12 @@ module wcb_egress_core
     .clk (clk),
     .d   (restart_ack),
     .q   (restart_ack_sync)
+  );
+
+  wcb_sync #(.WIDTH(1)) u_sync_link_running (
+    .clk (clk),
+    .d   (link_running),
+    .q   (link_running_sync)
   );
 
   // Stretch reset over the first gated edges
@@ -381,12 +389,13 @@ module wcb_egress_core
   // Hand the write pointer over after a core reset. The request goes up while
   // the reset is still held, so that the media side stops taking blocks early;
   // nothing is published in reset, and the media side waits for the pointer
-  // to settle before it takes it.
+  // to settle before it takes it. In reset the state follows the synchronized
+  // acknowledge alone, which the media side holds low until its link runs, so
+  // that a power-up leaves no unknown state. An acknowledge still high is
+  // waited out and answered by a new request.
   always_ff @(posedge clk) begin
     if (rst) begin
-      if (restart_state == RESTART_REQUEST && restart_request) begin
-        restart_state <= RESTART_REQUEST;
-      end else if (restart_ack_sync) begin
+      if (restart_ack_sync) begin
         restart_state <= RESTART_WAIT;
         restart_request <= 1'b0;
       end else begin
@@ -419,10 +428,13 @@ module wcb_egress_core
     end
   end
 
-  // Run the fence barrier
+  // Run the fence barrier. A request that is up at a core reset is kept until
+  // the media side answers it, unless the link is down, where the media side
+  // answers nothing. Power-up starts with the link down, so the barrier starts
+  // idle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      if ((fence_state == FENCE_REQUEST || fence_state == FENCE_ORPHAN) && fence_request) begin
+      if (link_running_sync && (fence_state == FENCE_REQUEST || fence_state == FENCE_ORPHAN) && fence_request) begin
         fence_state <= FENCE_ORPHAN;
       end else begin
         fence_state <= FENCE_IDLE;

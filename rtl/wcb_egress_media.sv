@@ -38,7 +38,8 @@ module wcb_egress_media
   output logic [3:0]                             read_gray,
   output logic                                   fence_ack,
   output logic                                   resync_request,
-  output logic                                   restart_ack
+  output logic                                   restart_ack,
+  output logic                                   link_running
 );
 
   localparam int SETTLE_CYCLES = 6;
@@ -226,6 +227,15 @@ module wcb_egress_media
       overflow_hold <= overflow_hold - 3'd1;
     end else begin
       media_credit_overflow_toggle <= 1'b0;
+    end
+  end
+
+  // Tell the core side that the link runs
+  always_ff @(posedge clk_media) begin
+    if (rst_media) begin
+      link_running <= 1'b0;
+    end else begin
+      link_running <= running;
     end
   end
 
