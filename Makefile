@@ -11,6 +11,7 @@ include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
 include model/model.mk
+include tools/netlist_sim.mk
 
 # The layout starts from the synthesized netlist
 $(PNR_DIR)/1_floorplan.stamp: $(SYNTH_NET)

@@ -64,7 +64,7 @@ lassign [master_size fakeregfile_32x46] tag_width tag_height
 lassign [master_size fakeregfile_64x64] fifo_width fifo_height
 set quadrant_width [expr {2 * $bank_width + $bank_channel}]
 set array_width [expr {2 * $quadrant_width}]
-set array_height [expr {4 * $bank_height}]
+set array_height [expr {4 * $bank_height + 2 * $bank_stack_gap}]
 
 # Size the core for the starting utilization in a 3:2 outline
 # Both sides are whole steps of 2.16 um, which is a common multiple of the
@@ -105,9 +105,9 @@ foreach entry $banks {
   set column [expr {$slot / 2}]
   set x [expr {$array_x0 + ($quadrant % 2) * $quadrant_width + $column * ($bank_width + $bank_channel)}]
   if {$quadrant < 2} {
-    set y [expr {$core_y0 + ($slot % 2) * $bank_height}]
+    set y [expr {$core_y0 + ($slot % 2) * ($bank_height + $bank_stack_gap)}]
   } else {
-    set y [expr {$core_y1 - (2 - $slot % 2) * $bank_height}]
+    set y [expr {$core_y1 - (2 - $slot % 2) * $bank_height - (1 - $slot % 2) * $bank_stack_gap}]
   }
   set orient [expr {$column == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient

@@ -97,6 +97,10 @@ foreach blockage $room {
   odb::dbBlockage_destroy $blockage
 }
 estimate_parasitics -placement
+
+# Buffer every port, so that no port meets logic directly
+buffer_ports
+
 repair_design
 detailed_placement
 check_placement

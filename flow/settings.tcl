@@ -1,5 +1,20 @@
 # Layout settings by stage
 
+# Tool hooks
+# A step that only the layout tool offers is kept in a hook file of its own
+# under HOOK_DIR, which the make include sets. A stage that needs a hook
+# stops without one.
+proc run_hook {name} {
+  if {![info exists ::env(HOOK_DIR)]} {
+    utl::error FLW 81 "HOOK_DIR is not set, so the hook $name can't run"
+  }
+  set file [file join $::env(HOOK_DIR) $name.tcl]
+  if {![file exists $file]} {
+    utl::error FLW 80 "no hook $name in $::env(HOOK_DIR)"
+  }
+  uplevel #0 [list source $file]
+}
+
 # Platform and libraries
 set platform_dir $::env(PLATFORM_DIR)
 set design_name wcb
@@ -39,6 +54,12 @@ set macro_halo 2.0
 set bank_channel 25.0
 set strip_channel 20.0
 set array_gap_min 8.64
+
+# Keep the two macros of a column apart
+# Abutted, the lowest pin of the upper macro (0.048 um above its edge) had
+# no room for its via beside the lower macro's obstruction, and the router
+# left eight M4 spacing faults. The gap is 18 M4 pitches.
+set bank_stack_gap 0.864
 set pin_edge_keepout 5.0
 set pin_edge_density 40
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -66,3 +87,54 @@ set top_pin_layer M9
 
 # Placement
 set place_density 0.62
+
+# Fast corner, where hold is also met
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend fast_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+foreach memory $memory_masters {
+  lappend fast_libs $platform_dir/lib/NLDM/$memory.lib
+}
+
+# Scan stitching
+set scan_column_width 20.0
+set scan_head_reach 100.0
+
+# Clock trunk
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_root_buffer BUFx24_ASAP7_75t_SL
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set pad_buffer BUFx2_ASAP7_75t_L
+set gate_cell ICGx4_ASAP7_75t_L
+set trunk_layers M6-M7
+set trunk_width 0.16
+set trunk_spacing 0.072
+set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_wire_layer M5
+set clock_pad_step 20
+set channel_side 2.5
+set gate_offset 4.0
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+
+# Timing repair
+set hold_margin 10
+set slew_margin 15
+set cap_margin 10
+
+# Routing
+set route_layer_adjustment 0.3
+set route_time_limit 3000
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Final views
+set gds_allow_empty {fakeram7_.*|fakeregfile_.*}
