@@ -1,4 +1,4 @@
-# Floorplan, power grid and placement with laypnr
+# Layout stages with laypnr, from floorplan to final views
 
 BUILD   ?= build
 THREADS ?= 4
@@ -10,13 +10,14 @@ PNR_SDC      ?= constraints/func.sdc
 PNR_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 PNR_SETTINGS := flow/settings.tcl
 PNR_THREADS  := 4
+PNR_ROUTE_THREADS := 8
 
 # Each stage runs in a fresh laypnr session on the previous stage's database.
 # A stamp holds a hash of the stage's scripts, inputs and the previous stamp,
 # so that a stage is redone only when the content of what it reads changes.
-PNR_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports \
+PNR_ENV = HOOK_DIR=$(CURDIR)/tools/hooks PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
-PNR_RUN = $(PNR_ENV) laypnr -threads $(PNR_THREADS) -no_splash -exit
+PNR_RUN = $(PNR_ENV) laypnr -threads $(if $(4),$(4),$(PNR_THREADS)) -no_splash -exit
 
 define pnr_stage
 	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
@@ -25,12 +26,12 @@ define pnr_stage
 	  echo "pnr: $(1) is up to date"; \
 	else \
 	  rm -f $@; \
-	  echo "pnr: $(1) with $(PNR_THREADS) threads, log in $(PNR_DIR)/logs/$(1).log"; \
+	  echo "pnr: $(1) with $(if $(4),$(4),$(PNR_THREADS)) threads, log in $(PNR_DIR)/logs/$(1).log"; \
 	  /usr/bin/time -f "pnr: $(1) took %e s and %M kB" -o $(PNR_DIR)/logs/$(1).time \
 	    env $(PNR_RUN) -log $(PNR_DIR)/logs/$(1).log flow/$(3).tcl > /dev/null 2>&1; \
 	  status=$$?; \
 	  cat $(PNR_DIR)/logs/$(1).time; \
-	  grep -E '^(floorplan|scan swap|place|pdn):|\[(ERROR|WARNING) (FLW|PSM|PDN-0259)' $(PNR_DIR)/logs/$(1).log; \
+	  grep -E '^(floorplan|scan swap|place|pdn|scan stitch|cts|route|finish):|\[(ERROR|WARNING) (FLW|PSM|PDN-0259)' $(PNR_DIR)/logs/$(1).log; \
 	  if [ $$status -ne 0 ]; then tail -5 $(PNR_DIR)/logs/$(1).log; echo "pnr: $(1) FAILED"; exit 1; fi; \
 	  echo $$sum > $@; \
 	fi
@@ -40,8 +41,12 @@ PNR_FLOORPLAN_IN := $(PNR_SETTINGS) flow/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC)
 PNR_SCAN_IN      := $(PNR_SETTINGS) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.stamp
 PNR_PDN_IN       := $(PNR_SETTINGS) flow/pdn.tcl $(PNR_DIR)/2_scan.stamp
 PNR_PLACE_IN     := $(PNR_SETTINGS) flow/place.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/3_pdn.stamp
+PNR_STITCH_IN    := $(PNR_SETTINGS) flow/scan_stitch.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/4_place.stamp
+PNR_CTS_IN       := $(PNR_SETTINGS) flow/cts.tcl flow/clock_report.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/5_stitch.stamp tools/hooks/trunk_layers.tcl
+PNR_ROUTE_IN     := $(PNR_SETTINGS) flow/route.tcl flow/clock_report.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/6_cts.stamp tools/hooks/global_route.tcl tools/hooks/finish_route.tcl tools/hooks/check_wiring.tcl
+PNR_FINAL_IN     := $(PNR_SETTINGS) flow/finish.tcl scripts/merge_gds.py $(PNR_DIR)/7_route.stamp
 
-.PHONY: floorplan scan pdn place ci-flow pnr-picture pnr-check pnr-check-negative pnr-force
+.PHONY: floorplan scan pdn place stitch cts route route-check clock-table clock-table-cts clock-table-negative ci-flow pnr-picture pnr-check pnr-check-negative pnr-force
 
 pnr-force:
 
@@ -61,6 +66,51 @@ floorplan: $(PNR_DIR)/1_floorplan.stamp
 scan: $(PNR_DIR)/2_scan.stamp
 pdn: $(PNR_DIR)/3_pdn.stamp
 place: $(PNR_DIR)/4_place.stamp
+
+$(PNR_DIR)/5_stitch.stamp: $(PNR_DIR)/4_place.stamp pnr-force
+	$(call pnr_stage,5_stitch,$(PNR_STITCH_IN),scan_stitch)
+
+$(PNR_DIR)/6_cts.stamp: $(PNR_DIR)/5_stitch.stamp pnr-force
+	$(call pnr_stage,6_cts,$(PNR_CTS_IN),cts)
+
+# Detailed routing is the one stage that runs on more threads
+$(PNR_DIR)/7_route.stamp: $(PNR_DIR)/6_cts.stamp pnr-force
+	$(call pnr_stage,7_route,$(PNR_ROUTE_IN),route,$(PNR_ROUTE_THREADS))
+
+$(PNR_DIR)/final.stamp: $(PNR_DIR)/7_route.stamp pnr-force
+	$(call pnr_stage,final,$(PNR_FINAL_IN),finish)
+
+stitch: $(PNR_DIR)/5_stitch.stamp
+cts: $(PNR_DIR)/6_cts.stamp
+
+# Route, write the final views and draw the routed layout
+route: $(PNR_DIR)/final.stamp
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) DEF_FILE=$(PNR_DIR)/final.def \
+	  IMAGE_FILE=$(PNR_DIR)/final.png openroad -no_init -no_splash -exit flow/picture.tcl \
+	  > $(PNR_DIR)/logs/final_picture.log 2>&1 || { tail -5 $(PNR_DIR)/logs/final_picture.log; exit 1; }
+	@echo "pnr: picture in $(PNR_DIR)/final.png"
+
+# Hold the clock tree to its targets by region, after the tree and routed
+clock-table-cts: cts
+	@$(PYTHON) scripts/clock_table.py $(PNR_DIR)/reports/6_cts_arrivals.txt
+
+clock-table: $(PNR_DIR)/7_route.stamp
+	@$(PYTHON) scripts/clock_table.py $(PNR_DIR)/reports/7_route_arrivals.txt
+
+# Hold the routed layout to the floorplan and scan targets
+route-check: route
+	@$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def \
+	  --placed $(PNR_DIR)/final.def --settings $(PNR_SETTINGS) --pdn flow/pdn.tcl \
+	  --lef-dir $(PNR_PLATFORM)/lef
+
+# Show that the table refuses a tree with one sink 100 ps late at SS
+clock-table-negative: cts
+	@mkdir -p $(PNR_DIR)/negative
+	@awk '!/^#/ && !done { $$5 += 100; done = 1 } { print }' $(PNR_DIR)/reports/6_cts_arrivals.txt \
+	  > $(PNR_DIR)/negative/6_cts_arrivals.txt
+	@if $(PYTHON) scripts/clock_table.py $(PNR_DIR)/negative/6_cts_arrivals.txt; then \
+	  echo "clock-table-negative: FAIL (a late sink passed)"; exit 1; fi
+	@echo "clock-table-negative: PASS (the late sink was refused)"
 
 # Draw the placement with openroad, which reads the DEF
 pnr-picture: place

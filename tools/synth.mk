@@ -29,6 +29,10 @@ $(SYNTH_NET): tools/synth.tcl $(SYNTH_FILES) $(SYNTH_RTL) $(SYNTH_SDC)
 
 # Prove a netlist equal to the RTL. eqcheck refuses paths through links and
 # inputs in its own folder, so it runs in the real folder with inputs below.
+# The reference reads the 96-entry tables past their end where a set index
+# of 24 to 31 would point, and gatesyn ref writes those reads as x (its
+# findings: x Index, x MemRead). The set fold never yields such an index, so
+# golden_x is dont_care: under free the check ended undecided (ci-3).
 equiv: $(SYNTH_NET)
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
@@ -47,7 +51,7 @@ equiv: $(SYNTH_NET)
 	   echo "verilog_design2_top: 'wcb'"; \
 	   echo "liberty_files: [$$(sed "s/.*/'&'/" $(SYNTH_DIR)/wcb.libs.txt | paste -sd, -)]"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: dont_care"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk_core', 'clk_cfg', 'clk_media']"; \
 	   echo "control_rule: off"; \

@@ -1,0 +1,4 @@
+# Router clean-up
+
+# Mend the markers that detailed_route leaves, and count what is left
+set violations [finish_route]
