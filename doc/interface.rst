@@ -616,7 +616,8 @@ CTRL (0x004)
      - 1
      - W, reads 0
      - 0
-     - writing 1 starts a flush, which has no effect while FLUSH_BUSY is 1
+     - writing 1 starts a flush, which has no effect while FLUSH_BUSY is 1 or
+       while the core is in reset
    * - PARITY_INJECT
      - 2
      - RW
@@ -853,6 +854,11 @@ both.
    * - fence and core reset
      - The fence gets no done pulse. A fence accepted after the reset waits until
        the earlier fence's handshake with the media side has ended.
+   * - flush and core reset
+     - A FLUSH write taken while the core is in reset has no effect, and
+       FLUSH_BUSY stays 0. A core reset that starts before the core has taken a
+       FLUSH pulse drops the flush: FLUSH_BUSY falls and no FLUSH_DONE follows.
+       A flush in progress ends the same way.
    * - flush and tag parity error
      - A flush in progress or started in the fatal state never completes, and
        FLUSH_BUSY stays 1 until a core reset.

@@ -762,6 +762,7 @@ module wcb
     .cfg_parity_inject            (cfg_parity_inject),
     .cfg_flush_pulse              (cfg_flush_pulse),
     .sts_flush_busy               (sts_flush_busy),
+    .sts_core_reset               (rst_core),
     .sts_fence_busy               (sts_fence_busy),
     .sts_fatal                    (fatal),
     .sts_fifo_blocks              (sts_fifo_blocks),

@@ -30,6 +30,7 @@ module wcb_regs (
   output logic        cfg_flush_pulse,
 
   input  logic        sts_flush_busy,
+  input  logic        sts_core_reset,
   input  logic        sts_fence_busy,
   input  logic        sts_fatal,
   input  logic [3:0]  sts_fifo_blocks,
@@ -199,8 +200,10 @@ module wcb_regs (
   end
 
   // Pulse FLUSH for one cycle
-  // A FLUSH write while FLUSH_BUSY reads 1 has no effect.
-  assign flush_write = write_fire & write_strobe[0] & (write_word == WORD_CTRL) & write_data[1] & ~flush_busy;
+  // A FLUSH write while FLUSH_BUSY reads 1, or while the core is in reset,
+  // has no effect.
+  assign flush_write = write_fire & write_strobe[0] & (write_word == WORD_CTRL) & write_data[1] & ~flush_busy
+                     & ~sts_core_reset;
 
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
@@ -213,7 +216,8 @@ module wcb_regs (
 
   // Hold FLUSH_BUSY until the core shows the flush
   // The core raises its busy level a few cycles after the pulse, so a local
-  // flag covers the gap from the write response on.
+  // flag covers the gap from the write response on. A core reset that starts
+  // in that gap loses the pulse, so it also clears the flag.
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
       flush_requested_q <= 1'b0;
@@ -221,7 +225,7 @@ module wcb_regs (
     else if (flush_write) begin
       flush_requested_q <= 1'b1;
     end
-    else if (sts_flush_busy | evt_flush_done) begin
+    else if (sts_flush_busy | evt_flush_done | sts_core_reset) begin
       flush_requested_q <= 1'b0;
     end
   end
