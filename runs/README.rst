@@ -111,3 +111,6 @@ Verification runs
        the narrower egress slot counts
      - passes the bars: 29 of 30 (96.7%) and 16 of 20 in control logic
        (80.0%), five survivors listed in mut-2.rst
+   * - ci-4
+     - ``.ci/run`` on commit 7c8d578, empty build folder
+     - all six steps pass in 418 s
