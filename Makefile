@@ -3,7 +3,7 @@
 BUILD   ?= build
 THREADS ?= 4
 
-.PHONY: all ci ci-signoff ci-equiv ci-early clean
+.PHONY: all ci ci-signoff ci-equiv ci-early signoff final-figures final-figures-negative clean
 
 all: place
 
@@ -32,6 +32,30 @@ ci-equiv: place
 
 ci-early: place
 	signoff run signoff/wcb.toml --early $(PNR_DIR)/4_place.def --out $(BUILD)/ci/early
+
+# Sign-off of the level: rebuild it to GDS, run every check of the sign-off
+# command in both modes, then the project's own checks of the final layout.
+# Every step runs even when one before it fails.
+SIGNOFF_OWN := scan-sim reset-sim clock-table route-check final-figures
+
+signoff: route bench
+	@status=0; \
+	signoff run signoff/wcb.toml -j $(THREADS) --out $(BUILD)/signoff/wcb || status=1; \
+	for target in $(SIGNOFF_OWN); do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# SLVT share and snoop hit latency against their targets
+final-figures: route bench
+	@$(PYTHON) scripts/final_figures.py --netlist $(PNR_DIR)/final.v --snoop-log $(SIM_DIR)/test=snoop.log
+
+final-figures-negative: route bench
+	@if $(PYTHON) scripts/final_figures.py --netlist $(PNR_DIR)/final.v --snoop-log $(SIM_DIR)/test=snoop.log \
+	  --slvt-max 0 --latency-max 1; then echo "final-figures-negative: FAIL (both misses passed)"; exit 1; fi
+	@echo "final-figures-negative: PASS (the tightened targets failed)"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -133,7 +133,7 @@ foreach {name parent} $nodes {
   set master [expr {$name eq "root" ? $trunk_root_buffer : $trunk_buffer}]
   set inst [place_cell $master clock_trunk_$name $x $y]
   [$inst findITerm A] connect [expr {$parent eq "port" ? $core_net : $node_net($parent)}]
-  set net [odb::dbNet_create $block clock_trunk_$name]
+  set net [odb::dbNet_create $block clock_trunk_${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   set node_net($name) $net
@@ -168,7 +168,7 @@ foreach {name parent} $nodes {
   lassign $node_at($name) x y
   set inst [place_cell $tap_buffer clock_tap_$name [expr {$x + 2.0}] $y]
   [$inst findITerm A] connect $node_net($name)
-  set net [odb::dbNet_create $block clock_tap_$name]
+  set net [odb::dbNet_create $block clock_tap_${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   foreach iterm $taken($name) {
@@ -273,7 +273,7 @@ proc pad_pin {iterm count prefix} {
     $pad setLocation [expr {$x - 1000 * ($step + 1)}] $y
     $pad setPlacementStatus PLACED
     [$pad findITerm A] connect $net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$pad findITerm Y] connect $net
   }

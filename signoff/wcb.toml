@@ -1,10 +1,72 @@
 include = "signoff/wcb.limits.toml"
 design = "design.json"
 
+# clk_cfg comes from the same generator as clk_core, phase-aligned at half its
+# rate, and the constraints time every path between the two.
+related_clocks = [["clk_cfg", "clk_core"]]
+
 [files]
 synth = "build/syn/wcb.synth.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
+
+# Workload for power
+# Only the sustained stream of full-block writes is counted, without the
+# bench's reset, register set-up and final drain.
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
+# Register port bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "registers sit at word offsets and address bits 1:0 are ignored, as the register port section of the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+  "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+  "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "every writable register field lies in bits 15:0, and the upper half of each register is read-only or reads zero"
+
+# Crossings between clk_media and the other two clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_core.write_gray", "u_egress_media.read_gray"]
+reason = "block write and read pointers, Gray counts that step by one per source cycle, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_core.fence_request", "u_egress_media.fence_ack", "u_egress_media.resync_request", "u_egress_core.resync_answer",
+  "u_egress_core.restart_request", "u_egress_media.restart_ack"]
+reason = "levels of the four-phase fence, media resynchronization and core-reset handshakes, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_core.fence_point"]
+reason = "the fence's block count P, a binary count held still from at least three core cycles before the fence request rises until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_media.link_running", "u_egress_media.media_credit_overflow_toggle"]
+reason = "status levels: the link state to clk_core, and the credit overflow level to clk_cfg, held eight media cycles past the last dropped credit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress_core.header_addr", "u_egress_core.header_mask"]
+reason = "a block header is written before the write pointer publishes its slot and never changes while published, and the media side reads only slots that the synchronized write pointer has published"
+
+# Reset pins
+# The entry is for the functional mode alone. Shift mode needs none, because
+# scan_en there selects the scan input of every flop, the reset
+# synchronizers' first stages included, and only the chains are searched.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_cfg_n", "rst_media_n"]
+reason = "asynchronous reset pins, each sampled by the two-flop reset synchronizer of its clock"
 
 # Macros with own simulation models
 [[macro]]
