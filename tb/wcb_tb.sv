@@ -326,6 +326,9 @@ module wcb_tb;
     bit          quiet;
     int unsigned after_sequence;
     int          after_delay;
+    int          latency_low;
+    int          latency_high;
+    bit          passed;
   } snoop_item_t;
 
   typedef struct {
@@ -334,6 +337,9 @@ module wcb_tb;
     int unsigned limit;
     longint      cycle;
     bit          quiet;
+    int          latency_low;
+    int          latency_high;
+    bit          passed;
   } snoop_pending_t;
 
   snoop_item_t    snoop_queue[$];
@@ -353,13 +359,20 @@ module wcb_tb;
   bit             first_snoop_wanted = 1'b0;
   longint         first_snoop_cycle = 0;
 
+  // A nonzero latency_high gives the latest answer edge and latency_low the
+  // earliest. A passed snoop must miss, because a younger write to its line
+  // enters the directory while it waits.
   function automatic void push_snoop(line_t line, bit quiet = 1'b0, int unsigned after_sequence = 0,
-                                     int after_delay = 0);
+                                     int after_delay = 0, int latency_low = 0, int latency_high = 0,
+                                     bit passed = 1'b0);
     snoop_item_t item;
     item.line = line;
     item.quiet = quiet;
     item.after_sequence = after_sequence;
     item.after_delay = after_delay;
+    item.latency_low = latency_low;
+    item.latency_high = latency_high;
+    item.passed = passed;
     snoop_queue.push_back(item);
   endfunction
 
@@ -407,6 +420,9 @@ module wcb_tb;
     pending.limit = memory.last_accepted;
     pending.cycle = core_cycle + 1;
     pending.quiet = item.quiet;
+    pending.latency_low = item.latency_low;
+    pending.latency_high = item.latency_high;
+    pending.passed = item.passed;
     snoops_pending.push_back(pending);
     next_snoop_id++;
   endfunction
@@ -470,6 +486,14 @@ module wcb_tb;
     end
     if (host_rsp_id !== head.id) begin
       fail($sformatf("response id %h, expected %h (responses out of order)", host_rsp_id, head.id));
+    end
+    if (head.latency_high > 0 && (latency < head.latency_low || latency > head.latency_high)) begin
+      fail($sformatf("snoop id %h held by writes on its data macro answered %0d cycles after acceptance, expected %0d to %0d",
+                     head.id, latency, head.latency_low, head.latency_high));
+    end
+    if (head.passed && host_rsp_hit === 1'b1) begin
+      fail($sformatf("snoop id %h of %s hit, though a younger write to its line entered the directory while it waited",
+                     head.id, line_text(head.line)));
     end
     if (host_rsp_hit === 1'b1) begin
       snoop_hits++;
@@ -1085,12 +1109,13 @@ module wcb_tb;
   endtask
 
   // Flush, then wait for FLUSH_BUSY to fall
+  longint flush_accept_cycle = 0;
+
   task automatic flush(int limit, string what);
     bit [31:0] status;
     bit [1:0]  response;
     bit [1:0]  expected;
     bit        accepted;
-    int        count;
 
     // Read STATUS at the edge of the write response, where FLUSH_BUSY is already 1
     cfg_step();
@@ -1098,6 +1123,7 @@ module wcb_tb;
     if (!accepted) begin
       return;
     end
+    flush_accept_cycle = core_cycle + 1;
     expected = registers.write(REG_CTRL, registers.ctrl | 32'h2, 4'hf);
     cfg_step();
     cfg_awvalid = 1'b0;
@@ -1119,6 +1145,12 @@ module wcb_tb;
     if (status[0] !== 1'b1) begin
       fail($sformatf("%s: FLUSH_BUSY reads 0 at the FLUSH write's response", what));
     end
+    wait_flush_done(limit, what);
+  endtask
+
+  task automatic wait_flush_done(int limit, string what);
+    bit [31:0] status;
+    int        count;
     count = 0;
     do begin
       read_status(status);
@@ -1129,6 +1161,59 @@ module wcb_tb;
       end
     end while (status[0]);
     registers.errors[ERR_FLUSH_DONE] = 1'b1;
+  endtask
+
+  // Write FLUSH so that it is taken at rising clk_core edge `take_edge`, which must
+  // also be a clk_cfg edge, and read STATUS at the edge of the write response
+  task automatic flush_at_edge(longint take_edge, string what, output bit busy);
+    bit [31:0] status;
+    bit [1:0]  response;
+    bit [1:0]  expected;
+    busy = 1'b0;
+    while (core_cycle < take_edge - 1) begin
+      core_step();
+    end
+    if (core_cycle != take_edge - 1 || clk_cfg !== 1'b0) begin
+      fail($sformatf("%s: FLUSH write cannot be taken at core edge %0d (now %0d, clk_cfg %b)", what, take_edge,
+                     core_cycle + 1, clk_cfg));
+      return;
+    end
+    cfg_awvalid = 1'b1;
+    cfg_awaddr = REG_CTRL;
+    cfg_wvalid = 1'b1;
+    cfg_wdata = registers.ctrl | 32'h2;
+    cfg_wstrb = 4'hf;
+    #0.01;
+    if (cfg_awready !== 1'b1 || cfg_wready !== 1'b1) begin
+      fail($sformatf("%s: register port not ready for the FLUSH write at core edge %0d", what, take_edge));
+    end
+    expected = registers.write(REG_CTRL, registers.ctrl | 32'h2, 4'hf);
+    cfg_step();
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_awaddr = 'x;
+    cfg_wdata = 'x;
+    cfg_wstrb = 'x;
+    cfg_write_response(REG_CTRL, expected);
+    cfg_arvalid = 1'b1;
+    cfg_araddr = REG_STATUS;
+    #0.01;
+    if (cfg_arready !== 1'b1) begin
+      fail($sformatf("%s: STATUS read not taken at the FLUSH write's response", what));
+    end
+    cfg_step();
+    cfg_arvalid = 1'b0;
+    cfg_araddr = 'x;
+    cfg_read_data(REG_STATUS, status, response);
+    busy = status[0];
+  endtask
+
+  // Step to a falling clk_core edge at which clk_cfg has the given level
+  task automatic core_step_to_cfg(bit level);
+    core_step();
+    if (clk_cfg !== level) begin
+      core_step();
+    end
   endtask
 
   task automatic wait_until_accepted(int unsigned serial, int limit, string what);
@@ -1575,28 +1660,60 @@ module wcb_tb;
     phase($sformatf("snoops without contention: %0d hits, latency at most %0d cycles", snoop_hits,
                     quiet_latency_max));
 
+    // The partial blocks above still hold their ways. A held block that meets a
+    // full set evicts one of them, which is then held too, and the write waits
+    // for the credits, so every block here is placed in a set with a free way.
     phase("snoops of ISSUED entries while credits are held, and of INVALID entries after");
-    exhaust_credits(base + 1000);
-    for (int index = 0; index < 6; index++) begin
-      push_block(base + BLOCK_BITS'(1100 + index));
-    end
-    wait_writes(2000, "blocks held in the FIFO");
-    core_wait(200);
-    hits_before = snoop_hits;
-    for (int index = 0; index < 6; index++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        push_snoop({base + BLOCK_BITS'(1100 + index), 2'(slot)});
+    begin
+      int     ways_used[SETS];
+      block_t candidate;
+      block_t held[6];
+      bit     clear;
+      for (int set = 0; set < SETS; set++) begin
+        ways_used[set] = 0;
       end
-    end
-    wait_snoops(1000, "snoops of held blocks");
-    if (snoop_hits - hits_before != 24) begin
-      fail($sformatf("snoops of blocks held in the FIFO gave %0d hits of 24", snoop_hits - hits_before));
-    end
-    release_credits();
-    wait_egress_quiet(60, 4000, "held blocks");
-    hits_before = snoop_hits;
-    for (int index = 0; index < 6; index++) begin
-      push_snoop({base + BLOCK_BITS'(1100 + index), 2'(index % 4)});
+      for (int index = 0; index < 16; index++) begin
+        ways_used[set_index(base + BLOCK_BITS'(index * 7))]++;
+      end
+      candidate = base + 1000;
+      do begin
+        clear = 1'b1;
+        for (int index = 0; index < 12; index++) begin
+          clear &= ways_used[set_index(candidate + BLOCK_BITS'(index))] < WAYS;
+        end
+        if (!clear) begin
+          candidate++;
+        end
+      end while (!clear);
+      exhaust_credits(candidate);
+      candidate = base + 1100;
+      for (int index = 0; index < 6; index++) begin
+        while (ways_used[set_index(candidate)] >= WAYS) begin
+          candidate++;
+        end
+        held[index] = candidate;
+        ways_used[set_index(candidate)]++;
+        push_block(candidate);
+        candidate++;
+      end
+      wait_writes(2000, "blocks held in the FIFO");
+      core_wait(200);
+      hits_before = snoop_hits;
+      for (int index = 0; index < 6; index++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          push_snoop({held[index], 2'(slot)});
+        end
+      end
+      wait_snoops(1000, "snoops of held blocks");
+      if (snoop_hits - hits_before != 24) begin
+        fail($sformatf("snoops of blocks held in the FIFO gave %0d hits of 24", snoop_hits - hits_before));
+      end
+      release_credits();
+      wait_egress_quiet(60, 4000, "held blocks");
+      hits_before = snoop_hits;
+      for (int index = 0; index < 6; index++) begin
+        push_snoop({held[index], 2'(index % 4)});
+      end
     end
     wait_snoops(1000, "snoops of sent blocks");
     if (snoop_hits != hits_before) begin
@@ -1673,6 +1790,45 @@ module wcb_tb;
     wait_snoops(4000, "snoop stream");
     phase($sformatf("snoop latency mean %0.1f, max %0d cycles", real'(latency_total)
                     / real'(latency_count > 0 ? latency_count : 1), latency_max));
+
+    // A write stream at the host rate keeps one data macro busy, so a snoop of
+    // another line on that macro is held for exactly 8 cycles. It can then lose
+    // one more cycle to a write of the stream that takes the directory, so it
+    // answers at edge 13 or 14. The snoop behind it waits in the queue while the
+    // next write of the stream, to its own line, enters the directory, so it
+    // must answer miss.
+    phase("snoops held by a write stream on their data macro, the one behind them passed by a younger write");
+    credit_mode = CREDITS_PROMPT;
+    for (int round = 0; round < 8; round++) begin
+      block_t      hot;
+      block_t      target;
+      block_t      passed;
+      bit [1:0]    slot;
+      int unsigned marker;
+      slot = 2'(round % 4);
+      hot = block_in_quadrant(round / 2, base + BLOCK_BITS'(6000 + round * 64));
+      target = block_in_quadrant(round / 2, hot + 1);
+      passed = block_in_quadrant(round / 2, target + 1);
+      void'(push_write({target, slot}));
+      void'(push_write({passed, slot}));
+      wait_writes(200, "lines beside the write stream");
+      core_wait(20);
+      for (int index = 0; index < 12; index++) begin
+        marker = push_write({hot, slot});
+      end
+      void'(push_write({passed, slot}));
+      for (int index = 0; index < 20; index++) begin
+        void'(push_write({hot, slot}));
+      end
+      push_snoop({target, slot}, 1'b0, marker, 0, 13, 14);
+      push_snoop({passed, slot}, 1'b0, marker, 1, 0, 0, 1'b1);
+      wait_writes(400, "write stream on one data macro");
+      wait_snoops(400, "snoops held by the write stream");
+      push_snoop({passed, slot});
+      wait_snoops(200, "snoop of the line that passed");
+      flush(4000, "flush after the write stream");
+      wait_egress_quiet(40, 2000, "flush after the write stream");
+    end
 
     drain_and_check("snoop end");
     check_errors("snoop end");
@@ -2774,6 +2930,118 @@ module wcb_tb;
       fail($sformatf("ENTRIES_USED is %0d after a core reset and one write", status[23:16]));
     end
 
+    // The core is in reset from edge 3 after the pin falls through edge 2 after
+    // it rises. A clk_cfg edge falls on every other clk_core edge, so the pin is
+    // moved on a chosen clk_cfg phase to put a register edge exactly at each
+    // end of that span.
+    phase("FLUSH written at the first and the last core edge of a core reset");
+    wait_egress_quiet(40, 4000, "before the FLUSH inside a core reset");
+    clear_errors();
+    core_step_to_cfg(1'b1);
+    fork
+      reset_core(9);
+      begin
+        bit busy;
+        wait (rst_core_n === 1'b0);
+        flush_at_edge(core_reset_fall + 3, "FLUSH at edge 3 of a core reset", busy);
+        if (busy !== 1'b0) begin
+          fail("FLUSH_BUSY reads 1 after a FLUSH written at edge 3 after the core reset pin fell");
+        end
+        flush_at_edge(core_reset_fall + 11, "FLUSH at edge 2 after the core reset pin rose", busy);
+        if (busy !== 1'b0) begin
+          fail("FLUSH_BUSY reads 1 after a FLUSH written at edge 2 after the core reset pin rose");
+        end
+      end
+    join
+    core_wait(200);
+    read_status(status);
+    if (status[0] !== 1'b0) begin
+      fail("FLUSH_BUSY set after FLUSH writes inside a core reset");
+    end
+    check_errors("FLUSH writes inside a core reset");
+    flush(4000, "FLUSH after FLUSH writes inside a core reset");
+    check_errors("FLUSH after FLUSH writes inside a core reset");
+    clear_errors();
+
+    // Taken at edge 2 after the pin falls, the FLUSH write has its effect, so
+    // FLUSH_BUSY reads 1 at its response, but the pulse reaches the core only at
+    // edges at which the core is in reset. The core never raises its own busy
+    // level here, so this is the one case that shows the register's own flag.
+    phase("FLUSH written at edge 2 of a core reset, so its pulse is lost");
+    core_step_to_cfg(1'b0);
+    fork
+      reset_core(14);
+      begin
+        bit        busy;
+        bit [31:0] status_in_reset;
+        wait (rst_core_n === 1'b0);
+        flush_at_edge(core_reset_fall + 2, "FLUSH at edge 2 of a core reset", busy);
+        if (busy !== 1'b1) begin
+          fail("FLUSH_BUSY reads 0 at the response of a FLUSH written at edge 2 of a core reset");
+        end
+        read_status(status_in_reset);
+        if (rst_core_n !== 1'b0) begin
+          fail("the core reset ended before FLUSH_BUSY was read, so the drop was not tested");
+        end else if (status_in_reset[0] !== 1'b0) begin
+          fail("FLUSH_BUSY still set during the core reset that dropped the FLUSH pulse");
+        end
+      end
+    join
+    core_wait(200);
+    read_status(status);
+    if (status[0] !== 1'b0) begin
+      fail("FLUSH_BUSY set after a core reset that dropped the FLUSH pulse");
+    end
+    check_errors("FLUSH pulse lost in a core reset");
+    flush(4000, "FLUSH after a core reset that dropped the FLUSH pulse");
+    check_errors("FLUSH after a core reset that dropped the FLUSH pulse");
+    clear_errors();
+
+    // The sweep alone takes one cycle per set, so a reset that starts a few
+    // cycles after the write response always meets the flush in progress.
+    phase("core reset during a flush of partial blocks");
+    credit_mode = CREDITS_PROMPT;
+    for (int index = 0; index < 12; index++) begin
+      push_block(base + BLOCK_BITS'(7000 + index * 3), 4'(random.range(1, 14)));
+    end
+    wait_writes(2000, "partial blocks before the flush cut by a core reset");
+    core_wait(20);
+    core_step_to_cfg(1'b1);
+    begin
+      bit busy;
+      flush_at_edge(core_cycle + 2, "FLUSH cut by a core reset", busy);
+      if (busy !== 1'b1) begin
+        fail("FLUSH cut by a core reset: FLUSH_BUSY reads 0 at the FLUSH write's response");
+      end
+    end
+    reset_core(6);
+    core_wait(200);
+    read_status(status);
+    if (status[0] !== 1'b0) begin
+      fail("FLUSH_BUSY set after a core reset during the flush");
+    end
+    check_errors("flush cut by a core reset");
+    clear_errors();
+
+    // Edge 3 after the pin rises is the first edge out of reset
+    phase("FLUSH written at edge 3 after a core reset");
+    core_step_to_cfg(1'b1);
+    fork
+      reset_core(6);
+      begin
+        bit busy;
+        wait (rst_core_n === 1'b0);
+        wait (rst_core_n === 1'b1);
+        flush_at_edge(core_reset_rise + 3, "FLUSH at edge 3 after a core reset", busy);
+        if (busy !== 1'b1) begin
+          fail("FLUSH_BUSY reads 0 at the response of a FLUSH written at edge 3 after the core reset");
+        end
+        wait_flush_done(4000, "FLUSH at edge 3 after a core reset");
+      end
+    join
+    check_errors("FLUSH at edge 3 after a core reset");
+    clear_errors();
+
     drain_and_check("reset_core end");
     check_errors("reset_core end");
   endtask
@@ -3045,6 +3313,78 @@ module wcb_tb;
     end
     check_errors("media resets in mid-read-out");
     clear_errors();
+
+    // The sweep starts after the fence is accepted and visits one set per
+    // cycle. A fence that completes n cycles after acceptance has not reached
+    // set n, so the blocks from set n up must keep gathering.
+    phase("fence completed by a media reset early in its sweep, one partial block in every set");
+    credit_mode = CREDITS_PROMPT;
+    wait_egress_quiet(40, 4000, "before the fence cut short");
+    begin
+      line_t  lines[SETS];
+      longint accepted;
+      longint completed;
+      int     reached;
+      int     kept;
+      longint hits_before;
+      for (int set = 0; set < SETS; set++) begin
+        if (set_reachable[set]) begin
+          lines[set] = {block_in_set(set, random_block()), 2'(random.below(4))};
+          void'(push_write(lines[set]));
+        end
+      end
+      wait_writes(400, "one partial block in every set");
+      core_wait(40);
+      memory.allow_drop();
+      media_step();
+      rst_media_n = 1'b0;
+      media_reset_fall = media_cycle;
+      note_media_reset();
+      fence_request = 1'b1;
+      while (fence_request) begin
+        @(negedge clk_core);
+      end
+      accepted = fence_accept_cycle;
+      fence_hit_by_media_reset = 1'b1;
+      media_step();
+      rst_media_n = 1'b1;
+      media_reset_rise = media_cycle;
+      while (fence_pending && core_cycle - accepted < 400) begin
+        @(negedge clk_core);
+      end
+      completed = core_cycle;
+      if (fence_pending) begin
+        fail("the fence pending at the media reset did not complete");
+      end else if (fence_last_error !== 1'b1) begin
+        fail("the fence pending at the media reset completed without error");
+      end
+      reached = int'(completed - accepted);
+      core_wait(600);
+      kept = 0;
+      hits_before = snoop_hits;
+      for (int set = reached; set < SETS; set++) begin
+        if (!set_reachable[set]) begin
+          continue;
+        end
+        if (block_sent_at.exists(lines[set][LINE_BITS-1:2])) begin
+          fail($sformatf("set %0d: partial block %h sent, though the fence completed %0d cycles after acceptance",
+                         set, lines[set][LINE_BITS-1:2], reached));
+        end
+        push_snoop(lines[set]);
+        kept++;
+      end
+      wait_snoops(2000, "snoops of the blocks past the sweep");
+      phase($sformatf("fence done %0d cycles after acceptance, %0d blocks past the sweep", reached, kept));
+      if (kept == 0) begin
+        fail("the fence completed after its sweep could have ended, so nothing was tested");
+      end else if (snoop_hits - hits_before != kept) begin
+        fail($sformatf("%0d of %0d blocks past the sweep still hit after the fence", snoop_hits - hits_before,
+                       kept));
+      end
+      registers.errors[ERR_MEDIA_RESET] = 1'b1;
+      check_errors("fence cut short by a media reset");
+      clear_errors();
+    end
 
     phase("gathering blocks kept through the media resets are sent");
     drain_and_check("reset_media end");
