@@ -877,7 +877,9 @@ utilization, counting the synthesized cell area C and the macro area M.
      - 26,242.5
 
 The core area is A = (C + 26,242.5 um2) / 0.54, its width W = sqrt(1.5 A) and its
-height H = sqrt(A / 1.5). The die adds the core margin m of the floorplan on every
+height H = sqrt(A / 1.5). Both sides are then rounded to whole steps of 2.16 um, a
+common multiple of the row height, the site width and the M4 pitch, with the width
+at 1.5 times the height in steps. The die adds the core margin m = 2.16 um on every
 side, so it measures (W + 2m) x (H + 2m).
 
 .. list-table::
@@ -895,32 +897,41 @@ side, so it measures (W + 2m) x (H + 2m).
      - 294.6
      - 196.4
      - 111.6
-     - 9.2
+     - 7.5
    * - 7,000
      - 61,560
      - 303.9
      - 202.6
      - 120.9
-     - 15.4
+     - 13.7
    * - 9,000
      - 65,264
      - 312.9
      - 208.6
      - 129.9
-     - 21.4
+     - 19.7
    * - 6,361 (trial synthesis, 96 entries)
      - 60,376
      - 300.9
      - 200.6
      - 117.9
-     - 13.4
+     - 11.7
+   * - 6,427.7 (synthesis at the RTL freeze)
+     - 60,487.6
+     - 301.2
+     - 200.8
+     - 119.4
+     - 11.9
 
 A quadrant is two columns of two data macros whose pin edges face a 25 um channel.
-The channel holds the quadrant's write stage, read registers and muxes. A quadrant
-is 2 x 33.25 + 25 = 91.5 um wide and 2 x 46.8 = 93.6 um high, so the 2 x 2 bank
-array is 183.0 x 187.2 um. The array is placed first, flush with the east, north and
-south core edges. The west strip takes the remaining width (W - 183.0), and the
-remaining height (H - 187.2) lies between the north and south rows of quadrants.
+The channel holds the quadrant's write stage, read registers and muxes. The two
+macros of a column stand 0.864 um apart (18 M4 pitches), because the lowest pin of
+the upper macro lies 0.048 um above its edge and needs room for its via. A quadrant
+is 2 x 33.25 + 25 = 91.5 um wide and 2 x 46.8 + 0.864 = 94.464 um high, so the
+2 x 2 bank array is 183.0 x 188.928 um. The array is placed first, flush with the
+east, north and south core edges. The west strip takes the remaining width
+(W - 183.0), and the remaining height (H - 188.928) lies between the north and
+south rows of quadrants.
 The channel of a quadrant offers 2,340 um2 for about 1,030 flops (about 380 um2 of
 scan flops) and its muxes.
 
@@ -970,6 +981,16 @@ Pins
      - next to the clock generator and PHY
 
 Signals route on M1 to M7. M8 and M9 carry power.
+
+
+Frozen outline
+--------------
+
+At the RTL freeze the synthesized cell area is C = 6,427.7 um2, which gives
+A = 60,487.6 um2, W = 301.2 um and H = 200.8 um. Rounded to steps of 2.16 um, H is
+93 steps and W is 140 steps, so the core is 302.40 x 200.88 um (60,746.1 um2, 53.8%
+starting utilization) and the die is 306.72 x 205.20 um (62,938.9 um2). This is
+the outline that the layout holds from the freeze on.
 
 
 Power grid and static IR drop

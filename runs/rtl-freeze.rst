@@ -1,0 +1,33 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit e99eb62, the last commit that changes ``rtl/``.
+The changes that the first whole sign-off pass asked for went in before it:
+
+- 9c4e603 narrowed two egress slot counts whose unread top bit left the
+  equivalence check without a verdict (ci-3).
+- 4b15a20 made the core-reset handshakes depend only on known synchronized
+  levels, after the four-state reset simulation of the layout netlist found
+  host_fence_done and media_eg_valid unknown after reset.
+- e99eb62 made a FLUSH that meets a core reset drop cleanly, after the bench
+  found FLUSH_BUSY stuck at 1.
+
+At the freeze, synthesis gives 44,192 cells, 11,191 of them flops, and
+6,427.7 um2 of cell area (run pnr-4). 54% starting utilization in a 3:2
+rectangle then gives a core of 302.40 x 200.88 um (60,746.1 um2) and a die of
+306.72 x 205.20 um (62,938.9 um2), as the specification derives under
+Floorplan, Frozen outline. The layout holds this outline from now on.
+
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
+Known weaknesses at the freeze, not changed:
+
+- The schedule assertion in ``wcb_bank_sched`` runs on the falling edge
+  whenever the synchronized reset is low. From a random start, the first
+  falling edge can come before the reset has reached the logic, and some
+  Verilator seeds (``+verilator+seed+4``) trip it at 1 ns. The bench with its
+  fixed seed and the sign-off runs so far have not tripped it.
+- Two mutants survive: bit 3 of the reserved slot sum in ``wcb_egress_core``,
+  which never exceeds 3, so no port shows it; and the inverted restart state in
+  core reset, for which no test yet shows an outcome at the ports.
