@@ -38,7 +38,7 @@ ci-early: place
 # Every step runs even when one before it fails.
 SIGNOFF_OWN := scan-sim reset-sim clock-table route-check final-figures
 
-signoff: route bench
+signoff: route views bench
 	@status=0; \
 	signoff run signoff/wcb.toml -j $(THREADS) --out $(BUILD)/signoff/wcb || status=1; \
 	for target in $(SIGNOFF_OWN); do \

@@ -13,7 +13,11 @@ foreach memory {fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64} {
 }
 
 # Drive and load the ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without the drivers, which the
+# model's input tables already cover at the top level.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Count port budgets from the mean clock arrival at the registers

@@ -359,7 +359,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair slew and load, then setup, then hold at both corners
-repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

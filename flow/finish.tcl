@@ -3,12 +3,12 @@
 source [file join [file dirname [info script]] settings.tcl]
 set results $::env(RESULTS_DIR)
 
-# Read the routed design
+# Read the routed design after its ECO
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $memory_lefs] {
   read_lef $lef
 }
-read_db $results/7_route.odb
+read_db $results/8_eco.odb
 
 # Count what is placed
 set block [ord::get_db_block]

@@ -21,13 +21,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M1 and M2 rails, M5 and M6 straps over the west strip and the channels,
-# sparse M7 straps, and an M8 and M9 mesh whose M9 straps are the block's pins.
+# M7 straps, and an M8 and M9 mesh whose M9 straps are the block's pins.
 define_pdn_grid -name core -voltage_domains CORE -pins $top_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_strip -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_strip -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch_m7 -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -45,17 +45,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name banks -macro -cells fakeram7_64x256 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_array -offset 2.0
-add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_array -offset 2.0
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_bank_m6 -offset 2.0
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 # Register file macro grid
-# These macros are narrower than the bank straps' pitch, so the core grid's
-# M5 straps cross them and only the vias down to their M4 pins are added.
+# The core grid's straps run on over these narrow macros. Close M5 straps are
+# added over their M4 supply pins and joined to the core grid's M6 straps.
 define_pdn_grid -name register_files -macro -cells {fakeregfile_32x46 fakeregfile_64x64} \
   -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_register_file -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 # Build the grid
 pdngen

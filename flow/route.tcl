@@ -36,7 +36,9 @@ write_slacks "global route" $reports/7_global_slack.rpt
 
 # Repair limits and timing on the global routes
 global_route -start_incremental
-repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -340,6 +340,13 @@ foreach entry $chains {
 close $summary
 close $order_file
 
+# Keep the scan input buffers through timing repair
+# Repair removes buffers that time nothing in the functional mode, and a
+# scan input would then meet its head flop with no buffer.
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  [$block findInst "scan_in_buffer_$index"] setDoNotTouch 1
+}
+
 # Remove the tie cell that the scan outputs used to share
 foreach inst [$block getInsts] {
   if {![string match TIELO* [[$inst getMaster] getName]]} continue
@@ -364,9 +371,12 @@ if {$looped > 0} {
 
 # Buffer long scan wires and legalize the new cells
 # The scan enable is held by case analysis in the functional constraints,
-# and its tree still needs the kit's slew limits, so its nets are repaired too.
+# where its nets carry no slew. Its tree still needs the kit's slew limits,
+# so the case is lifted while the nets are repaired.
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 global_connect

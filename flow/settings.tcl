@@ -82,7 +82,18 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_pitch_strip 5.4
 set strap_pitch_array 16.2
-set mesh_pitch 32.4
+set mesh_pitch 16.2
+
+# Feed the macros closer
+# With M6 at 16.2 um over the banks and M7 at 32.4 um, the static drop at the
+# macros' supply pins read 5 to 6% (so-1). With M6 over the banks and M7
+# everywhere at 5.4 and 10.8 um, and M5 straps 1.62 um apart over the register
+# files, the banks came under 2%, but the register files still read 4.3% and
+# the cells of the west strip 2.4%. The M8 and M9 mesh now stands 16.2 um apart
+# (twice the supply pins), and the register files' M5 straps 0.81 um.
+set strap_pitch_bank_m6 5.4
+set strap_pitch_m7 10.8
+set strap_pitch_register_file 0.81
 set top_pin_layer M9
 
 # Placement

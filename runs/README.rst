@@ -5,8 +5,9 @@ Each row is one run of the flow or of sign-off that decided something. The
 records beside this file give the cause and fix for each. Slack is the worst
 setup slack at the slow corner (SS, 0.63 V, 100 C) with the committed
 constraints, 5% derates and the specification's uncertainty, from the flow's
-own timing (ideal clocks before the clock tree). Hold, DRC and routing
-figures appear once a run reaches those stages.
+own timing: ideal clocks before the clock tree, propagated clocks and the
+flow's own extraction after routing. Hold is the worst at FF in the functional
+mode unless the row says otherwise. DRC is the router's count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +75,42 @@ figures appear once a run reaches those stages.
      - 0 after global route
      - not run
      - 34,079 (56%)
+   * - pnr-3
+     - first route, stacked bank macros abutted
+     - detailed route, GDS
+     - +45 / +475 / +181 (routed, propagated clocks)
+     - not read
+     - +8.9 at FF
+     - 0
+     - 8 router violations (M4 spacing)
+     - 54,000 cells
+   * - pnr-4
+     - 0.864 um between stacked banks, RTL of e99eb62
+     - GDS, so-1
+     - +35 / +501 / +175
+     - not read
+     - +10.3 at FF (functional)
+     - 0
+     - 0
+     - 54,218 cells
+   * - pnr-5
+     - shift-mode hold ECO, scan enable repair, scan input buffers kept
+     - GDS
+     - +12 / +489 / +168
+     - not read
+     - +9.1 at FF; shift -26.3 before, +10.3 after the ECO
+     - 0
+     - 0
+     - 54,101 cells
+   * - pnr-6
+     - closer M6 and M7 straps over the banks, M5 straps over the register files
+     - GDS, checked by ir, electrical and slack
+     - +65 / +523 / +166
+     - not read
+     - +8.0 at FF
+     - 0
+     - 0
+     - 53,960 cells
 
 The picture ``pnr-2.png`` was drawn from the placed DEF of pnr-2 by
 ``flow/picture.tcl`` (1600 pixels wide) and halved by
@@ -114,3 +151,12 @@ Verification runs
    * - ci-4
      - ``.ci/run`` on commit 7c8d578, empty build folder
      - all six steps pass in 418 s
+   * - so-1
+     - ``signoff run signoff/wcb.toml -j 4`` on pnr-4
+     - SIGNOFF FAIL: 21 checks pass; bench, coverage, mutants and gatesim
+       fail on a stale bench test; electrical (scan enable slew, scan input
+       buffers), slack (shift hold -22.2 ps), ir (6.2%) and record fail
+   * - f3-so
+     - ``signoff run --only ir,electrical,slack`` on pnr-6
+     - electrical and slack pass; ir fails at 4.3% (VDD) and 3.1% (VSS) at
+       the tag macros
