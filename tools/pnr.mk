@@ -16,7 +16,7 @@ PNR_ROUTE_THREADS := 8
 # A stamp holds a hash of the stage's scripts, inputs and the previous stamp,
 # so that a stage is redone only when the content of what it reads changes.
 PNR_ENV = HOOK_DIR=$(CURDIR)/tools/hooks PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports \
-  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=constraints/shift.sdc
 PNR_RUN = $(PNR_ENV) laypnr -threads $(if $(4),$(4),$(PNR_THREADS)) -no_splash -exit
 
 define pnr_stage
@@ -31,7 +31,7 @@ define pnr_stage
 	    env $(PNR_RUN) -log $(PNR_DIR)/logs/$(1).log flow/$(3).tcl > /dev/null 2>&1; \
 	  status=$$?; \
 	  cat $(PNR_DIR)/logs/$(1).time; \
-	  grep -E '^(floorplan|scan swap|place|pdn|scan stitch|cts|route|finish):|\[(ERROR|WARNING) (FLW|PSM|PDN-0259)' $(PNR_DIR)/logs/$(1).log; \
+	  grep -E '^(floorplan|scan swap|place|pdn|scan stitch|cts|route|eco|finish):|\[(ERROR|WARNING) (FLW|PSM|PDN-0259)' $(PNR_DIR)/logs/$(1).log; \
 	  if [ $$status -ne 0 ]; then tail -5 $(PNR_DIR)/logs/$(1).log; echo "pnr: $(1) FAILED"; exit 1; fi; \
 	  echo $$sum > $@; \
 	fi
@@ -44,9 +44,10 @@ PNR_PLACE_IN     := $(PNR_SETTINGS) flow/place.tcl $(PNR_SDC) constraints/common
 PNR_STITCH_IN    := $(PNR_SETTINGS) flow/scan_stitch.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/4_place.stamp
 PNR_CTS_IN       := $(PNR_SETTINGS) flow/cts.tcl flow/clock_report.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/5_stitch.stamp tools/hooks/trunk_layers.tcl
 PNR_ROUTE_IN     := $(PNR_SETTINGS) flow/route.tcl flow/clock_report.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/6_cts.stamp tools/hooks/global_route.tcl tools/hooks/finish_route.tcl tools/hooks/check_wiring.tcl
-PNR_FINAL_IN     := $(PNR_SETTINGS) flow/finish.tcl scripts/merge_gds.py $(PNR_DIR)/7_route.stamp
+PNR_ECO_IN       := $(PNR_SETTINGS) flow/eco.tcl constraints/shift.sdc constraints/common.tcl $(PNR_DIR)/7_route.stamp tools/hooks/finish_route.tcl tools/hooks/check_wiring.tcl
+PNR_FINAL_IN     := $(PNR_SETTINGS) flow/finish.tcl scripts/merge_gds.py $(PNR_DIR)/8_eco.stamp
 
-.PHONY: floorplan scan pdn place stitch cts route route-check clock-table clock-table-cts clock-table-negative ci-flow pnr-picture pnr-check pnr-check-negative pnr-force
+.PHONY: floorplan scan pdn place stitch cts route views route-check clock-table clock-table-cts clock-table-negative ci-flow pnr-picture pnr-check pnr-check-negative pnr-force
 
 pnr-force:
 
@@ -77,8 +78,31 @@ $(PNR_DIR)/6_cts.stamp: $(PNR_DIR)/5_stitch.stamp pnr-force
 $(PNR_DIR)/7_route.stamp: $(PNR_DIR)/6_cts.stamp pnr-force
 	$(call pnr_stage,7_route,$(PNR_ROUTE_IN),route,$(PNR_ROUTE_THREADS))
 
-$(PNR_DIR)/final.stamp: $(PNR_DIR)/7_route.stamp pnr-force
+# Shift-mode hold by ECO on the routed design
+$(PNR_DIR)/8_eco.stamp: $(PNR_DIR)/7_route.stamp pnr-force
+	$(call pnr_stage,8_eco,$(PNR_ECO_IN),eco,$(PNR_ROUTE_THREADS))
+
+$(PNR_DIR)/final.stamp: $(PNR_DIR)/8_eco.stamp pnr-force
 	$(call pnr_stage,final,$(PNR_FINAL_IN),finish)
+
+# Hand-off views: Liberty and SPEF for each corner in a session of its own,
+# and the LEF abstract, SDC and netlist with the slow corner
+PNR_VIEWS_IN := $(PNR_SETTINGS) flow/views.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/final.stamp
+
+$(PNR_DIR)/views_%.stamp: $(PNR_DIR)/final.stamp pnr-force
+	@sum=$$( { echo $*; cat $(PNR_VIEWS_IN); } | sha256sum | cut -c1-64 ); \
+	if [ -f $@ ] && [ -f $(PNR_DIR)/views/wcb_$*.lib ] && [ "$$(cat $@)" = "$$sum" ]; then \
+	  echo "pnr: views at $* are up to date"; \
+	else \
+	  rm -f $@; \
+	  echo "pnr: views at $*, log in $(PNR_DIR)/logs/views_$*.log"; \
+	  env VIEW_CORNER=$* $(PNR_RUN) -log $(PNR_DIR)/logs/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(PNR_DIR)/logs/views_$*.log; echo "pnr: views at $* FAILED"; exit 1; }; \
+	  grep -E '^views:|\[(ERROR|WARNING) ' $(PNR_DIR)/logs/views_$*.log; \
+	  echo $$sum > $@; \
+	fi
+
+views: $(PNR_DIR)/views_ss.stamp $(PNR_DIR)/views_ff.stamp
 
 stitch: $(PNR_DIR)/5_stitch.stamp
 cts: $(PNR_DIR)/6_cts.stamp
