@@ -229,8 +229,8 @@ def check_pins(layout, settings, macros):
         ("media_", "south", lambda x, y: x < array_x0, "beside the FIFO, west of the bank array"),
         ("cfg_", "west", lambda x, y: True, ""),
         ("scan_", "west", lambda x, y: y < (die[1] + die[3]) / 2, "in the south half"),
-        ("clk_", None, lambda x, y: math.hypot(x - die[0], y - die[1]) <= CORNER_REACH, "at the southwest corner"),
-        ("rst_", None, lambda x, y: math.hypot(x - die[0], y - die[1]) <= CORNER_REACH, "at the southwest corner"),
+        ("clk_", None, lambda x, y: math.hypot(x - die[0], y - die[1]) <= CORNER_REACH, "southwest corner"),
+        ("rst_", None, lambda x, y: math.hypot(x - die[0], y - die[1]) <= CORNER_REACH, "southwest corner"),
     ]
     for prefix, edge, where, words in rules:
         names = [name for name in layout["pins"] if name.startswith(prefix)]
