@@ -3,7 +3,7 @@
 BUILD   ?= build
 THREADS ?= 4
 
-.PHONY: all ci ci-signoff ci-equiv ci-early signoff final-figures final-figures-negative clean
+.PHONY: all ci ci-signoff ci-equiv ci-early ci-layout signoff final-figures final-figures-negative clean
 
 all: place
 
@@ -32,6 +32,14 @@ ci-equiv: place
 
 ci-early: place
 	signoff run signoff/wcb.toml --early $(PNR_DIR)/4_place.def --out $(BUILD)/ci/early
+
+# The routed layout against the clock targets, with its scan chains shifted
+# and its control outputs known after reset
+ci-layout: route
+	$(MAKE) --no-print-directory clock-table
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory reset-sim
+	$(MAKE) --no-print-directory route-check
 
 # Sign-off of the level: rebuild it to GDS, run every check of the sign-off
 # command in both modes, then the project's own checks of the final layout.

@@ -13,6 +13,7 @@ STEPS = [
     ("early sign-off on the placed layout", ["make", "ci-early"]),
     ("floorplan and scan targets", ["make", "pnr-check"]),
     ("floorplan check fails on a bad input", ["make", "pnr-check-negative"]),
+    ("routed layout: clock table, scan shift and reset simulations", ["make", "ci-layout"]),
 ]
 
 
