@@ -51,13 +51,18 @@ add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 # Register file macro grid
-# The core grid's straps run on over these narrow macros. Close M5 straps are
-# added over their M4 supply pins and joined to the core grid's M6 straps.
+# Close M5 straps over the narrow M4 supply pins, and M6 and M7 straps of the
+# macro's own up to the M8 mesh, since the core grid's M7 straps can miss a
+# macro this narrow.
 define_pdn_grid -name register_files -macro -cells {fakeregfile_32x46 fakeregfile_64x64} \
   -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_register_file -offset 0.5
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_register_file_m6 -offset 0.5
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch_register_file_m7 -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid register_files -layers {M7 M8}
 
 # Build the grid
 pdngen

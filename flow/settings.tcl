@@ -82,18 +82,20 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_pitch_strip 5.4
 set strap_pitch_array 16.2
-set mesh_pitch 16.2
+set mesh_pitch 10.8
 
 # Feed the macros closer
-# With M6 at 16.2 um over the banks and M7 at 32.4 um, the static drop at the
-# macros' supply pins read 5 to 6% (so-1). With M6 over the banks and M7
-# everywhere at 5.4 and 10.8 um, and M5 straps 1.62 um apart over the register
-# files, the banks came under 2%, but the register files still read 4.3% and
-# the cells of the west strip 2.4%. The M8 and M9 mesh now stands 16.2 um apart
-# (twice the supply pins), and the register files' M5 straps 0.81 um.
+# With M6 at 16.2 um over the banks and M7 and the M8 and M9 mesh at 32.4 um,
+# the static drop at the macros' supply pins read 6.2% (so-1). M6 over the
+# banks at 5.4 um, M7 at 10.8 um, M5 at 0.81 um over the register files and
+# the mesh at 16.2 um left 2.12% at the tag macros (so-2), whose column the
+# core's M7 straps miss. The register files now get M6 and M7 straps of their
+# own joined to M8, and the mesh stands 10.8 um apart: 0.76% (pnr-9).
 set strap_pitch_bank_m6 5.4
 set strap_pitch_m7 10.8
 set strap_pitch_register_file 0.81
+set strap_pitch_register_file_m6 1.35
+set strap_pitch_register_file_m7 1.35
 set top_pin_layer M9
 
 # Placement
