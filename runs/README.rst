@@ -111,10 +111,37 @@ mode unless the row says otherwise. DRC is the router's count of violations.
      - 0
      - 0
      - 53,960 cells
+   * - pnr-7
+     - register-file straps, M6 at 5.4 um over the banks, M7 at 10.8 um, mesh at 16.2 um
+     - GDS, views, so-2
+     - +74 / +460 / +173
+     - not read
+     - +10.5 at FF; 48 shift hold buffers by ECO
+     - 0
+     - 0
+     - 54,117 cells
+   * - pnr-8
+     - register files' own M6 and M7 straps joined to M8
+     - GDS, checked by ir
+     - +85 / not read / not read
+     - not read
+     - 105 shift hold buffers by ECO
+     - 0
+     - 0
+     - 53,666 cells
+   * - pnr-9
+     - M8 and M9 mesh at 10.8 um
+     - GDS, checked by ir, so-3
+     - +59 / not read / not read
+     - not read
+     - 35 shift hold buffers by ECO
+     - 0
+     - 0
+     - 53,700 cells
 
-The picture ``pnr-2.png`` was drawn from the placed DEF of pnr-2 by
-``flow/picture.tcl`` (1600 pixels wide) and halved by
-``scripts/shrink_png.py``.
+The pictures ``pnr-2.png`` and ``pnr-7.png`` were drawn from the placed DEF
+of pnr-2 and the final DEF of pnr-7 by ``flow/picture.tcl`` (1600 pixels wide)
+and halved by ``scripts/shrink_png.py``.
 
 Verification runs
 -----------------
@@ -160,3 +187,13 @@ Verification runs
      - ``signoff run --only ir,electrical,slack`` on pnr-6
      - electrical and slack pass; ir fails at 4.3% (VDD) and 3.1% (VSS) at
        the tag macros
+   * - ci-5
+     - ``.ci/run`` on commit 505891e, empty build folder
+     - all six steps pass
+   * - so-2
+     - ``signoff run signoff/wcb.toml -j 4 --record`` on pnr-7
+     - SIGNOFF FAIL: 27 checks pass; ir fails at 2.12% (VDD) at the tag
+       macros; figures recorded in ``signoff.csv``
+   * - f4-so, f5-so
+     - ``signoff run --only ir`` on pnr-8 and pnr-9
+     - 2.01% (fails) and 0.76% (passes) on VDD
