@@ -139,8 +139,8 @@ mode unless the row says otherwise. DRC is the router's count of violations.
      - 0
      - 53,700 cells
 
-The pictures ``pnr-2.png`` and ``pnr-7.png`` were drawn from the placed DEF
-of pnr-2 and the final DEF of pnr-7 by ``flow/picture.tcl`` (1600 pixels wide)
+The pictures ``pnr-2.png`` and ``pnr-9.png`` were drawn from the placed DEF
+of pnr-2 and the final DEF of pnr-9 by ``flow/picture.tcl`` (1600 pixels wide)
 and halved by ``scripts/shrink_png.py``.
 
 Verification runs
@@ -197,3 +197,11 @@ Verification runs
    * - f4-so, f5-so
      - ``signoff run --only ir`` on pnr-8 and pnr-9
      - 2.01% (fails) and 0.76% (passes) on VDD
+   * - so-3
+     - ``signoff run signoff/wcb.toml -j 4 --record`` on pnr-9
+     - SIGNOFF PASS: 28 checks pass, 6 N/A; setup +61.0 ps, hold +10.3 ps,
+       drop 0.76%, 117.2 mW
+   * - ci-6
+     - ``.ci/run`` on commit 048a41d, empty build folder, with the routed
+       layout step
+     - all seven steps pass; the routed layout step takes 181 s

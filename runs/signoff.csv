@@ -3,16 +3,16 @@ wcb,bench_core_cycles_per_line,2
 wcb,bench_media_cycles_per_block,8
 wcb,bench_stream_end_ns,6390
 wcb,bench_stream_start_ns,134
-wcb,cell_area_um2,8148.12
+wcb,cell_area_um2,8138.94
 wcb,core_area_um2,60746.1
 wcb,die_area_um2,62938.9
 wcb,excepted_endpoints,154
 wcb,exceptions,8
-wcb,hold_slack_ns,0.009904
+wcb,hold_slack_ns,0.010348
 wcb,max_delays_ns,1
 wcb,period_ns,1.111
-wcb,power_mw,117.166
-wcb,setup_slack_ns,0.0896
+wcb,power_mw,117.237
+wcb,setup_slack_ns,0.060957
 wcb,synth_cells,44168
 wcb,timed_endpoints,55592
-wcb,wire_length_um,981848
+wcb,wire_length_um,981870
