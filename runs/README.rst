@@ -201,6 +201,10 @@ Verification runs
      - ``signoff run signoff/wcb.toml -j 4 --record`` on pnr-9
      - SIGNOFF PASS: 28 checks pass, 6 N/A; setup +61.0 ps, hold +10.3 ps,
        drop 0.76%, 117.2 mW
+   * - ms-1
+     - ``make signoff`` on commit d6a1dcc, layout of pnr-9
+     - SIGNOFF PASS, 29 checks pass (record within 2% of so-3); scan shift,
+       reset simulation, clock table, floorplan check and final figures pass
    * - ci-6
      - ``.ci/run`` on commit 048a41d, empty build folder, with the routed
        layout step

@@ -11,9 +11,10 @@ clk_cfg 450 MHz, clk_media 1 GHz), in a functional and a scan shift mode.
 ![Routed layout (run pnr-9)](runs/pnr-9.png)
 
 The layout of run pnr-9 passes the whole sign-off in both modes: run so-3
-ended **SIGNOFF PASS** on commit db008dc, with 28 checks passed and antenna,
-levels, faults, frozen, rebuilt and record not applicable (the kit has no
-antenna rules, and the other items have nothing to judge in this block). No
+ended **SIGNOFF PASS** on commit db008dc, and `make signoff` (run ms-1) again
+with 29 checks passed and antenna, levels, faults, frozen and rebuilt not
+applicable (the kit has no antenna rules, and the other items have nothing to
+judge in this block). No
 item is open, so the tree has no `signoff/pending`. The RTL is frozen at commit e99eb62
 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)), and the die holds the outline
 derived from it: 306.72 x 205.20 um.
@@ -76,9 +77,8 @@ views (`make views`: Liberty and SPEF at SS and FF, LEF, SDC and netlist), runs
 `signoff run signoff/wcb.toml`, then the project's own checks: the scan shift
 and reset simulations, the clock table, the routed floorplan check (which
 includes the starting utilization), and `scripts/final_figures.py` (SLVT share
-and snoop hit latency). It needs up to 36 GB and about 45 minutes. For pnr-9
-these steps were run one by one (so-3 and the own checks in
-[runs/pnr-9.rst](runs/pnr-9.rst)), not as the single `make signoff` command.
+and snoop hit latency). It needs up to 36 GB and about 40 minutes. On pnr-9 it
+ended `signoff: every step passed` (run ms-1).
 
 Other targets: `make synth`, `make floorplan scan pdn place stitch cts route`,
 `make bench` (Verilator) and `make bench-sim` (the four-state simulator),
