@@ -78,3 +78,9 @@ max = 2.0
 [[goal]]
 figure = "bench_media_cycles_per_block"
 max = 8.0
+
+# Frozen outline: 306.72 x 205.20 um, 54% starting utilization in a 3:2 core
+[[goal]]
+figure = "die_area_um2"
+min = 62938
+max = 62940
