@@ -2,7 +2,8 @@
 
 # Name the region of a clock pin
 # Walk up through the tree's buffers to a regional gate (its instance name
-# without the cell) or to a clock port. Sinks of clk_core that reach the
+# without the cell, u_gate_scan named after its unit, age_scan) or to a clock
+# port. Sinks of clk_core that reach the
 # port without a gate are on the ungated trunk.
 proc clock_region {iterm} {
   set net [$iterm getNet]
@@ -24,7 +25,7 @@ proc clock_region {iterm} {
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       regsub {\.u_cell$} [$inst getName] {} gate
-      return [string map {u_gate_ {}} $gate]
+      return [string map {u_gate_scan age_scan u_gate_ {}} $gate]
     }
     set net [[$inst findITerm A] getNet]
   }

@@ -20,7 +20,7 @@ Clock table (``make clock-table``, late arrivals in ps)::
         quadrant_1              1028               9.8             334.4               9.0             215.9               6.9
         quadrant_2              1028               9.8             315.8               7.7             198.4               6.1
         quadrant_3              1028               9.8             326.7              19.9             220.6              21.4
-              scan              1189              11.3             319.4               3.6             194.7               3.7
+          age_scan              1189              11.3             319.4               3.6             194.7               3.7
             egress               970               9.2             313.3               7.0             189.4               8.6
              trunk              4272                               326.4              24.7             202.7              23.8
            clk_cfg               113                               297.5               2.5             174.6               2.1

@@ -9,7 +9,7 @@ INSERTION_MAX = 350.0
 SKEW_MAX = 80.0
 GATED_SHARE_MIN = 0.40
 
-GATES = ["quadrant_0", "quadrant_1", "quadrant_2", "quadrant_3", "scan", "egress"]
+GATES = ["quadrant_0", "quadrant_1", "quadrant_2", "quadrant_3", "age_scan", "egress"]
 REGIONS = GATES + ["trunk", "clk_cfg", "clk_media"]
 CLOCK_OF = {"clk_cfg": "clk_cfg", "clk_media": "clk_media"}
 
