@@ -1,0 +1,20 @@
+# Margin reports of the final layout with laypnr, on the sign-off's parasitics
+
+MARGIN_DIR   ?= $(BUILD)/margins
+MARGIN_SPEF  ?= $(BUILD)/signoff/wcb/parasitics
+
+.PHONY: margins
+
+# Worst setup of every group at SS in the functional mode, worst hold at FF
+# in both modes, and the latest clock sinks traced to the port
+margins:
+	@mkdir -p $(MARGIN_DIR)
+	@for run in ss:func:SS ff:func:FF ff:shift:FF; do \
+	  corner=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; spef=$${rest#*:}; \
+	  report=$(MARGIN_DIR)/$${corner}_$${mode}.txt; \
+	  env $(PNR_ENV) MARGIN_CORNER=$$corner MARGIN_MODE=$$mode MARGIN_SPEF=$(MARGIN_SPEF)/$$spef.spef \
+	    MARGIN_ARRIVALS=$(PNR_DIR)/reports/7_route_arrivals.txt MARGIN_REPORT=$$report \
+	    laypnr -threads $(PNR_THREADS) -no_splash -exit -log $(MARGIN_DIR)/$${corner}_$${mode}.log flow/margins.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(MARGIN_DIR)/$${corner}_$${mode}.log; echo "margins: $$corner $$mode FAILED"; exit 1; }; \
+	  sed -n '1,/^$$/p' $$report; \
+	done
