@@ -12,6 +12,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include model/model.mk
 include tools/netlist_sim.mk
+include tools/margins.mk
 
 # The layout starts from the synthesized netlist
 $(PNR_DIR)/1_floorplan.stamp: $(SYNTH_NET)
