@@ -1,0 +1,1 @@
+# Database edits of the ECO
