@@ -87,7 +87,7 @@ $(PNR_DIR)/final.stamp: $(PNR_DIR)/8_eco.stamp pnr-force
 
 # Hand-off views: Liberty and SPEF for each corner in a session of its own,
 # and the LEF abstract, SDC and netlist with the slow corner
-PNR_VIEWS_IN := $(PNR_SETTINGS) flow/views.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/final.stamp
+PNR_VIEWS_IN := $(PNR_SETTINGS) flow/views.tcl $(PNR_SDC) constraints/shift.sdc constraints/common.tcl $(PNR_DIR)/final.stamp
 
 $(PNR_DIR)/views_%.stamp: $(PNR_DIR)/final.stamp pnr-force
 	@sum=$$( { echo $*; cat $(PNR_VIEWS_IN); } | sha256sum | cut -c1-64 ); \
