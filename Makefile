@@ -3,16 +3,18 @@
 BUILD   ?= build
 THREADS ?= 4
 
-.PHONY: all ci ci-signoff ci-equiv ci-early ci-layout signoff final-figures final-figures-negative clean
+.PHONY: all ci ci-signoff ci-equiv ci-early ci-layout signoff eco-signoff layout-picture final-figures final-figures-negative clean
 
 all: place
 
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/margins.mk
+include tools/handoff.mk
+include tools/eco.mk
 include model/model.mk
 include tools/netlist_sim.mk
-include tools/margins.mk
 
 # The layout starts from the synthesized netlist
 $(PNR_DIR)/1_floorplan.stamp: $(SYNTH_NET)
@@ -43,19 +45,36 @@ ci-layout: route
 	$(MAKE) --no-print-directory route-check
 
 # Sign-off of the level: rebuild it to GDS, run every check of the sign-off
-# command in both modes, then the project's own checks of the final layout.
+# command in both modes, build the hand-off from the same layout, then the
+# project's own checks of the final layout. The empty ECO is rebuilt on the
+# frozen layout and held to it by the ECO's own configuration; its layout is
+# the frozen one, so only its lock and frozen checks are run.
 # Every step runs even when one before it fails.
-SIGNOFF_OWN := scan-sim reset-sim clock-table route-check final-figures
+SIGNOFF_OWN := scan-sim reset-sim clock-table-final route-check final-figures handoff-check margins layout-picture
 
-signoff: route views bench
+signoff: route views bench eco
 	@status=0; \
 	signoff run signoff/wcb.toml -j $(THREADS) --out $(BUILD)/signoff/wcb || status=1; \
+	echo "signoff: make handoff"; \
+	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff FAILED"; status=1; }; \
+	echo "signoff: the ECO's lock and frozen checks"; \
+	signoff run signoff/wcb_eco.toml --only lock,frozen -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/wcb_eco \
+	  || { echo "signoff: ECO checks FAILED"; status=1; }; \
 	for target in $(SIGNOFF_OWN); do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Sign-off of the ECO on the frozen layout
+eco-signoff: eco
+	signoff run signoff/wcb_eco.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/wcb_eco
+
+# Draw the routed layout with the clock trunk, the regional gates and the units
+layout-picture: $(PNR_DIR)/final.stamp
+	@$(PYTHON) scripts/layout_picture.py $(PNR_DIR)/final.def $(PNR_DIR)/final_routed.png \
+	  --lef-dir $(PNR_PLATFORM)/lef
 
 # SLVT share and snoop hit latency against their targets
 final-figures: route bench
