@@ -706,9 +706,23 @@ module wcb_bank_sched
     end
   end
 
+  // Arm the schedule check at the first reset edge
+  // A random start state can put two selects on one macro before reset has
+  // reached the mouth registers. The flag feeds the check alone, so synthesis
+  // drops it.
+  logic schedule_armed;
+
+  initial schedule_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      schedule_armed <= 1'b1;
+    end
+  end
+
   // Check the schedule
   always_ff @(negedge clk) begin
-    if (!rst) begin
+    if (schedule_armed && !rst) begin
       for (int q = 0; q < 4; q++) begin
         for (int s = 0; s < 4; s++) begin
           assert (3'(select_write[q][s]) + 3'(select_evict[q][s]) + 3'(select_snoop[q][s]) + 3'(select_second[q][s]) <= 3'd1);

@@ -803,12 +803,26 @@ module wcb_directory
 
   assign fatal = fatal_q;
 
+  // Arm the protocol checks at the first reset edge
+  // A random start state can hold a valid read-out in D1 before reset has
+  // reached the pipeline. The flag feeds the checks alone, so synthesis drops
+  // it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the protocol
   always_ff @(posedge clk) begin
-    if (!rst && d1_valid && d1_kind == KIND_READOUT) begin
+    if (checks_armed && !rst && d1_valid && d1_kind == KIND_READOUT) begin
       assert (view_state[d1_way] == STATE_GATHERING);
     end
-    if (!rst && d1_valid) begin
+    if (checks_armed && !rst && d1_valid) begin
       assert ((hit & (hit - 4'd1)) == 4'd0);
     end
   end

@@ -570,6 +570,69 @@ module wcb_egress_core
   // Check the sizes
   fifo_eight_blocks: assert property (@(posedge clk) FIFO_BLOCKS == 8);
 
+  // Arm the checks below one edge after the first reset edge
+  // A random start state holds counts that no input produced, and a check
+  // armed at the reset edge itself would still compare with them through
+  // $past. The flags feed the checks alone, so synthesis drops them.
+  logic reset_seen;
+  logic checks_armed;
+
+  initial begin
+    reset_seen = 1'b0;
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    checks_armed <= reset_seen;
+  end
+
+  // Check the reserved slots
+  // The directory answers every read-out start two cycles later with its
+  // header or a cancel, so at most two starts are open and the sum with a
+  // new start never needs bit 3.
+  reserved_within_two: assert property (@(posedge clk) disable iff (!checks_armed)
+    reserved <= 4'd2);
+  reserved_sum_within_three: assert property (@(posedge clk) disable iff (!checks_armed)
+    reserved + {3'b0, evict_start} <= 4'd3);
+
+  // Check that P stands still for three cycles before the fence request
+  // rises and until the cycle after it falls. A request kept through a core
+  // reset is held to the same rule, so reset does not disable the check.
+  fence_point_settled: assert property (@(posedge clk) disable iff (!checks_armed)
+    $rose(fence_request) |-> fence_point == $past(fence_point, 1) && fence_point == $past(fence_point, 2)
+                             && fence_point == $past(fence_point, 3));
+  fence_point_held: assert property (@(posedge clk) disable iff (!checks_armed)
+    fence_request || $past(fence_request) |-> $stable(fence_point));
+
+  // Check that a published header never changes
+  // A slot is published from the write pointer step that covers it until the
+  // read pointer seen by the core passes it, which is no earlier than the
+  // media side's own. A core reset keeps both pointers and the headers. A
+  // resynchronization clears the write pointer and empties the FIFO, so no
+  // slot counts as published from its request until the core takes the
+  // media pointer again. A view left stale by a resynchronization during a
+  // core reset can only name slots that nothing writes before the view is
+  // taken again.
+  function automatic logic slot_published(input logic [2:0] slot, input logic [3:0] write,
+                                          input logic [3:0] read, input logic resync_busy);
+    logic [3:0] blocks;
+    logic [3:0] offset;
+    blocks = write - read;
+    offset = {1'b0, slot - read[2:0]};
+    return !resync_busy && (blocks <= 4'd8) && (offset < blocks);
+  endfunction
+
+  for (genvar slot = 0; slot < FIFO_BLOCKS; slot++) begin : header_check
+    header_held: assert property (@(posedge clk) disable iff (!checks_armed)
+      slot_published(3'(slot), write_count, read_view, resync_request_sync || (resync_state != RESYNC_IDLE) || dropping)
+      && $past(slot_published(3'(slot), write_count, read_view,
+                              resync_request_sync || (resync_state != RESYNC_IDLE) || dropping))
+      |-> $stable(header_addr[slot]) && $stable(header_mask[slot]));
+  end
+
   // Leave fence marks to the directory
   logic unused_marked;
   assign unused_marked = evict_info_marked;
