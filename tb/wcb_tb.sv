@@ -679,6 +679,7 @@ module wcb_tb;
   credit_mode_t credit_mode = CREDITS_RANDOM;
   longint       credits_due[$];
   int           credits_extra = 0;
+  int           credits_release = 0;
   bit           egress_in_block = 1'b0;
   bit [43:0]    egress_addr;
   bit [3:0]     egress_mask;
@@ -831,6 +832,12 @@ module wcb_tb;
     if (credits_extra > 0) begin
       media_cr_valid = 1'b1;
       credits_extra--;
+      return;
+    end
+    if (credits_release > 0 && credits_due.size() != 0) begin
+      media_cr_valid = 1'b1;
+      void'(credits_due.pop_front());
+      credits_release--;
       return;
     end
     if (credit_mode == CREDITS_HOLD || credits_due.size() == 0) begin
@@ -1309,14 +1316,19 @@ module wcb_tb;
   endtask
 
   // With accesses, a write, a snoop and a fence wait through the reset, and
-  // each must be taken at the first edge that the interface allows.
+  // each must be taken at the first edge that the interface allows. They are
+  // presented from the third edge after the pin falls, or at the pin's rise in
+  // a shorter reset, so that none can be taken before the reset.
   task automatic reset_core(int cycles, bit accesses = 1'b0, line_t line = '0);
     core_step();
     rst_core_n = 1'b0;
     core_reset_fall = core_cycle;
+    if (accesses && cycles < 2) begin
+      fail("a core reset with accesses needs at least two cycles");
+    end
     for (int count = 0; count < cycles; count++) begin
       core_step();
-      if (accesses && count == 3) begin
+      if (accesses && count == (cycles < 4 ? cycles - 1 : 3)) begin
         while (write_queue.size() != 0 && write_queue[0].gap != 0) begin
           void'(write_queue.pop_front());
         end
@@ -2863,6 +2875,9 @@ module wcb_tb;
     block_t base;
     line_t  line;
     bit [31:0] status;
+    block_t block;
+    longint blocks_before;
+    longint cycles;
 
     start_run();
     cfg_write(REG_AGE_LIMIT, 32'd4);
@@ -2929,6 +2944,91 @@ module wcb_tb;
     if (status[23:16] != 0 && status[23:16] != 1) begin
       fail($sformatf("ENTRIES_USED is %0d after a core reset and one write", status[23:16]));
     end
+
+    // Four credits let exactly one block start, so the reset meets it on the
+    // media port while five more wait in the FIFO. Those five must be skipped
+    // without credits, which the eight full blocks after it show.
+    phase("core reset while the media side sends the one block that its credits allow");
+    wait_egress_quiet(40, 4000, "before the core reset in mid-block");
+    exhaust_credits(base + BLOCK_BITS'(6000));
+    for (int index = 0; index < 6; index++) begin
+      push_block(base + BLOCK_BITS'(6100 + index));
+    end
+    wait_writes(2000, "blocks held in the FIFO");
+    core_wait(100);
+    blocks_before = egress_blocks;
+    credits_release = 4;
+    wait_until_egress(400, "the block that four credits allow");
+    block = base + BLOCK_BITS'(6200);
+    reset_core(3, 1'b1, {block, 2'b00});
+    for (int slot = 1; slot < 4; slot++) begin
+      void'(push_write({block, 2'(slot)}));
+    end
+    core_wait(10);
+    check_first_accesses("core reset in mid-block");
+    core_wait(200);
+    if (egress_blocks != blocks_before + 1) begin
+      fail($sformatf("%0d blocks sent across the core reset in mid-block without new credits, expected the one in progress",
+                     egress_blocks - blocks_before));
+    end
+    release_credits();
+    wait_sent(block, core_reset_rise, 2000, "block written at edge 4 after the core reset in mid-block", cycles);
+    fence(4000, "fence after the core reset in mid-block");
+
+    phase("eight full blocks on the credits left after the skipped blocks");
+    credit_mode = CREDITS_HOLD;
+    if (credits_owed_total() != 0) begin
+      fail($sformatf("%0d credits still owed after the fence", credits_owed_total()));
+    end
+    blocks_before = egress_blocks;
+    for (int index = 0; index < 8; index++) begin
+      push_block(base + BLOCK_BITS'(6300 + index));
+    end
+    wait_writes(2000, "eight full blocks after the skipped blocks");
+    wait_until_sent(blocks_before + 8, 2000, "eight full blocks on MEDIA_CREDITS after the skipped blocks");
+    release_credits();
+    credit_mode = CREDITS_RANDOM;
+
+    // The second reset moves across the restart handshake of the first, so
+    // that some end while its acknowledge is still high. Odd trials start the
+    // first reset with a block on the media port.
+    phase("second core reset during and after the restart handshake of the first");
+    for (int trial = 0; trial < 24; trial++) begin
+      block = base + BLOCK_BITS'(8000 + trial * 10);
+      if (trial % 2 == 1) begin
+        for (int index = 1; index < 4; index++) begin
+          push_block(block + BLOCK_BITS'(index));
+        end
+        wait_writes(1000, "blocks before the first of two core resets");
+        wait_until_egress(2000, "egress before the first of two core resets");
+      end
+      reset_core(4 + trial % 3);
+      core_wait(trial);
+      reset_core(2, 1'b1, {block, 2'b00});
+      for (int slot = 1; slot < 4; slot++) begin
+        void'(push_write({block, 2'(slot)}));
+      end
+      core_wait(10);
+      check_first_accesses($sformatf("second core reset %0d cycles after the first", trial));
+      wait_snoops(400, "snoop after two core resets");
+      fence(2000, "fence after two core resets");
+      wait_sent(block, core_reset_rise, 2000, "block written at edge 4 after two core resets", cycles);
+    end
+
+    phase("core resets long enough for the restart acknowledge to arrive inside them");
+    for (int trial = 0; trial < 8; trial++) begin
+      block = base + BLOCK_BITS'(8500 + trial * 10);
+      reset_core(30 + trial * 3, 1'b1, {block, 2'b00});
+      for (int slot = 1; slot < 4; slot++) begin
+        void'(push_write({block, 2'(slot)}));
+      end
+      core_wait(10);
+      check_first_accesses($sformatf("core reset of %0d cycles", 30 + trial * 3));
+      wait_snoops(400, "snoop after a long core reset");
+      fence(2000, "fence after a long core reset");
+      wait_sent(block, core_reset_rise, 2000, "block written at edge 4 after a long core reset", cycles);
+    end
+    drain_and_check("after the repeated core resets");
 
     // The core is in reset from edge 3 after the pin falls through edge 2 after
     // it rises. A clk_cfg edge falls on every other clk_core edge, so the pin is
