@@ -11,7 +11,7 @@ BENCH_FILES := model/wcb_model.sv tb/wcb_tb.sv
 BENCH_RUNS  := test=workload test=snoop test=fence_flush test=age test=conflict test=stride \
                test=regs test=errors test=reset_core test=reset_cfg test=reset_media test=ordering
 
-.PHONY: lint bench bench-build bench-sim
+.PHONY: lint bench bench-build bench-runs bench-seeds bench-sim bench-schedule-fault
 
 # Lint the design with the macro models. The kit's cell models are read for
 # the clock gate only, so their warnings are switched off.
@@ -27,27 +27,79 @@ $(SIM_DIR)/bench.f: rtl/files.f macros/files.f
 	cat rtl/files.f macros/files.f > $@
 	for file in $(BENCH_FILES); do echo $$file >> $@; done
 
-bench-build: $(SIM_DIR)/bench.f
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
-	  --x-initial unique --x-assign unique --output-groups $(THREADS) --output-split-cfuncs 1000 \
-	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module wcb_tb -f $(SIM_DIR)/bench.f -v $(CELL_MODELS) --Mdir $(SIM_DIR)/verilator -o wcb_tb \
-	  > $(SIM_DIR)/verilator_build.log 2>&1 || (tail -40 $(SIM_DIR)/verilator_build.log; exit 1)
+# Build a bench from a file list into a folder: $(call verilate_bench,FILE_LIST,FOLDER)
+define verilate_bench
+$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+  --x-initial unique --x-assign unique --output-groups $(THREADS) --output-split-cfuncs 1000 \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module wcb_tb -f $(1) -v $(CELL_MODELS) --Mdir $(2)/verilator -o wcb_tb \
+  > $(2)/verilator_build.log 2>&1 || (tail -40 $(2)/verilator_build.log; exit 1)
+endef
 
-# Run every bench run from the one build; a run passes when its last line is BENCH PASS
+bench-build: $(SIM_DIR)/bench.f
+	$(call verilate_bench,$(SIM_DIR)/bench.f,$(SIM_DIR))
+
+# Run the bench runs of one build with extra arguments and print a line for
+# each: $(call run_bench,FOLDER,LOG_SUFFIX,EXTRA_ARGUMENTS). A run passes when
+# its last line is BENCH PASS and its log holds no error.
+define run_bench
+failed=0; \
+for run in $(BENCH_RUNS); do \
+  log=$(1)/$$run$(2).log; \
+  args="$$(echo $$run | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g') +period_ns=$(PERIOD_NS)"; \
+  start=$$(date +%s.%N); \
+  $(1)/verilator/wcb_tb $$args $(3) > $$log 2>&1; \
+  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+  last=$$(sed '/^- .*Verilog \$$finish/,$$d; /^- S i m u l a t i o n/,$$d' $$log | tail -n 1); \
+  if [ "$$last" = "BENCH PASS" ] && ! grep -q '%Error' $$log; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+  grep -h '^FIGURE' $$log || true; \
+  printf '%-20s %-10s %s %6.2f s\n' $$run "$(2)" $$verdict $$seconds; \
+done; \
+[ $$failed -eq 0 ]
+endef
+
+# Run every bench run from the one build, then again from other random start states
 bench: bench-build
+	@status=0; \
+	$(MAKE) --no-print-directory bench-runs || status=1; \
+	$(MAKE) --no-print-directory bench-seeds || status=1; \
+	exit $$status
+
+bench-runs:
+	@$(call run_bench,$(SIM_DIR),,+verilator+rand+reset+2)
+
+# Random start states that once tripped the checks before reset reached them
+# (seed 4 fired the bank schedule check at 1 ns, seed 14 the directory's D1
+# check)
+BENCH_SEEDS ?= 4 5 9 14
+
+bench-seeds:
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  log=$(SIM_DIR)/$$run.log; \
-	  args="$$(echo $$run | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g') +period_ns=$(PERIOD_NS)"; \
-	  start=$$(date +%s.%N); \
-	  $(SIM_DIR)/verilator/wcb_tb $$args +verilator+rand+reset+2 > $$log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(sed '/^- .*Verilog \$$finish/,$$d; /^- S i m u l a t i o n/,$$d' $$log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q '%Error' $$log; then verdict=pass; else verdict=FAIL; failed=1; fi; \
-	  grep -h '^FIGURE' $$log || true; \
-	  printf '%-20s %s %6.2f s\n' $$run $$verdict $$seconds; \
+	for seed in $(BENCH_SEEDS); do \
+	  echo "start state seed $$seed"; \
+	  ( $(call run_bench,$(SIM_DIR),.seed$$seed,+verilator+rand+reset+2 +verilator+seed+$$seed) ) || failed=1; \
 	done; \
-	exit $$failed
+	if [ $$failed -ne 0 ]; then echo "bench-seeds: FAIL"; exit 1; fi; \
+	echo "bench-seeds: every run passed from seeds $(BENCH_SEEDS)"
+
+# Plant the schedule fault of tests/cases in a copy of the RTL and pass only
+# when the bank scheduler's schedule check fires on it
+FAULT_DIR := $(BUILD)/schedule_fault
+
+bench-schedule-fault:
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)
+	cp -r rtl $(FAULT_DIR)/rtl
+	patch -s -p1 -d $(FAULT_DIR) < tests/cases/schedule_fault.patch
+	sed 's|^rtl/|$(FAULT_DIR)/rtl/|' rtl/files.f > $(FAULT_DIR)/bench.f
+	cat macros/files.f >> $(FAULT_DIR)/bench.f
+	for file in $(BENCH_FILES); do echo $$file >> $(FAULT_DIR)/bench.f; done
+	$(call verilate_bench,$(FAULT_DIR)/bench.f,$(FAULT_DIR))
+	@-$(call run_bench,$(FAULT_DIR),,+verilator+rand+reset+2)
+	@if grep -l 'wcb_bank_sched.sv:[0-9]*: Assertion failed' $(FAULT_DIR)/*.log; then \
+	  echo "bench-schedule-fault: PASS (the schedule check fired on the planted fault)"; \
+	else \
+	  echo "bench-schedule-fault: FAIL (the schedule check did not fire)"; exit 1; \
+	fi
 
 # The same runs in the simulator, four-state
 bench-sim: $(SIM_DIR)/bench.f
