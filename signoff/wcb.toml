@@ -44,9 +44,9 @@ from = ["u_egress_core.fence_request", "u_egress_media.fence_ack", "u_egress_med
 reason = "levels of the four-phase fence, media resynchronization and core-reset handshakes, each held until the other side answers"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["u_egress_core.fence_point"]
-reason = "the fence's block count P, a binary count held still from at least three core cycles before the fence request rises until the request falls"
+reason = "the fence's block count P, binary data qualified by the four-phase fence request: it passes a two-flop stage into clk_media and is compared with the read pointer only while u_egress_media.fence_request_sync (from u_egress_core.fence_request) is high. P holds still from three core cycles before the request rises until the request falls, which a bench assertion in wcb_egress_core checks in every run. The structure is of the scheme other because the data stage has no enable of its own"
 
 [[crossing]]
 scheme = "synchroniser"
