@@ -132,16 +132,42 @@ mode unless the row says otherwise. DRC is the router's count of violations.
    * - pnr-9
      - M8 and M9 mesh at 10.8 um
      - GDS, checked by ir, so-3
-     - +59 / not read / not read
-     - not read
-     - 35 shift hold buffers by ECO
+     - +61.0 / +501.5 / +187.4 (so-3)
+     - 0 (so-3)
+     - +10.3 at FF (so-3); 35 shift hold buffers by ECO
      - 0
      - 0
      - 53,700 cells
 
+   * - ct-1
+     - quadrant gates at their sinks' centre, judged at the clock tree stage
+     - clock tree, not routed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 53,700 cells (pnr-9's placement)
+   * - pnr-10
+     - the layout of the final commit from a clean clone (ms-2), byte for byte
+       the DEF of pnr-9
+     - GDS, views, hand-off, so-4
+     - +61.0 / +501.5 / +187.4 (so-4)
+     - 0 (so-4)
+     - +10.3 at FF (so-4); 35 shift hold buffers by ECO
+     - 0
+     - 0
+     - 53,700 cells
+
+The WNS and TNS of pnr-9 and later rows are the sign-off's, read from its
+setup report by path group and from its list of endpoint slacks at SS in the
+functional mode; the hold is its worst at FF.
+
 The pictures ``pnr-2.png`` and ``pnr-9.png`` were drawn from the placed DEF
 of pnr-2 and the final DEF of pnr-9 by ``flow/picture.tcl`` (1600 pixels wide)
-and halved by ``scripts/shrink_png.py``.
+and halved by ``scripts/shrink_png.py``. ``pnr-10.png`` is the routed layout of
+pnr-10, drawn by ``scripts/layout_picture.py`` (``make layout-picture``) in
+ms-2, with the clock trunk, the six regional gates and the units marked.
 
 Verification runs
 -----------------
@@ -209,3 +235,22 @@ Verification runs
      - ``.ci/run`` on commit 048a41d, empty build folder, with the routed
        layout step
      - all seven steps pass; the routed layout step takes 181 s
+   * - mut-3
+     - ``signoff run --only bench,mutants,coverage -j 4`` with the new core
+       reset trials and the egress assertions
+     - passes the bars: 29 of 30 (96.7%) and 20 of 20; 99.7% of lines, 98.3%
+       of branches; one survivor, argued equivalent in mut-3.rst
+   * - rt-1
+     - ``signoff run signoff/wcb.toml --release -j 4`` on commit 31b85eb with
+       the layout of pnr-9, in a clone without the lock beside it
+     - SIGNOFF PASS with the release bars, 28 checks pass; lock not applicable
+       there, so the trial counts for nothing but the bars themselves
+   * - so-4
+     - the whole sign-off inside ms-2, on pnr-10
+     - SIGNOFF PASS: 29 checks pass, the outline goal and the lock among them
+   * - ms-2
+     - ``make signoff`` on commit 406ee20 from a fresh clone and an empty
+       build folder
+     - every step passes in 54 minutes: so-4, the hand-off and its read-back,
+       the empty ECO's frozen check, scan shift, reset simulation, region
+       table, floorplan check, final figures, margins and picture

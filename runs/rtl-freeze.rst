@@ -31,3 +31,16 @@ Known weaknesses at the freeze, not changed:
 - Two mutants survive: bit 3 of the reserved slot sum in ``wcb_egress_core``,
   which never exceeds 3, so no port shows it; and the inverted restart state in
   core reset, for which no test yet shows an outcome at the ports.
+
+Since the freeze
+----------------
+
+Commit 9e86497 changed assertion code only, for a failing test: the bench
+from random start states (``+verilator+seed+4`` and ``+verilator+seed+14``)
+fired the schedule check of ``wcb_bank_sched`` and the D1 check of
+``wcb_directory`` before reset had reached the logic. Both checks now wait for
+their first reset edge, and ``wcb_egress_core`` gained checks on the reserved
+slots, the fence count and published headers. Synthesis gives the same netlist
+as at the freeze, and the bench, mutants, coverage and both equivalence checks
+passed again in so-4. Mutant 28 is now caught, and mutant 2 is argued in
+``mut-3.rst``.

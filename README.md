@@ -8,48 +8,52 @@ fences that complete once every older block is on the media side. It is one flat
 block in ASAP7 at 900 MHz with 24 SRAM macros and three clocks (clk_core 900 MHz,
 clk_cfg 450 MHz, clk_media 1 GHz), in a functional and a scan shift mode.
 
-![Routed layout (run pnr-9)](runs/pnr-9.png)
+![Routed layout of run pnr-10: the clk_core trunk from the southwest corner, the six regional gates, the bank quadrants and the west strip's units](runs/pnr-10.png)
 
-The layout of run pnr-9 passes the whole sign-off in both modes: run so-3
-ended **SIGNOFF PASS** on commit db008dc, and `make signoff` (run ms-1) again
-with 29 checks passed and antenna, levels, faults, frozen and rebuilt not
-applicable (the kit has no antenna rules, and the other items have nothing to
-judge in this block). No
-item is open, so the tree has no `signoff/pending`. The RTL is frozen at commit e99eb62
-([runs/rtl-freeze.rst](runs/rtl-freeze.rst)), and the die holds the outline
-derived from it: 306.72 x 205.20 um.
+The block is signed off. On commit 406ee20, `make signoff` ran from a fresh
+clone with an empty build folder (run ms-2). It rebuilt the layout (run pnr-10,
+the same DEF as pnr-9) and the hand-off, and the sign-off command ended
+**SIGNOFF PASS** (run so-4) with 29 checks passed, the locked limits among
+them. Antenna, levels, faults, frozen and rebuilt were not applicable: the kit
+has no antenna rules, and the other checks have nothing to judge in this
+block. Every own check passed too. No item is open, so the tree has no
+`signoff/pending`. The RTL is frozen at commit e99eb62 with assertion code
+added since ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)), and the die holds
+the outline derived from it, 306.72 x 205.20 um.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core, clk_cfg, clk_media setup, routed, both modes, SS/TT/FF | slack >= 0 | +61.0 ps worst (func, SS); the flow's own timing: clk_core +59.1 ps | so-3, pnr-9 |
-| hold, both modes, SS/TT/FF | slack >= 0 | +10.3 ps worst (FF) | so-3 |
-| static IR drop | at most 2% per rail | 0.76% VDD, 0.76% VSS | so-3 |
-| routing, DRC, LVS | clean | 0 opens, 0 shorts, 0 rule violations; DRC and LVS pass; antenna N/A (no rules in the kit) | so-3 |
-| starting utilization | 54% in a 3:2 core | 53.8%, core 302.40 x 200.88 um, die 306.72 x 205.20 um | pnr-9 |
-| placed instances | about 50,000 | 53,700 cells, 6,837 taps, 24 macros | pnr-9 |
-| SLVT share | at most 28% | 2.1% of standard cells | pnr-9 (`make final-figures`) |
-| core cycles per line | at most 2.0 | 2.000 | so-3 |
-| media cycles per block | at most 8.0 | 8.000 | so-3 |
-| snoop hit latency | first beat within 6 core cycles without contention | 5 cycles | pnr-9 (`make final-figures`) |
-| insertion delay | at most 350 ps | 334.4 ps (SS), 220.6 ps (FF) | pnr-9 (`make clock-table`) |
-| skew | at most 80 ps | clk_core 32.7 ps (SS), 41.7 ps (FF); with clk_cfg 39.4 and 48.1 ps | pnr-9 (`make clock-table`) |
-| gated share of clk_core sinks | at least 40% | 59.5% | pnr-9 (`make clock-table`) |
-| line and branch coverage | at least 90% | 99.5% of lines, 97.9% of branches | so-3 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | so-3 |
-| power on the workload | reported | 117.2 mW (TT) | so-3 |
+| setup, routed, both modes, SS/TT/FF | slack >= 0 | +61.0 ps worst (func, SS); clk_cfg +501.5 ps, clk_media +187.4 ps; TNS 0 | so-4 |
+| hold, both modes, SS/TT/FF | slack >= 0 | +10.3 ps worst (FF) | so-4 |
+| static IR drop | at most 2% per rail | 0.76% VDD, 0.76% VSS | so-4 |
+| routing, DRC, LVS | clean | 0 opens, 0 shorts, 0 rule violations; DRC and LVS pass; antenna N/A (no rules in the kit) | so-4 |
+| die area (frozen outline) | 62,938 to 62,940 um2 | 62,938.9 um2 (306.72 x 205.20 um) | so-4 |
+| starting utilization | 54% in a 3:2 core | 53.8%, core 302.40 x 200.88 um | pnr-10 (`make route-check`) |
+| placed instances | about 50,000 | 53,700 cells, 6,837 taps, 24 macros | so-4 |
+| SLVT share | at most 28% | 2.1% of standard cells | pnr-10 (`make final-figures`) |
+| core cycles per line | at most 2.0 | 2.000 | so-4 |
+| media cycles per block | at most 8.0 | 8.000 | so-4 |
+| snoop hit latency | first beat within 6 core cycles without contention | 5 cycles | ms-2 (`make final-figures`) |
+| insertion delay | at most 350 ps | 344.3 ps (SS), 235.1 ps (FF) | pnr-10 on so-4's parasitics (`make clock-table-final`) |
+| skew | at most 80 ps | clk_core 47.3 ps (SS), 57.6 ps (FF); with clk_cfg 47.3 and 59.7 ps | pnr-10 on so-4's parasitics |
+| gated share of clk_core sinks | at least 40% | 59.5% | pnr-10 |
+| line and branch coverage | at least 90% | 99.7% of lines, 98.3% of branches | so-4 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | so-4 |
+| power on the workload | reported | 117.2 mW (TT) | so-4 |
 
-Every figure names the run in [runs/](runs/README.rst) that produced it.
+Every figure names the run in [runs/](runs/README.rst) that produced it. The
+region table by gate, with both corners, is in
+[doc/integration.rst](doc/integration.rst).
 
-Still open, none of which the sign-off command fails: two mutants survive (the
-top bit of the egress reserved-slot sum, which never exceeds 3, and the
-inverted restart state in core reset, which no port test shows yet); the
-schedule assertion of the bank scheduler can fire from a random start before
-reset reaches the logic (one Verilator seed); the DRC deck ran on sampled
-windows; the layout picture shows the cells, not the wires. The records in
-[runs/rtl-freeze.rst](runs/rtl-freeze.rst) and [runs/mut-2.rst](runs/mut-2.rst)
-give the details.
+Still open, none of which the sign-off command fails: one mutant survives, bit
+3 of the egress reserved-slot sum, which the record
+[runs/mut-3.rst](runs/mut-3.rst) argues can never be set, with an assertion
+that the sum stays at 3 or less in every run. The insertion delay leaves 5.7
+ps to the target at SS, set by the read registers of quadrant 1, which spread
+toward the global read mux ([runs/ms-2.rst](runs/ms-2.rst)). The DRC deck ran
+on the windows that the sign-off drew, and the kit has no antenna rules.
 
 ## Using the repository
 
@@ -72,13 +76,21 @@ The test command is `make ci`; `.ci/run` calls it. It runs, in order:
   four-state reset simulation of the netlist, and the floorplan check on the
   routed DEF.
 
-`make signoff` rebuilds the level from a clean checkout to GDS and the hand-off
-views (`make views`: Liberty and SPEF at SS and FF, LEF, SDC and netlist), runs
-`signoff run signoff/wcb.toml`, then the project's own checks: the scan shift
-and reset simulations, the clock table, the routed floorplan check (which
-includes the starting utilization), and `scripts/final_figures.py` (SLVT share
-and snoop hit latency). It needs up to 36 GB and about 40 minutes. On pnr-9 it
-ended `signoff: every step passed` (run ms-1).
+`make signoff` rebuilds the level from a clean checkout to GDS and the views,
+runs `signoff run signoff/wcb.toml`, builds the hand-off (`make handoff`: GDS,
+LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes, the region
+clock table and a manifest) and the empty ECO with its lock and frozen checks,
+then the project's own checks: the scan shift and reset simulations, the
+region clock table on the sign-off's parasitics, the routed floorplan check
+(which includes the starting utilization), `scripts/final_figures.py` (SLVT
+share and snoop hit latency), the read-back of the hand-off, the margin report
+(`make margins`) and the routed picture. It needs up to 36 GB and took 54
+minutes from an empty build folder (run ms-2).
+
+`make eco` applies the patch and database edits in `eco/` to copies of the
+frozen design, and `make eco-signoff` signs the result off with
+`signoff/wcb_eco.toml`. [doc/integration.rst](doc/integration.rst) describes
+the hand-off and the ECO route for chip integration.
 
 Other targets: `make synth`, `make floorplan scan pdn place stitch cts route`,
 `make bench` (Verilator) and `make bench-sim` (the four-state simulator),
@@ -103,6 +115,8 @@ that names a particular tool stands in `tools/`.
 | flow/ | floorplan, scan, power grid, placement, clock tree, routing, ECO and view scripts |
 | scripts/ | checks that the sign-off command does not make |
 | signoff/ | sign-off configuration and the specification's limits |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
+| eco/ | the patch and database edits of a change after sign-off (empty) |
+| tests/cases/ | test inputs that the project writes, such as planted faults |
 | runs/ | the table of runs and a record of each |
 | tools/ | tool-specific make rules, hooks, the synthesis script, tool versions |
