@@ -159,6 +159,17 @@ mode unless the row says otherwise. DRC is the router's count of violations.
      - 0
      - 53,700 cells
 
+   * - pnr-11
+     - the layout of release 1.0 (commit a6a3520) from a clean clone, byte for
+       byte the DEF of pnr-10
+     - GDS, views, hand-off, release-1.0
+     - +61.0 / +501.5 / +187.4 (release-1.0)
+     - 0 (release-1.0)
+     - +10.3 at FF (release-1.0)
+     - 0
+     - 0
+     - 53,700 cells
+
 The WNS and TNS of pnr-9 and later rows are the sign-off's, read from its
 setup report by path group and from its list of endpoint slacks at SS in the
 functional mode; the hold is its worst at FF.
@@ -245,6 +256,15 @@ Verification runs
        the layout of pnr-9, in a clone without the lock beside it
      - SIGNOFF PASS with the release bars, 28 checks pass; lock not applicable
        there, so the trial counts for nothing but the bars themselves
+   * - ci-7
+     - ``.ci/run`` with an empty HOME on commit a6a3520, empty build folder
+     - all seven steps pass in 531 s
+   * - eco-1
+     - ``make eco`` with the empty patch and edits, then
+       ``signoff run signoff/wcb_eco.toml --only lock,frozen`` and a resized
+       buffer as a bad input
+     - the empty ECO keeps the frozen database and passes frozen, 26 of 26;
+       the resized buffer fails it, 19 of 26
    * - so-4
      - the whole sign-off inside ms-2, on pnr-10
      - SIGNOFF PASS: 29 checks pass, the outline goal and the lock among them
@@ -254,3 +274,9 @@ Verification runs
      - every step passes in 54 minutes: so-4, the hand-off and its read-back,
        the empty ECO's frozen check, scan shift, reset simulation, region
        table, floorplan check, final figures, margins and picture
+   * - release-1.0
+     - ``signoff run signoff/wcb.toml --release -j 4`` and ``make handoff
+       handoff-check`` on commit a6a3520 from a fresh clone and an empty build
+       folder
+     - SIGNOFF PASS with the release bars, 29 checks pass; the hand-off of 11
+       files and its read-back pass

@@ -21,6 +21,16 @@ block. Every own check passed too. No item is open, so the tree has no
 added since ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)), and the die holds
 the outline derived from it, 306.72 x 205.20 um.
 
+## Release
+
+Release 1.0 is commit a6a3520. From a fresh clone of it, `signoff run
+signoff/wcb.toml --release` ended **SIGNOFF PASS** with the release bars (29
+checks passed), and `make handoff handoff-check` built and read back every
+hand-off file (run release-1.0, in
+[runs/release-1.0.rst](runs/release-1.0.rst)). Nothing is open on the pending
+list. What stands, none of which fails the sign-off, is listed at the end of
+the next section.
+
 ## Targets and results
 
 | target | limit | measured | run |
