@@ -33,6 +33,24 @@ manifest::
   clock_table: PASS
   handoff-check: PASS (abstract, model, netlist, constraints and parasitics read back at SS and FF)
 
+The read-back loaded the LEF with each corner's model and the netlist with
+each corner's SPEF in both modes, each in a session of its own, with 0
+warnings in all six. It found every one of the 1,091 LEF pins on the side,
+layer and position of the final DEF. It then set the model's figures beside
+flat timing of the same ports at the same corner, 160 at each corner, and the
+largest difference was 0.9 ps at SS and 0.6 ps at FF. Some lines at SS in the
+functional mode (setup and hold are the model's check values at an input,
+late and early its clock-to-output)::
+
+  port                   figure clock        model ps    flat ps     diff
+  host_wr_valid          setup  clk_core        143.9      143.9      0.0
+  host_wr_valid          hold   clk_core        215.4      215.4      0.0
+  host_wr_ready          late   clk_core        610.7      610.1      0.5
+  host_rsp_data[0]       late   clk_core        564.9      564.4      0.6
+  host_rsp_data[0]       early  clk_core        480.9      481.0     -0.1
+  media_cr_valid         setup  clk_media       -89.0      -89.0      0.0
+  cfg_rdata[0]           late   clk_cfg         485.4      485.0      0.3
+
 .. list-table::
    :header-rows: 1
 
