@@ -280,3 +280,10 @@ Verification runs
        folder
      - SIGNOFF PASS with the release bars, 29 checks pass; the hand-off of 11
        files and its read-back pass
+   * - tc-1
+     - the ECO stage and the hand-off timed path by path against sign-off on
+       the layout of pnr-11, func mode at SS and FF
+     - the ECO stage on sign-off's parasitics agrees within 0.7 ps of hold on
+       register paths and 5 ps of setup (it read -26.0 ps of SS hold without
+       wires); the hand-off carries sign-off's parasitics and reads back with
+       9.8 ps of FF hold on clk_core (6.4 before, sign-off 10.3)
