@@ -7,12 +7,17 @@ ECO_THREADS ?= $(PNR_ROUTE_THREADS)
 ECO_SOURCES := rtl model tb macros
 ECO_START   := $(PNR_DIR)/final.odb
 
+# The stage times the start on the frozen design's sign-off parasitics when
+# a sign-off run of it is at hand, and on laypnr's own extraction otherwise.
+ECO_SPEF_DIR ?= $(if $(wildcard $(BUILD)/signoff/wcb/parasitics/SS.spef),$(BUILD)/signoff/wcb/parasitics)
+
 ECO_IN := $(PNR_SETTINGS) flow/eco_change.tcl $(PNR_SDC) scripts/merge_gds.py \
   tools/hooks/finish_route.tcl tools/hooks/check_wiring.tcl tools/synth.tcl rtl/files.f $(SYNTH_RTL) $(ECO_PATCH) $(ECO_SCRIPT) \
-  $(PNR_DIR)/final.stamp
+  $(PNR_DIR)/final.stamp $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/../report.json)
 
 ECO_RUN = env HOOK_DIR=$(CURDIR)/tools/hooks PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(ECO_DIR) \
   REPORTS_DIR=$(ECO_DIR)/reports ECO_START=$(ECO_DIR)/start.odb ECO_SCRIPT=$(ECO_SCRIPT) ECO_PATCH=$(ECO_PATCH) SDC_FILE=$(PNR_SDC) \
+  ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
   laypnr -threads $(ECO_THREADS) -no_splash -exit
 
 .PHONY: eco
@@ -23,14 +28,14 @@ eco: $(ECO_DIR)/eco.stamp
 # frozen database's own stamp, as the layout stages do.
 $(ECO_DIR)/eco.stamp: $(PNR_DIR)/final.stamp pnr-force
 	@sum=$$( { echo $(ECO_START) $(PNR_PLATFORM); cat $(ECO_IN); } | sha256sum | cut -c1-64 ); \
-	if [ -f $@ ] && [ -f $(ECO_DIR)/eco.def ] && [ -f $(ECO_DIR)/eco.gds ] && [ "$$(cat $@)" = "$$sum" ]; then \
+	if [ -f $@ ] && [ -f $(ECO_DIR)/final.def ] && [ -f $(ECO_DIR)/final.gds ] && [ "$$(cat $@)" = "$$sum" ]; then \
 	  echo "eco: up to date"; exit 0; \
 	fi; \
 	for file in $(ECO_PATCH) $(ECO_SCRIPT); do \
 	  [ -f $$file ] || { echo "eco: $$file is missing"; exit 1; }; \
 	done; \
 	rm -rf $@ $(ECO_DIR)/src $(ECO_DIR)/syn $(ECO_DIR)/reports $(ECO_DIR)/logs; \
-	rm -f $(ECO_DIR)/start.odb $(addprefix $(ECO_DIR)/eco.,odb def v gds); \
+	rm -f $(ECO_DIR)/start.odb $(addprefix $(ECO_DIR)/final.,odb def v gds); \
 	mkdir -p $(ECO_DIR)/src $(ECO_DIR)/syn $(ECO_DIR)/reports $(ECO_DIR)/logs; \
 	echo "eco: copying $(ECO_SOURCES) to $(ECO_DIR)/src"; \
 	cp -r $(ECO_SOURCES) design.json $(ECO_DIR)/src/; \
@@ -57,3 +62,63 @@ $(ECO_DIR)/eco.stamp: $(PNR_DIR)/final.stamp pnr-force
 	grep -E '^(eco|merge_gds):|\[(ERROR|WARNING) (FLW|PSM|DRT)' $(ECO_DIR)/logs/eco.log; \
 	if [ $$status -ne 0 ]; then tail -5 $(ECO_DIR)/logs/eco.log; echo "eco: FAILED"; exit 1; fi; \
 	echo $$sum > $@
+
+# Equivalence of the ECO in the two steps of CI: the patched RTL against
+# its synthesized netlist, then the ECO netlist against that netlist,
+# register by register
+.PHONY: eco-equiv eco-scan-sim eco-reset-sim eco-bench
+
+# The patched bench, every run and start state of the frozen one and the
+# runs that the patch adds to design.json
+ECO_BENCH_RUNS = $(BENCH_RUNS) $(filter-out $(BENCH_RUNS),$(shell sed -n 's/^ *"+\(test=[a-z_]*\)",\{0,1\}$$/\1/p' $(ECO_DIR)/src/design.json))
+
+eco-bench: eco
+	rm -f $(ECO_DIR)/tb/bench.f
+	$(MAKE) --no-print-directory bench SIM_DIR=$(ECO_DIR)/tb BENCH_RTL=$(ECO_DIR)/src/rtl/files.f \
+	  BENCH_FILES="$(ECO_DIR)/src/model/wcb_model.sv $(ECO_DIR)/src/tb/wcb_tb.sv" BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+eco-equiv: eco
+	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_DIR)/syn SYNTH_FILES=$(ECO_DIR)/src/rtl/files.f EQUIV_DIR=$(ECO_DIR)/equiv
+	$(MAKE) --no-print-directory equiv-layout SYNTH_DIR=$(ECO_DIR)/syn LAYOUT_NETLIST=$(ECO_DIR)/final.v LAYOUT_EQUIV=$(ECO_DIR)/equiv-layout
+
+# Shift every chain of the ECO netlist, and reset it from an unknown state
+eco-scan-sim: eco
+	$(MAKE) --no-print-directory scan-sim NETSIM_NETLIST=$(ECO_DIR)/final.v NETSIM_DIR=$(ECO_DIR)/netsim
+
+eco-reset-sim: eco
+	$(MAKE) --no-print-directory reset-sim NETSIM_NETLIST=$(ECO_DIR)/final.v NETSIM_DIR=$(ECO_DIR)/netsim
+
+# The ECO's layout in the place of the frozen one, for the region table,
+# the margins and the hand-off, on the parasitics of the ECO's own sign-off
+ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/wcb_eco
+ECO_LAYOUT = LAYOUT_DIR=$(ECO_DIR) LAYOUT_STAMP=$(ECO_DIR)/eco.stamp MARGIN_DIR=$(ECO_DIR)/margins \
+  MARGIN_SPEF=$(ECO_SIGNOFF_DIR)/parasitics MARGIN_SINKS=$(ECO_DIR)/margins/final_arrivals.txt \
+  HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_VIEW_DIR=$(ECO_DIR)/handoff_views HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_check \
+  LAYOUT_NAME="the ECO of $(ECO_PATCH) and $(ECO_SCRIPT) on the frozen layout"
+
+.PHONY: eco-clock-table eco-margins eco-handoff eco-handoff-check eco-route-check eco-final-figures eco-layout-picture
+
+eco-clock-table: eco
+	$(MAKE) --no-print-directory clock-table-final $(ECO_LAYOUT)
+
+eco-margins: eco-clock-table
+	$(MAKE) --no-print-directory margins $(ECO_LAYOUT)
+
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff $(ECO_LAYOUT)
+
+eco-handoff-check: eco
+	$(MAKE) --no-print-directory handoff-check $(ECO_LAYOUT)
+
+# Floorplan and scan targets, SLVT share and snoop hit latency of the ECO
+eco-route-check: eco
+	@$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def \
+	  --placed $(ECO_DIR)/final.def --settings $(PNR_SETTINGS) --pdn flow/pdn.tcl \
+	  --lef-dir $(PNR_PLATFORM)/lef
+
+eco-final-figures: eco
+	@$(PYTHON) scripts/final_figures.py --netlist $(ECO_DIR)/final.v --snoop-log $(ECO_DIR)/tb/test=snoop.log
+
+eco-layout-picture: eco
+	@$(PYTHON) scripts/layout_picture.py $(ECO_DIR)/final.def $(ECO_DIR)/final_routed.png \
+	  --lef-dir $(PNR_PLATFORM)/lef

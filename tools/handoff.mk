@@ -1,31 +1,43 @@
 # Hand-off to chip integration, and its read-back in laypnr
 
 HANDOFF_DIR       ?= $(BUILD)/handoff
+HANDOFF_VIEW_DIR  ?= $(BUILD)/handoff_views
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 LAYOUT_RUN        ?=
+LAYOUT_NAME       ?= the frozen layout
 
 HANDOFF_VIEWS := wcb.lef wcb.v wcb_ss.lib wcb_ff.lib wcb_ss.spef wcb_ff.spef wcb_func.sdc wcb_shift.sdc
 HANDOFF_FILES := wcb.gds $(HANDOFF_VIEWS) region_clock_table.txt region_table.rst
 
 .PHONY: handoff handoff-check handoff-check-negative
 
-# Gather the final layout's GDS and views, the region clock table from the
-# arrivals on the sign-off's parasitics, and the manifest
-handoff: views $(MARGIN_DIR)/final_arrivals.txt
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)
-	@echo "handoff: copying the GDS and views of $(PNR_DIR) to $(HANDOFF_DIR)"
-	@cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/wcb.gds
-	@cp $(addprefix $(PNR_DIR)/views/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
+# Gather the final layout's GDS, its views on the sign-off's parasitics, the
+# region clock table from the arrivals on the same parasitics, and the
+# manifest. Each corner's model has a laypnr session of its own, and a third
+# session with both corners writes the abstract, netlist and constraints.
+handoff: $(LAYOUT_STAMP) $(MARGIN_DIR)/final_arrivals.txt
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_VIEW_DIR)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_VIEW_DIR)
+	@for corners in ss ff "ss ff"; do \
+	  log=$(HANDOFF_VIEW_DIR)/views_$$(echo $$corners | tr ' ' _).log; \
+	  echo "handoff: views at $$corners on $(MARGIN_SPEF), log in $$log"; \
+	  env VIEW_CORNER="$$corners" VIEW_DIR=$(HANDOFF_VIEW_DIR) VIEW_SPEF_DIR=$(MARGIN_SPEF) $(LAYOUT_ENV) \
+	    laypnr -threads $(PNR_THREADS) -no_splash -exit -log $$log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -5 $$log; echo "handoff: views at $$corners FAILED"; exit 1; }; \
+	  grep -E '^views:|\[(ERROR|WARNING) ' $$log; \
+	done
+	@echo "handoff: copying the GDS of $(LAYOUT_DIR) and the views to $(HANDOFF_DIR)"
+	@cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/wcb.gds
+	@cp $(addprefix $(HANDOFF_VIEW_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
 	@$(PYTHON) scripts/clock_table.py --run "$(LAYOUT_RUN)" --table $(HANDOFF_DIR)/region_clock_table.txt \
 	  --rst $(HANDOFF_DIR)/region_table.rst $(MARGIN_DIR)/final_arrivals.txt
-	@$(PYTHON) scripts/handoff_manifest.py --run "$(LAYOUT_RUN)" --output $(HANDOFF_DIR)/MANIFEST.txt \
+	@$(PYTHON) scripts/handoff_manifest.py --run "$(LAYOUT_RUN)" --layout "$(LAYOUT_NAME)" --output $(HANDOFF_DIR)/MANIFEST.txt \
 	  $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 
 # Each read-back is a laypnr session of its own: the abstract with the model
 # of one corner, then the netlist with the Liberty, parasitics and
 # constraints of one corner and one mode.
-VIEWS_CHECK_RUN = PLATFORM_DIR=$(PNR_PLATFORM) DEF_FILE=$(PNR_DIR)/final.def \
+VIEWS_CHECK_RUN = PLATFORM_DIR=$(PNR_PLATFORM) DEF_FILE=$(LAYOUT_DIR)/final.def \
   laypnr -threads $(PNR_THREADS) -no_splash -exit
 
 define views_check_session

@@ -19,6 +19,12 @@ PNR_ENV = HOOK_DIR=$(CURDIR)/tools/hooks PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DI
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=constraints/shift.sdc
 PNR_RUN = $(PNR_ENV) laypnr -threads $(if $(4),$(4),$(PNR_THREADS)) -no_splash -exit
 
+# The routed layout that the margins, the region table and the hand-off
+# read: the frozen one, or the ECO's in a folder of its own
+LAYOUT_DIR   ?= $(PNR_DIR)
+LAYOUT_STAMP ?= $(PNR_DIR)/final.stamp
+LAYOUT_ENV    = $(PNR_ENV) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports
+
 define pnr_stage
 	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 	@sum=$$( { echo $(PNR_NETLIST) $(PNR_SDC) $(PNR_PLATFORM); cat $(2); } | sha256sum | cut -c1-64 ); \
@@ -85,8 +91,9 @@ $(PNR_DIR)/8_eco.stamp: $(PNR_DIR)/7_route.stamp pnr-force
 $(PNR_DIR)/final.stamp: $(PNR_DIR)/8_eco.stamp pnr-force
 	$(call pnr_stage,final,$(PNR_FINAL_IN),finish)
 
-# Hand-off views: Liberty and SPEF for each corner in a session of its own,
-# and the LEF abstract, SDC and netlist with the slow corner
+# Each corner's timing model and SPEF on laypnr's own extraction, in a
+# session of its own. The hand-off writes its views on the sign-off's
+# parasitics instead, with the abstract, netlist and constraints.
 PNR_VIEWS_IN := $(PNR_SETTINGS) flow/views.tcl $(PNR_SDC) constraints/shift.sdc constraints/common.tcl $(PNR_DIR)/final.stamp
 
 $(PNR_DIR)/views_%.stamp: $(PNR_DIR)/final.stamp pnr-force

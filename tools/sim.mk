@@ -7,7 +7,8 @@ PERIOD_NS ?= 1.111
 SIM_SEED  ?= 1
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-BENCH_FILES := model/wcb_model.sv tb/wcb_tb.sv
+BENCH_FILES ?= model/wcb_model.sv tb/wcb_tb.sv
+BENCH_RTL   ?= rtl/files.f
 BENCH_RUNS  := test=workload test=snoop test=fence_flush test=age test=conflict test=stride \
                test=regs test=errors test=reset_core test=reset_cfg test=reset_media test=ordering
 
@@ -22,9 +23,9 @@ lint:
 	  $(SIM_DIR)/cells.vlt -f rtl/files.f -f macros/files.f -v $(CELL_MODELS)
 
 # Build the bench once, as sign-off does, from a random start state
-$(SIM_DIR)/bench.f: rtl/files.f macros/files.f
+$(SIM_DIR)/bench.f: $(BENCH_RTL) macros/files.f
 	mkdir -p $(SIM_DIR)
-	cat rtl/files.f macros/files.f > $@
+	cat $(BENCH_RTL) macros/files.f > $@
 	for file in $(BENCH_FILES); do echo $$file >> $@; done
 
 # Build a bench from a file list into a folder: $(call verilate_bench,FILE_LIST,FOLDER)
