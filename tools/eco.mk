@@ -68,9 +68,11 @@ $(ECO_DIR)/eco.stamp: $(PNR_DIR)/final.stamp pnr-force
 # register by register
 .PHONY: eco-equiv eco-scan-sim eco-reset-sim eco-bench
 
-# The patched bench, every run and start state of the frozen one and the
-# runs that the patch adds to design.json
-ECO_BENCH_RUNS = $(BENCH_RUNS) $(filter-out $(BENCH_RUNS),$(shell sed -n 's/^ *"+\(test=[a-z_]*\)",\{0,1\}$$/\1/p' $(ECO_DIR)/src/design.json))
+# The patched bench, every run and start state of the frozen one and each
+# test that the patch adds to design.json, run alone. A design.json entry
+# may run several tests in turn (+test=errors,fence_error).
+ECO_BENCH_TESTS = $(shell sed -n 's/^ *"+test=\([a-z_,]*\)",\{0,1\}$$/\1/p' $(ECO_DIR)/src/design.json | tr ',' ' ')
+ECO_BENCH_RUNS = $(BENCH_RUNS) $(filter-out $(BENCH_RUNS),$(addprefix test=,$(ECO_BENCH_TESTS)))
 
 eco-bench: eco
 	rm -f $(ECO_DIR)/tb/bench.f
@@ -121,4 +123,5 @@ eco-final-figures: eco
 
 eco-layout-picture: eco
 	@$(PYTHON) scripts/layout_picture.py $(ECO_DIR)/final.def $(ECO_DIR)/final_routed.png \
-	  --lef-dir $(PNR_PLATFORM)/lef
+	  --lef-dir $(PNR_PLATFORM)/lef --mark '^(eco_|u_egress_core\.(fence_error_hold|evt_fence_error)|u_regs\.(err_status_q|irq_enable_q)\\?\[5)' \
+	  --mark-label "cells of the ECO"
