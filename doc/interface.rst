@@ -9,6 +9,12 @@ of its clock. A transfer takes place at an edge at which valid and ready are bot
 high. In the rules below, edge 0 is the edge of the transfer named, and edge n is
 the n-th rising edge of the same clock after it.
 
+This document describes revision 2, which ID reads as 0x5743_4202. Revision 2
+adds ERR_STATUS.FENCE_ERROR and its enable bit in IRQ_ENABLE. Revision 1
+(release 1.0, ID 0x5743_4201) has neither: there, bit 5 of both registers reads
+zero and ignores writes, and a failed fence is seen only on host_fence_error.
+Every other port and register behaves the same in both revisions.
+
 
 Ports
 =====
@@ -457,6 +463,11 @@ A fence completes with host_fence_error high in three cases:
 * a tag parity error made the block fatal while the fence was pending, and the
   fence then completes at once.
 
+In each case ERR_STATUS.FENCE_ERROR is set as well. Counting from the clk_core
+edge that raises host_fence_done, the core holds the event for two cycles from
+the next edge, so the bit is set at the clk_cfg edge that coincides with the
+second or the third clk_core edge after the one that raised the pulse.
+
 The media reset at power-up sets ERR_STATUS.MEDIA_RESET but finds nothing
 published, so the first fence after power-up completes without error. A fence in
 flight during a core reset gets no done pulse. Its handshake with the media side,
@@ -542,7 +553,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x5743_4201
+     - 0x5743_4202
      - identification
    * - 0x004
      - CTRL
@@ -592,8 +603,8 @@ ID (0x000)
    * - ID
      - 31:0
      - RO
-     - 0x5743_4201
-     - identifies the write combiner
+     - 0x5743_4202
+     - identifies the write combiner, revision 2
 
 CTRL (0x004)
 ------------
@@ -747,9 +758,18 @@ ERR_STATUS (0x014)
      - W1C
      - 0
      - a flush completed
+   * - FENCE_ERROR
+     - 5
+     - W1C
+     - 0
+     - a fence completed with host_fence_error (revision 2)
 
 Writing 1 to a bit clears it. If an event sets a bit at the edge at which a write
-clears it, the bit stays set.
+clears it, the bit stays set. A register reset clears every bit, and an event
+that occurs while the registers are in reset is not recorded. A core reset or a
+media reset clears none of the bits. A core event is held for two clk_core
+cycles, so a core reset that starts within that time can shorten it, and the
+event is then recorded only if a clk_cfg edge sampled it first.
 
 IRQ_ENABLE (0x018)
 ------------------
@@ -764,10 +784,10 @@ IRQ_ENABLE (0x018)
      - reset
      - meaning
    * - ENABLE
-     - 4:0
+     - 5:0
      - RW
      - 0
-     - bit i enables ERR_STATUS bit i onto cfg_irq
+     - bit i enables ERR_STATUS bit i onto cfg_irq (bit 5 from revision 2)
 
 
 Tag parity

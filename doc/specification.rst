@@ -527,6 +527,12 @@ resynchronization request of a media reset reaches the core or when a tag parity
 error makes the block fatal while the fence is pending. Its request to the media
 side, if raised, is then dropped.
 
+From revision 2, every fence that completes with host_fence_error also sets
+ERR_STATUS.FENCE_ERROR. Two flops on the ungated trunk copy the done pulse with
+its error into a two-cycle event, which reaches the registers as every other core
+event does. The fence protocol itself is the same in both revisions, so the
+protocol models were not changed for revision 2.
+
 P is recorded only after the sweep has ended, because a block marked in the last
 set may still be gathering when the first set's block has already gone out. P
 travels under the handshake, not as a count compared on the media side, because
@@ -1040,6 +1046,34 @@ instances. Trial synthesis at 96 entries gave 43,469 cells (11,120 flops) with
 6,361 um2 of cell area and 165 SLVT cells (0.4%), so the placed count will come
 near the specification's 50,000 (see Addresses and sizes). SLVT cells stay under
 28% of instances.
+
+
+Revisions
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 54
+
+   * - revision
+     - ID
+     - release
+     - change
+   * - 1
+     - 0x5743_4201
+     - 1.0
+     - the design as frozen
+   * - 2
+     - 0x5743_4202
+     - 1.1
+     - ERR_STATUS.FENCE_ERROR and IRQ_ENABLE bit 5, made as an ECO on the
+       routed layout of 1.0
+
+Revision 2 adds four flops and their logic. Its RTL, model and testbench changes
+are kept as a patch to the frozen sources, and the layout change as a script on
+the frozen routed database, so that the build still makes release 1.0 from the
+same sources. The fence protocol, the pipelines and the protocol models are the
+same in both revisions.
 
 
 Departures from the plan

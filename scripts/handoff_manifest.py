@@ -28,6 +28,7 @@ def checksum(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="name of the layout run, written as given")
+    parser.add_argument("--layout", default="the frozen layout", help="which layout the files hold, written as given")
     parser.add_argument("--output", required=True, help="manifest file, written beside the listed files")
     parser.add_argument("files", nargs="+", help="files of the hand-off")
     arguments = parser.parse_args()
@@ -73,6 +74,7 @@ def main():
         "Hand-off of wcb",
         f"commit: {commit}",
         f"tree: {tree}",
+        f"layout: {arguments.layout}",
         f"layout run: {arguments.run}",
         "",
         f"{'file':<{name_width}}  {'bytes':>{size_width}}  sha256",

@@ -32,6 +32,7 @@ MACRO_FILL = 0x1c2230
 MACRO_EDGE = 0x7d8aa3
 TRUNK_COLOUR = 0xffc21a
 GATE_COLOUR = 0x3ee6ff
+MARK_COLOUR = 0xff4fd8
 LABEL_COLOUR = 0xffffff
 EDGE_COLOUR = 0xc8d2e0
 
@@ -44,6 +45,7 @@ HALO = 0.8
 TRUNK_WIDTH = 1.2
 GATE_RADIUS = 2.6
 GATE_RING = 1.0
+MARK_SIZE = 2.4
 BAR = 0.9
 TEXT_STEPS = {"large": 5, "small": 3}
 TEXT_HALO = 2
@@ -100,7 +102,7 @@ class Overlay:
         self.dbu = layout.dbu
         self.top = top
         self.layers = {}
-        for name in ("macro", "macro_edge", "halo", "trunk", "gate", "edge", "text_large", "text_small",
+        for name in ("macro", "macro_edge", "halo", "trunk", "gate", "mark", "edge", "text_large", "text_small",
                      "text_gate", "text_edge"):
             self.layers[name] = layout.layer(db.LayerInfo(1000 + len(self.layers), 0, name))
 
@@ -199,6 +201,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--mark", help="pattern of the cells to mark, such as those that an ECO adds")
+    parser.add_argument("--mark-label", default="marked cells", help="legend of the marked cells")
     args = parser.parse_args()
     start = time.time()
 
@@ -213,11 +217,15 @@ def main():
     gates = {}
     unit_points = {}
     unit_pattern = re.compile(r"^(u_[a-z_]+?)(?:_\d+)?\.")
+    mark_pattern = re.compile(args.mark) if args.mark else None
+    marked = []
     for instance in top.each_inst():
         name = instance.property("inst")
         if name is None:
             continue
         master = instance.cell.name
+        if mark_pattern and mark_pattern.match(name):
+            marked.append(instance.dbbox().center())
         if master.startswith("fake"):
             macros[name] = instance.dbbox()
         elif master.startswith("ICG"):
@@ -227,6 +235,10 @@ def main():
             if match:
                 unit_points.setdefault(match.group(1), []).append(instance.dbbox().center())
     report(f"found {len(macros)} macros, {len(gates)} clock gates and {len(unit_points)} units")
+    if mark_pattern:
+        report(f"marking {len(marked)} cells that match {args.mark}")
+        if not marked:
+            fail(f"no cell matches {args.mark}")
     if len(macros) != 24:
         fail(f"{len(macros)} macros, not 24")
     if len(gates) != 6:
@@ -343,6 +355,11 @@ def main():
         overlay.text(region, "text_gate", anchor, "left", "bottom" if above else "top")
         report(f"gate {gate} ({region}) at {centre.x:.1f} {centre.y:.1f} um")
 
+    # Mark the chosen cells as squares, large enough to show at this scale
+    for centre in marked:
+        half = MARK_SIZE / 2
+        overlay.bar(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half), "mark")
+
     # Name the ports at the die edges
     host = pins_of(r"^host_")
     overlay.bar(db.DBox(host.left, die.top + 0.3, host.right, die.top + 0.3 + BAR))
@@ -361,10 +378,16 @@ def main():
     character = text_width(view, 20, width, height, area, 1.0 / TEXT_STEPS["small"]) / 20
     legend_y = die.bottom - 1.0 - BAR - 2.5
     right = die.right
-    for string, mark in (("regional clock gate", "gate"), ("clk_core trunk", "trunk")):
+    legend = [("regional clock gate", "gate"), ("clk_core trunk", "trunk")]
+    if marked:
+        legend.insert(0, (args.mark_label, "mark"))
+    for string, mark in legend:
         overlay.text(string, "text_edge", db.DPoint(right, legend_y), "right")
         right -= len(string) * character + 2.0
-        if mark == "gate":
+        if mark == "mark":
+            overlay.bar(db.DBox(right - MARK_SIZE, legend_y - MARK_SIZE / 2, right, legend_y + MARK_SIZE / 2), "mark")
+            right -= MARK_SIZE + 8.0
+        elif mark == "gate":
             overlay.ring(db.DPoint(right - GATE_RADIUS, legend_y))
             right -= 2 * GATE_RADIUS + 8.0
         else:
@@ -379,6 +402,7 @@ def main():
         (marks["halo"], BACKGROUND, BACKGROUND, 1),
         (marks["trunk"], TRUNK_COLOUR, TRUNK_COLOUR, 1),
         (marks["gate"], GATE_COLOUR, GATE_COLOUR, 1),
+        (marks["mark"], MARK_COLOUR, MARK_COLOUR, 1),
         (marks["edge"], EDGE_COLOUR, EDGE_COLOUR, 1),
     ]
     image = render(view, layers, width, height, area, 0)
