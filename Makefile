@@ -3,7 +3,7 @@
 BUILD   ?= build
 THREADS ?= 4
 
-.PHONY: all ci ci-signoff ci-equiv ci-early ci-layout signoff eco-signoff layout-picture final-figures final-figures-negative clean
+.PHONY: all ci ci-signoff ci-equiv ci-early ci-layout ci-eco signoff eco-signoff eco-cone eco-cone-negative layout-picture final-figures final-figures-negative clean
 
 all: place
 
@@ -44,23 +44,38 @@ ci-layout: route
 	$(MAKE) --no-print-directory reset-sim
 	$(MAKE) --no-print-directory route-check
 
+# The ECO on the routed layout: its stage, the equivalence of its netlist in
+# the two steps of ci-equiv, its scan chains, and the sign-off's lock, design
+# and bench checks on the patched sources
+ci-eco: route
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-equiv
+	$(MAKE) --no-print-directory eco-scan-sim
+	signoff run signoff/wcb_eco.toml --only lock,design,bench -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/ci/eco
+
 # Sign-off of the level: rebuild it to GDS, run every check of the sign-off
 # command in both modes, build the hand-off from the same layout, then the
-# project's own checks of the final layout. The empty ECO is rebuilt on the
-# frozen layout and held to it by the ECO's own configuration; its layout is
-# the frozen one, so only its lock and frozen checks are run.
+# project's own checks of the final layout. The ECO of release 1.1 is then
+# made on the frozen layout, timed on the frozen sign-off's parasitics,
+# signed off by its own configuration, handed off and checked the same way.
+# SIGNOFF_FLAGS=--release applies the release bars to both.
 # Every step runs even when one before it fails.
-SIGNOFF_OWN := scan-sim reset-sim clock-table-final route-check final-figures handoff-check margins layout-picture
+SIGNOFF_FLAGS ?=
+SIGNOFF_OWN := handoff scan-sim reset-sim clock-table-final route-check final-figures handoff-check margins layout-picture
+ECO_OWN     := eco-cone eco-equiv eco-scan-sim eco-reset-sim eco-clock-table eco-route-check eco-final-figures eco-handoff eco-handoff-check \
+  eco-margins eco-layout-picture
 
-signoff: route views bench eco
+signoff: route bench
 	@status=0; \
-	signoff run signoff/wcb.toml -j $(THREADS) --out $(BUILD)/signoff/wcb || status=1; \
-	echo "signoff: make handoff"; \
-	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff FAILED"; status=1; }; \
-	echo "signoff: the ECO's lock and frozen checks"; \
-	signoff run signoff/wcb_eco.toml --only lock,frozen -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/wcb_eco \
-	  || { echo "signoff: ECO checks FAILED"; status=1; }; \
+	signoff run signoff/wcb.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/wcb || status=1; \
 	for target in $(SIGNOFF_OWN); do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; \
+	echo "signoff: make eco eco-bench"; \
+	$(MAKE) --no-print-directory eco eco-bench || { echo "signoff: eco FAILED"; status=1; }; \
+	signoff run signoff/wcb_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/wcb_eco || status=1; \
+	for target in $(ECO_OWN); do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
@@ -69,7 +84,21 @@ signoff: route views bench eco
 
 # Sign-off of the ECO on the frozen layout
 eco-signoff: eco
-	signoff run signoff/wcb_eco.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/wcb_eco
+	signoff run signoff/wcb_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/wcb_eco
+
+# Every cell that the ECO adds, removes, resizes or rewires, held to the
+# registers that the change adds or alters (eco/cone.txt)
+ECO_CONE = $(shell grep -v -e '^\#' -e '^$$' eco/cone.txt)
+
+eco-cone: eco
+	@$(PYTHON) scripts/eco_cone.py $(PNR_DIR)/final.v $(BUILD)/eco/final.v --registers $(ECO_CONE)
+
+# Show that the check refuses the ECO with the interrupt left out of the cone
+eco-cone-negative: eco
+	@if $(PYTHON) scripts/eco_cone.py $(PNR_DIR)/final.v $(BUILD)/eco/final.v \
+	  --registers $(filter-out u_regs.cfg_irq*,$(ECO_CONE)); then \
+	  echo "eco-cone-negative: FAIL (the interrupt's gates passed)"; exit 1; fi
+	@echo "eco-cone-negative: PASS (the gates that reach the interrupt were refused)"
 
 # Draw the routed layout with the clock trunk, the regional gates and the units
 layout-picture: $(PNR_DIR)/final.stamp

@@ -14,6 +14,7 @@ STEPS = [
     ("floorplan and scan targets", ["make", "pnr-check"]),
     ("floorplan check fails on a bad input", ["make", "pnr-check-negative"]),
     ("routed layout: clock table, scan shift and reset simulations", ["make", "ci-layout"]),
+    ("ECO on the routed layout: stage, equivalence, scan shift, bench", ["make", "ci-eco"]),
 ]
 
 
