@@ -14,6 +14,16 @@ PASS in both modes. Both were made by ``make signoff`` from a clean clone of
 commit 406ee20 (run ms-2), and the layout of pnr-10 is the DEF of pnr-9 byte
 for byte.
 
+Two releases stand on that layout. Release 1.0 is the frozen design
+(revision 1). Release 1.1 is revision 2, made as an ECO on the routed
+database of 1.0 with four flops and fourteen gates added, and it adds
+ERR_STATUS.FENCE_ERROR, its enable and the ID 0x5743_4202 ("Corncockle-WCB
+interface", section Register map). Its outline, pins, macros and clock tree
+are those of 1.0, and its sign-off (run so-5, record eco-2) gave the same
+figures as so-4 to within 0.5 ps, so every figure below holds for both
+releases unless a release is named. Take the views of the release that you
+integrate, because the two netlists differ.
+
 
 Outline
 =======
@@ -215,8 +225,8 @@ The latest clk_core sinks are the snoop and eviction read registers of
 quadrant 1, 5.7 ps inside the specification's 350 ps at SS. The quadrant's
 registers spread toward the global read mux at the array's west edge, so the
 tree behind its gate takes four levels. The router's own estimate of the same
-tree was 10 ps earlier (334.4 ps), and the hand-off SPEF, from the flow's
-extraction, gives about 328 ps.
+tree was 10 ps earlier (334.4 ps). The hand-off SPEF is the sign-off's own,
+so it gives the figures of the table.
 
 The port budgets count from the mean clock arrival at the block's registers of
 each clock, midway between early and late. In so-4 that mean was 296.4 ps at SS
@@ -385,10 +395,19 @@ Hand-off files
 ==============
 
 ``make handoff`` builds the files below into ``build/handoff`` from the final
-layout, after a sign-off run has left its parasitics in ``build/signoff/wcb``,
-and ``make signoff`` builds it too. The manifest lists every file with its size
-and checksum, the commit it was built from and the layout run. ASAP7 has one set
-of extraction rules, and the two SPEF files carry the same wire model.
+layout of release 1.0, after a sign-off run has left its parasitics in
+``build/signoff/wcb``. ``make eco-handoff`` builds the same files of release
+1.1 into ``build/eco/handoff`` from the ECO's layout and the parasitics of its
+own sign-off in ``build/signoff/wcb_eco``. ``make signoff`` builds both. The
+manifest lists every file with its size and checksum, the commit it was built
+from, the layout (the frozen one or the ECO) and the layout run.
+
+The SPEF files are those that the sign-off timed, after a check that the
+sign-off read this very layout. ASAP7 has one set of extraction rules, and the
+two files carry the same wire model. Each corner's timing model is written in
+a timing session with that corner alone, and the abstract, netlist and
+constraints in a session with both, so that the constraints count the port
+budgets from a register near the mean clock arrival at either corner.
 
 ``make handoff-check`` reads the files back as you would, each corner and mode
 in a timing session of its own. It loads the LEF with each corner's Liberty
@@ -443,30 +462,29 @@ Changes after sign-off (ECO)
 
 A change to the signed-off design is made as an ECO, and the frozen RTL and
 layout scripts are never edited, so that make still rebuilds the frozen
-database. You put RTL, model or testbench changes in ``eco/change.patch``, as a
-unified diff taken from the project root, and the layout edits in
-``eco/eco.tcl``, as OpenROAD commands on the routed database. Both are empty
-now, and ``eco/README.rst`` gives the rules.
+database. The RTL, model and testbench changes stand in ``eco/change.patch``,
+as a unified diff taken from the project root, and the layout edits in
+``eco/eco.tcl``, as OpenROAD commands on the routed database.
+``eco/README.rst`` gives the rules. Release 1.1 is the first such change.
 
 ``make eco`` copies the sources to ``build/eco/src``, applies the patch there
-and synthesizes the patched copy, or keeps the frozen netlist while the patch
-is empty. The ECO stage (``flow/eco_change.tcl``) then runs on a copy of the
-final database and sources ``eco/eco.tcl``. If the edits change any cell or
-net, it legalizes only those cells, takes the wires off the touched nets, routes
-them again and fills the rows. With no change the database is kept byte for
-byte. The stage writes ``eco.odb``, ``eco.def``, ``eco.v`` and ``eco.gds`` to
-``build/eco``. No tool derives the layout edits from the RTL, so the changed
-registers' fan-in cones are copied into ``eco/eco.tcl`` from the synthesized
-patch.
+and synthesizes the patched copy. The ECO stage (``flow/eco_change.tcl``) then
+runs on a copy of the final database, timed on the frozen sign-off's
+parasitics, and sources ``eco/eco.tcl``. It legalizes only the new cells with
+every other cell locked, takes the wires off the touched nets, routes them
+again and fills the rows, and writes ``final.odb``, ``final.def``,
+``final.v`` and ``final.gds`` to ``build/eco``. No tool derives the layout
+edits from the RTL. For release 1.1 the new logic was built from the frozen
+netlist's own cones of the neighbouring register bits, and the equivalence
+check proves the result equal to the patched RTL (``make eco-equiv``).
 
-``signoff/wcb_eco.toml`` signs the ECO off under the same locked limits. Its
-[frozen] table compares ``eco.def`` with the frozen ``final.def`` and keeps the
-ports, netlist, clock tree, placement, pins, outline and every layer. When a
-change arrives, you narrow ``keep`` or list the edited cells under ``except``,
-with a reason, and run ``make eco-signoff``. ``make signoff`` builds the empty
-ECO and runs its lock and frozen checks every time, so the route is known to
-work. It was first tried with an empty patch and with one resized buffer, which
-the frozen check refused.
+``signoff/wcb_eco.toml`` signs the ECO off under the same locked limits and
+the settings of ``signoff/wcb.common.toml``, which the frozen configuration
+includes too. Its [frozen] table keeps every item and layer of the frozen
+layout and lists as exceptions only the cells and nets that the change adds or
+touches, and its goals allow 18 added cells and none removed, resized or
+moved. The ECO's new flops are scan flops in the chains of their own clocks,
+so the scan ports and chain count are those of release 1.0.
 
 
 What the sign-off left out
@@ -487,6 +505,8 @@ them:
 * The crossing check is structural. Gray coding and data stability across
   clk_media are left to the testbench.
 * The block was timed alone. Timing of the block inside your level is yours, and
-  its worst hold slack alone was +10.3 ps at FF (so-4). With the hand-off SPEF,
-  which comes from the flow's own extraction, the read-back found 6.4 ps at FF
-  on clk_core (ms-2), so leave that difference as margin in your hold repair.
+  its worst hold slack alone was +10.3 ps at FF (so-4 and so-5). With the
+  hand-off files the read-back found 9.8 ps at FF on clk_core, because the
+  hand-off constraints leave out the input drivers, whose part the models'
+  input tables carry (tc-1). An earlier hand-off with the flow's own extraction
+  read 6.4 ps.

@@ -1,16 +1,15 @@
 diff -ruN base/design.json new/design.json
 --- base/design.json
 +++ new/design.json
-@@ -76,7 +76,8 @@
+@@ -72,7 +72,7 @@
+       "+test=conflict",
+       "+test=stride",
+       "+test=regs",
+-      "+test=errors",
++      "+test=errors,fence_error",
        "+test=reset_core",
        "+test=reset_cfg",
        "+test=reset_media",
--      "+test=ordering"
-+      "+test=ordering",
-+      "+test=fence_error"
-     ]
-   },
-   "spec": "doc/specification.rst",
 diff -ruN base/model/wcb_model.sv new/model/wcb_model.sv
 --- base/model/wcb_model.sv
 +++ new/model/wcb_model.sv
@@ -238,15 +237,115 @@ diff -ruN base/rtl/wcb_regs.sv new/rtl/wcb_regs.sv
 diff -ruN base/tb/wcb_tb.sv new/tb/wcb_tb.sv
 --- base/tb/wcb_tb.sv
 +++ new/tb/wcb_tb.sv
-@@ -91,6 +91,7 @@
+@@ -91,8 +91,13 @@
    localparam int ERR_TAG_PARITY      = 2;
    localparam int ERR_WR_FRAMING      = 3;
    localparam int ERR_FLUSH_DONE      = 4;
 +  localparam int ERR_FENCE_ERROR     = 5;
  
    // Run settings
++  // A run may list several tests (+test=errors,fence_error), and each starts
++  // from power-on with a fresh bench.
++  string       run_name;
++  string       test_names[$];
    string       test_name;
-@@ -197,7 +198,7 @@
+   int unsigned seed;
+   real         period_ns;
+@@ -123,22 +128,25 @@
+       $display("[%0t] CHECK FAILED: %s", $time, reason);
+     end
+     if (first_failure == "") begin
+-      first_failure = reason;
++      first_failure = test_names.size() > 1 ? {test_name, ": ", reason} : reason;
+     end
+   endfunction
+ 
++  function automatic void report_test();
++    $display("[%0t] %s: %0d lines accepted, %0d blocks sent (%0d partial), %0d snoops answered", $time, test_name,
++             lines_accepted, memory.blocks_sent, memory.partial_blocks_sent, snoops_answered);
++  endfunction
++
+   task automatic finish_run();
+     if (finished) begin
+       return;
+     end
+     finished = 1'b1;
+     if (failures == 0) begin
+-      $display("[%0t] %s: %0d lines accepted, %0d blocks sent (%0d partial), %0d snoops answered",
+-               $time, test_name, lines_accepted, memory.blocks_sent, memory.partial_blocks_sent,
+-               snoops_answered);
++      report_test();
+       $display("BENCH PASS");
+     end else begin
+-      $display("[%0t] %s: %0d checks failed", $time, test_name, failures);
++      $display("[%0t] %s: %0d checks failed", $time, run_name, failures);
+       $display("BENCH FAIL %s", first_failure);
+       $error("BENCH FAIL %s", first_failure);
+     end
+@@ -151,32 +159,49 @@
+ 
+   // Clock generation
+   // clk_cfg toggles in the same step as each rising clk_core edge, so both
+-  // domains see their common rising edges in one time step.
++  // domains see their common rising edges in one time step. The clocks stop
++  // between the tests of a list with every clock low, and then start as they
++  // do at power-up.
+   bit clocks_running = 1'b0;
++  bit core_clock_stopped = 1'b1;
++  bit media_clock_stopped = 1'b1;
+ 
+   initial begin : core_clock
+-    wait (clocks_running);
+-    #(core_low_ns);
+     forever begin
+-      clk_core = 1'b1;
+-      clk_cfg = ~clk_cfg;
+-      #(core_high_ns);
+-      clk_core = 1'b0;
++      wait (clocks_running);
++      core_clock_stopped = 1'b0;
+       #(core_low_ns);
++      do begin
++        clk_core = 1'b1;
++        clk_cfg = ~clk_cfg;
++        #(core_high_ns);
++        clk_core = 1'b0;
++        #(core_low_ns);
++      end while (clocks_running || clk_cfg);
++      core_clock_stopped = 1'b1;
+     end
+   end
+ 
+   initial begin : media_clock
+-    wait (clocks_running);
+-    #(media_offset_ns);
+     forever begin
+-      clk_media = 1'b1;
+-      #0.5;
+-      clk_media = 1'b0;
+-      #0.5;
++      wait (clocks_running);
++      media_clock_stopped = 1'b0;
++      #(media_offset_ns);
++      do begin
++        clk_media = 1'b1;
++        #0.5;
++        clk_media = 1'b0;
++        #0.5;
++      end while (clocks_running);
++      media_clock_stopped = 1'b1;
+     end
+   end
+ 
++  task automatic stop_clocks();
++    clocks_running = 1'b0;
++    wait (core_clock_stopped && media_clock_stopped);
++  endtask
++
+   // Cycle counts, as seen at falling edges
+   longint core_cycle = 0;
+   longint media_cycle = 0;
+@@ -197,7 +222,7 @@
      if (pin !== 1'b1) begin
        return now >= fall + 2;
      end
@@ -255,7 +354,7 @@ diff -ruN base/tb/wcb_tb.sv new/tb/wcb_tb.sv
    endfunction
  
    // A flop output still shows the edge before the reset reached it, one cycle later
-@@ -205,7 +206,7 @@
+@@ -205,7 +230,7 @@
      if (pin !== 1'b1) begin
        return now >= fall + 3;
      end
@@ -264,7 +363,7 @@ diff -ruN base/tb/wcb_tb.sv new/tb/wcb_tb.sv
    endfunction
  
    function automatic bit settled(logic pin, longint rise, longint now);
-@@ -628,12 +629,51 @@
+@@ -628,12 +653,51 @@
      lines_at_clean = lines_accepted;
    endfunction
  
@@ -316,7 +415,7 @@ diff -ruN base/tb/wcb_tb.sv new/tb/wcb_tb.sv
      if (in_reset(rst_core_n, core_reset_fall, core_reset_rise, core_cycle)) begin
        if (host_wr_ready !== 1'b0 || host_snp_ready !== 1'b0 || host_fence_ready !== 1'b0) begin
          fail($sformatf("core port ready while the core is in reset (write %b snoop %b fence %b)",
-@@ -1301,7 +1341,7 @@
+@@ -1301,7 +1365,7 @@
    endtask
  
    task automatic clear_errors();
@@ -325,7 +424,17 @@ diff -ruN base/tb/wcb_tb.sv new/tb/wcb_tb.sv
    endtask
  
    // Resets
-@@ -1505,7 +1545,7 @@
+@@ -1430,7 +1494,8 @@
+     rst_media_n = 1'b1;
+     media_reset_rise = media_cycle;
+     core_wait(40);
+-    // the media side resynchronizes at power-on, so the first fence reports a loss
++    // The power-on resynchronization sets MEDIA_RESET, perhaps only after this
++    // point. It finds nothing published, so the first fence has no error.
+     registers.errors_maybe[ERR_MEDIA_RESET] = 1'b1;
+     phase("out of reset");
+   endtask
+@@ -1505,7 +1570,7 @@
      start_run();
      cfg_write(REG_AGE_LIMIT, 32'd8);
      cfg_write(REG_AGE_PRESCALE, 32'd64);
@@ -334,7 +443,7 @@ diff -ruN base/tb/wcb_tb.sv new/tb/wcb_tb.sv
      base = random_block();
  
      // stream with snoops and random credit delays
-@@ -2516,7 +2556,7 @@
+@@ -2516,7 +2581,7 @@
      cfg_write(REG_STATUS, 32'hffff_ffff);
      check_all_registers("writes to read-only registers");
      cfg_read(REG_ID | 12'h003, data, response);
@@ -343,7 +452,7 @@ diff -ruN base/tb/wcb_tb.sv new/tb/wcb_tb.sv
        fail($sformatf("ID at byte offset 3 reads %h with response %b", data, response));
      end
  
-@@ -2533,7 +2573,7 @@
+@@ -2533,7 +2598,7 @@
      cfg_write(REG_AGE_LIMIT, 32'hffff_ff00, 4'b1110);
      cfg_check(REG_AGE_LIMIT);
      cfg_write(REG_IRQ_ENABLE, 32'hffff_ff00, 4'b1110);
@@ -352,7 +461,7 @@ diff -ruN base/tb/wcb_tb.sv new/tb/wcb_tb.sv
      cfg_check(REG_IRQ_ENABLE);
      cfg_write(REG_CTRL, 32'h0000_0006, 4'b0000);
      core_wait(40);
-@@ -2566,6 +2606,8 @@
+@@ -2566,6 +2631,8 @@
      check_irq(1'b1, "FLUSH_DONE still set");
      cfg_write(REG_IRQ_ENABLE, 32'h08);
      check_irq(1'b0, "only WR_FRAMING enabled, and it is clear");
@@ -361,7 +470,7 @@ diff -ruN base/tb/wcb_tb.sv new/tb/wcb_tb.sv
      cfg_write(REG_IRQ_ENABLE, 32'h10);
      check_irq(1'b1, "FLUSH_DONE enabled again");
      cfg_write(REG_ERR_STATUS, 32'h10);
-@@ -2611,7 +2653,7 @@
+@@ -2611,7 +2678,7 @@
      cfg_write(REG_AGE_LIMIT, 32'h22);
      cfg_write_and_read(REG_AGE_LIMIT, 32'h33, REG_AGE_LIMIT);
      cfg_check(REG_AGE_LIMIT);
@@ -370,7 +479,7 @@ diff -ruN base/tb/wcb_tb.sv new/tb/wcb_tb.sv
      cfg_write_and_read(REG_IRQ_ENABLE, 32'h00, REG_AGE_PRESCALE);
      cfg_check(REG_IRQ_ENABLE);
  
-@@ -3163,7 +3205,7 @@
+@@ -3163,7 +3230,7 @@
      cfg_write(REG_CTRL, 32'h0);
      cfg_write(REG_AGE_LIMIT, 32'd5);
      cfg_write(REG_AGE_PRESCALE, 32'd100);
@@ -379,7 +488,7 @@ diff -ruN base/tb/wcb_tb.sv new/tb/wcb_tb.sv
  
      phase("partial blocks gathering and a flush held by missing credits");
      for (int index = 0; index < 12; index++) begin
-@@ -3250,7 +3292,7 @@
+@@ -3250,7 +3317,7 @@
      end
      phase($sformatf("first write and read after the register reset at edges %0d and %0d", write_edge,
                      read_edge));
@@ -388,7 +497,7 @@ diff -ruN base/tb/wcb_tb.sv new/tb/wcb_tb.sv
      check_all_registers("after the register reset");
      read_status(status);
      if (status[0] !== 1'b1) begin
-@@ -3491,6 +3533,454 @@
+@@ -3491,11 +3558,602 @@
      check_errors("reset_media end");
    endtask
  
@@ -840,14 +949,241 @@ diff -ruN base/tb/wcb_tb.sv new/tb/wcb_tb.sv
 +    check_errors("fence_error end");
 +  endtask
 +
++  // Fresh bench
++  // Every variable that the agents and tests carry from step to step is set
++  // here to its start value, so that a test later in a list runs exactly as
++  // it does alone. A new variable of that kind needs its line here.
++  function automatic void clear_bench();
++    // Inputs of the block, with every reset asserted
++    rst_core_n = 1'b0;
++    rst_cfg_n = 1'b0;
++    rst_media_n = 1'b0;
++    host_wr_valid = 1'b0;
++    host_wr_addr = '0;
++    host_wr_data = '0;
++    host_wr_last = 1'b0;
++    host_snp_valid = 1'b0;
++    host_snp_addr = '0;
++    host_snp_id = '0;
++    host_fence_valid = 1'b0;
++    media_cr_valid = 1'b0;
++    cfg_awvalid = 1'b0;
++    cfg_awaddr = '0;
++    cfg_wvalid = 1'b0;
++    cfg_wdata = '0;
++    cfg_wstrb = '0;
++    cfg_bready = 1'b1;
++    cfg_arvalid = 1'b0;
++    cfg_araddr = '0;
++    cfg_rready = 1'b1;
++    scan_en = 1'b0;
++    scan_in = '0;
++
++    // Totals, cycle counts and reset windows
++    lines_accepted = 0;
++    snoops_answered = 0;
++    egress_blocks = 0;
++    core_cycle = 0;
++    media_cycle = 0;
++    cfg_cycle = 0;
++    core_reset_fall = -1;
++    core_reset_rise = 0;
++    media_reset_fall = -1;
++    media_reset_rise = 0;
++    cfg_reset_fall = -1;
++    cfg_reset_rise = 0;
++
++    // Write driver
++    write_queue.delete();
++    next_sequence = 1;
++    write_beat = 1'b0;
++    presenting_last = 0;
++    last_line_cycle = 0;
++    first_beat_cycle = 0;
++    first_write_wanted = 1'b0;
++    first_write_cycle = 0;
++
++    // Snoop driver and response monitor
++    snoop_queue.delete();
++    snoops_pending.delete();
++    next_snoop_id = 8'h0;
++    response_second = 1'b0;
++    response_line = '0;
++    response_sequence = 0;
++    response_id = '0;
++    snoop_hits = 0;
++    latency_total = 0;
++    latency_count = 0;
++    latency_max = 0;
++    quiet_latency_max = 0;
++    after_accept_cycle = 0;
++    responses_forbidden = 1'b0;
++    first_snoop_wanted = 1'b0;
++    first_snoop_cycle = 0;
++
++    // Fence driver and monitor
++    fence_request = 1'b0;
++    fence_pending = 1'b0;
++    fence_limit = 0;
++    fence_accept_cycle = 0;
++    fences_done = 0;
++    fence_last_error = 1'b0;
++    loss_state = 0;
++    loss_ambiguous = 1'b0;
++    fence_hit_by_media_reset = 1'b0;
++    blocks_at_clean = 0;
++    lines_at_clean = 0;
++    fatal_expected = 1'b0;
++    fatal_settled = 1'b0;
++    first_fence_wanted = 1'b0;
++    first_fence_cycle = 0;
++    fence_error_done = -1;
++    fence_error_edge = -1;
++    fence_error_cut = 1'b0;
++    fence_error_recorded = 1'b0;
++    irq_trace.delete();
++
++    // Media agent
++    credit_mode = CREDITS_RANDOM;
++    credits_due.delete();
++    credits_extra = 0;
++    credits_release = 0;
++    egress_in_block = 1'b0;
++    egress_addr = '0;
++    egress_mask = '0;
++    egress_slot = 0;
++    egress_beat = 1'b0;
++    egress_sequence = '{default: 0};
++    block_starts.delete();
++    last_egress_cycle = 0;
++    last_egress_core_cycle = 0;
++    egress_log_addr.delete();
++    block_sent_at.delete();
++    egress_start_time = 0.0;
++    core_reset_cutoff = 0.0;
++    credit_at_cycle = -1;
++    egress_fields_known = 1'b0;
++    egress_fields = '0;
++
++    // Test bookkeeping
++    flush_accept_cycle = 0;
++    parity_trigger = '0;
++    parity_push_cycle = 0;
++    parity_latency = -1;
++    fence_error_phases = '{0, 0};
++  endfunction
++
++  // Models and settings that come from the seed and the test's name
++  function automatic void start_bench();
++    random = new(64'(seed) * 64'd1_000_003 + 64'(test_name.len()));
++    memory = new();
++    find_reachable_sets();
++    credits = new(MEDIA_CREDITS);
++    registers = new();
++    media_offset_ns = 0.1 + real'(random.below(900)) / 1000.0;
++    begin
++      int offset_ps;
++      if ($value$plusargs("media_offset_ps=%d", offset_ps)) begin
++        media_offset_ns = real'(offset_ps) / 1000.0;
++      end
++    end
++    cycle_limit = 60000;
++  endfunction
++
    // Run selection
    initial begin
++    int failures_before;
++
      $timeformat(-9, 3, " ns", 0);
-@@ -3537,6 +4027,7 @@
-       "reset_cfg": test_reset_cfg();
-       "reset_media": test_reset_media();
-       "ordering": test_ordering();
-+      "fence_error": test_fence_error();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
+-    if (!$value$plusargs("test=%s", test_name)) begin
+-      test_name = "workload";
++    if (!$value$plusargs("test=%s", run_name)) begin
++      run_name = "workload";
+     end
+     if (!$value$plusargs("seed=%d", seed)) begin
+       seed = 1;
+@@ -3509,36 +4167,57 @@
+       core_high_ns = real'(period_ps / 2) / 1000.0;
+       core_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+     end
+-    random = new(64'(seed) * 64'd1_000_003 + 64'(test_name.len()));
+-    memory = new();
+-    find_reachable_sets();
+-    credits = new(MEDIA_CREDITS);
+-    registers = new();
+-    media_offset_ns = 0.1 + real'(random.below(900)) / 1000.0;
++
++    // Split the list of tests
+     begin
+-      int offset_ps;
+-      if ($value$plusargs("media_offset_ps=%d", offset_ps)) begin
+-        media_offset_ns = real'(offset_ps) / 1000.0;
++      int start;
++      start = 0;
++      for (int index = 0; index <= run_name.len(); index++) begin
++        if (index == run_name.len() || run_name.getc(index) == ",") begin
++          test_names.push_back(run_name.substr(start, index - 1));
++          start = index + 1;
++        end
+       end
+     end
+-    cycle_limit = 60000;
+-    $display("[%0t] %s: seed %0d, clk_core %0.3f ns, clk_media offset %0.3f ns", $time, test_name, seed,
+-             period_ns, media_offset_ns);
+-    case (test_name)
+-      "workload": test_workload();
+-      "snoop": test_snoop();
+-      "fence_flush": test_fence_flush();
+-      "age": test_age();
+-      "conflict": test_conflict();
+-      "stride": test_stride();
+-      "regs": test_regs();
+-      "errors": test_errors();
+-      "reset_core": test_reset_core();
+-      "reset_cfg": test_reset_cfg();
+-      "reset_media": test_reset_media();
+-      "ordering": test_ordering();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++
++    foreach (test_names[index]) begin
++      // Stop the clocks of the test before, then power up again
++      if (index > 0) begin
++        if (failures == failures_before) begin
++          report_test();
++        end else begin
++          phase($sformatf("%0d checks failed", failures - failures_before));
++        end
++        stop_clocks();
++      end
++      failures_before = failures;
++      test_name = test_names[index];
++      clear_bench();
++      start_bench();
++      $display("[%0t] %s: seed %0d, clk_core %0.3f ns, clk_media offset %0.3f ns", $time, test_name, seed,
++               period_ns, media_offset_ns);
++
++      // Run the test as a process of its own. Inlined into this loop, the
++      // tests take the C++ compiler several times longer to build.
++      fork
++        case (test_name)
++          "workload": test_workload();
++          "snoop": test_snoop();
++          "fence_flush": test_fence_flush();
++          "age": test_age();
++          "conflict": test_conflict();
++          "stride": test_stride();
++          "regs": test_regs();
++          "errors": test_errors();
++          "reset_core": test_reset_core();
++          "reset_cfg": test_reset_cfg();
++          "reset_media": test_reset_media();
++          "ordering": test_ordering();
++          "fence_error": test_fence_error();
++          default: fail($sformatf("unknown test %s", test_name));
++        endcase
++      join
++    end
      finish_run();
+   end
+ 

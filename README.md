@@ -84,23 +84,31 @@ The test command is `make ci`; `.ci/run` calls it. It runs, in order:
 - the routed layout (`make route`): the clock table by region
   (`scripts/clock_table.py`), the scan shift simulation of every chain, the
   four-state reset simulation of the netlist, and the floorplan check on the
-  routed DEF.
+  routed DEF,
+- the ECO of release 1.1 on the routed layout (`make ci-eco`): the ECO stage,
+  the equivalence of its netlist in the same two steps, the scan shift of its
+  chains, and `signoff run signoff/wcb_eco.toml --only lock,design,bench`.
 
-`make signoff` rebuilds the level from a clean checkout to GDS and the views,
-runs `signoff run signoff/wcb.toml`, builds the hand-off (`make handoff`: GDS,
-LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes, the region
-clock table and a manifest) and the empty ECO with its lock and frozen checks,
-then the project's own checks: the scan shift and reset simulations, the
-region clock table on the sign-off's parasitics, the routed floorplan check
-(which includes the starting utilization), `scripts/final_figures.py` (SLVT
-share and snoop hit latency), the read-back of the hand-off, the margin report
-(`make margins`) and the routed picture. It needs up to 36 GB and took 54
-minutes from an empty build folder (run ms-2).
+`make signoff` rebuilds the level from a clean checkout to GDS, runs
+`signoff run signoff/wcb.toml`, builds the hand-off of release 1.0 (`make
+handoff`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes,
+the region clock table and a manifest), then the project's own checks: the
+scan shift and reset simulations, the region clock table on the sign-off's
+parasitics, the routed floorplan check (which includes the starting
+utilization), `scripts/final_figures.py` (SLVT share and snoop hit latency),
+the read-back of the hand-off, the margin report (`make margins`) and the
+routed picture. It then builds the ECO of release 1.1 (`make eco eco-bench`),
+runs `signoff run signoff/wcb_eco.toml`, and the same checks on the ECO's
+layout, with the check that every changed cell lies in the cone of the change
+(`make eco-cone`) and the equivalence in two steps (`make eco-equiv`).
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars to both
+sign-offs. It needs up to 36 GB.
 
 `make eco` applies the patch and database edits in `eco/` to copies of the
 frozen design, and `make eco-signoff` signs the result off with
-`signoff/wcb_eco.toml`. [doc/integration.rst](doc/integration.rst) describes
-the hand-off and the ECO route for chip integration.
+`signoff/wcb_eco.toml`; [eco/README.rst](eco/README.rst) lists the ECO's
+targets. [doc/integration.rst](doc/integration.rst) describes both hand-offs
+and the ECO route for chip integration.
 
 Other targets: `make synth`, `make floorplan scan pdn place stitch cts route`,
 `make bench` (Verilator) and `make bench-sim` (the four-state simulator),
@@ -126,7 +134,7 @@ that names a particular tool stands in `tools/`.
 | scripts/ | checks that the sign-off command does not make |
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification, interface, design review, integration notes |
-| eco/ | the patch and database edits of a change after sign-off (empty) |
+| eco/ | the patch and database edits of release 1.1, an ECO on the frozen layout |
 | tests/cases/ | test inputs that the project writes, such as planted faults |
 | runs/ | the table of runs and a record of each |
 | tools/ | tool-specific make rules, hooks, the synthesis script, tool versions |
