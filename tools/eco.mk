@@ -107,10 +107,10 @@ eco-margins: eco-clock-table
 	$(MAKE) --no-print-directory margins $(ECO_LAYOUT)
 
 eco-handoff: eco
-	$(MAKE) --no-print-directory handoff $(ECO_LAYOUT)
+	$(MAKE) --no-print-directory layout-handoff $(ECO_LAYOUT)
 
 eco-handoff-check: eco
-	$(MAKE) --no-print-directory handoff-check $(ECO_LAYOUT)
+	$(MAKE) --no-print-directory layout-handoff-check $(ECO_LAYOUT)
 
 # Floorplan and scan targets, SLVT share and snoop hit latency of the ECO
 eco-route-check: eco

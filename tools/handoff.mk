@@ -9,13 +9,14 @@ LAYOUT_NAME       ?= the frozen layout
 HANDOFF_VIEWS := wcb.lef wcb.v wcb_ss.lib wcb_ff.lib wcb_ss.spef wcb_ff.spef wcb_func.sdc wcb_shift.sdc
 HANDOFF_FILES := wcb.gds $(HANDOFF_VIEWS) region_clock_table.txt region_table.rst
 
-.PHONY: handoff handoff-check handoff-check-negative
+.PHONY: layout-handoff layout-handoff-check handoff-check-negative
 
 # Gather the final layout's GDS, its views on the sign-off's parasitics, the
 # region clock table from the arrivals on the same parasitics, and the
 # manifest. Each corner's model has a laypnr session of its own, and a third
 # session with both corners writes the abstract, netlist and constraints.
-handoff: $(LAYOUT_STAMP) $(MARGIN_DIR)/final_arrivals.txt
+# LAYOUT_DIR names the layout: the frozen one by default, or the ECO's.
+layout-handoff: $(LAYOUT_STAMP) $(MARGIN_DIR)/final_arrivals.txt
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_VIEW_DIR)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_VIEW_DIR)
 	@for corners in ss ff "ss ff"; do \
@@ -51,7 +52,7 @@ define views_check_session
 endef
 
 # Read the hand-off back as an integrator would
-handoff-check: handoff
+layout-handoff-check: layout-handoff
 	@rm -rf $(HANDOFF_CHECK_DIR)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@failed=""; \
@@ -66,7 +67,7 @@ handoff-check: handoff
 
 # Show that the read-back refuses an abstract with host_wr_valid moved from
 # the north edge to the west edge
-handoff-check-negative: handoff
+handoff-check-negative: layout-handoff
 	@rm -rf $(HANDOFF_CHECK_DIR)/negative
 	@mkdir -p $(HANDOFF_CHECK_DIR)/negative/handoff
 	@for file in $(filter-out wcb.lef,$(HANDOFF_FILES)); do \
