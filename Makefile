@@ -61,7 +61,7 @@ ci-eco: route
 # SIGNOFF_FLAGS=--release applies the release bars to both.
 # Every step runs even when one before it fails.
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN := handoff scan-sim reset-sim clock-table-final route-check final-figures handoff-check margins layout-picture
+SIGNOFF_OWN := handoff-frozen scan-sim reset-sim clock-table-final route-check final-figures handoff-check-frozen margins layout-picture
 ECO_OWN     := eco-cone eco-equiv eco-scan-sim eco-reset-sim eco-clock-table eco-route-check eco-final-figures eco-handoff eco-handoff-check \
   eco-margins eco-layout-picture
 
@@ -81,6 +81,21 @@ signoff: route bench
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# The hand-off of the current release, 1.1, is that of the ECO in
+# build/eco/handoff. Release 1.0's frozen layout has targets of its own and
+# hands off into build/handoff.
+.PHONY: handoff handoff-check handoff-frozen handoff-check-frozen
+
+handoff: eco-handoff
+
+handoff-check: eco-handoff-check
+
+handoff-frozen:
+	$(MAKE) --no-print-directory layout-handoff
+
+handoff-check-frozen:
+	$(MAKE) --no-print-directory layout-handoff-check
 
 # Sign-off of the ECO on the frozen layout
 eco-signoff: eco

@@ -394,11 +394,11 @@ at every corner. These figures rest on them and are estimates:
 Hand-off files
 ==============
 
-``make handoff`` builds the files below into ``build/handoff`` from the final
-layout of release 1.0, after a sign-off run has left its parasitics in
-``build/signoff/wcb``. ``make eco-handoff`` builds the same files of release
-1.1 into ``build/eco/handoff`` from the ECO's layout and the parasitics of its
-own sign-off in ``build/signoff/wcb_eco``. ``make signoff`` builds both. The
+``make handoff`` builds the files below for release 1.1 into
+``build/eco/handoff``, from the ECO's layout and the parasitics of its own
+sign-off in ``build/signoff/wcb_eco``. ``make handoff-frozen`` builds the same
+files of release 1.0 into ``build/handoff``, from the frozen layout and the
+parasitics in ``build/signoff/wcb``. ``make signoff`` builds both. The
 manifest lists every file with its size and checksum, the commit it was built
 from, the layout (the frozen one or the ECO) and the layout run.
 
@@ -409,8 +409,8 @@ a timing session with that corner alone, and the abstract, netlist and
 constraints in a session with both, so that the constraints count the port
 budgets from a register near the mean clock arrival at either corner.
 
-``make handoff-check`` reads the files back as you would, each corner and mode
-in a timing session of its own. It loads the LEF with each corner's Liberty
+``make handoff-check`` (``make handoff-check-frozen`` for 1.0) reads the files
+back as you would, each corner and mode in a timing session of its own. It loads the LEF with each corner's Liberty
 and the netlist with its SPEF and each mode's SDC, and fails on any warning. It
 compares every LEF pin with the final DEF, and sets the model's setup, hold and
 clock-to-output figures beside the flat timing of the same ports.
@@ -450,7 +450,8 @@ Region clock table
 
 The table gives each clock region's share of the clk_core sinks behind its gate,
 and its insertion delay and skew at SS and FF, on the sign-off's extraction of
-the routed layout of run pnr-10. ``make handoff`` writes it with
+the routed layout of run pnr-10, and the ECO's table is the same to 0.4 ps
+(eco-2). The hand-off targets write it with
 ``scripts/clock_table.py``, which also holds each figure to its target, and the
 file below is that output.
 

@@ -34,8 +34,10 @@ Revision 2
 The patch adds two flops to ``wcb_egress_core`` that turn the done pulse of a
 failed fence into a two-cycle event, as the other core events are, carries
 it to ``wcb_regs``, and widens ERR_STATUS and IRQ_ENABLE to six bits there.
-The testbench gets the run ``test=fence_error`` and the reference model the
-new bit.
+The testbench gets the test ``fence_error``, which ``design.json`` runs after
+``errors`` in one entry (``+test=errors,fence_error``, with a fresh power-on
+between the two) to keep the bench at twelve runs, and the reference model
+gets the new bit.
 
 ``eco.tcl`` makes the same change in the routed database with four flops and
 fourteen gates, and rewires three existing gates:
@@ -129,8 +131,9 @@ Target                      What it does
 ``make eco-clock-table``    region table on the ECO sign-off's parasitics
 ``make eco-route-check``    floorplan and scan targets of the ECO layout
 ``make eco-final-figures``  SLVT share and snoop hit latency
-``make eco-handoff``        the hand-off views of the ECO layout
-``make eco-handoff-check``  reads that hand-off back
+``make handoff``            the hand-off of the ECO layout (release 1.1),
+                            also as ``make eco-handoff``
+``make handoff-check``      reads that hand-off back
 =========================== ==============================================
 
 ``make signoff`` runs all of them after the frozen design's own sign-off.
