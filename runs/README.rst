@@ -169,6 +169,26 @@ mode unless the row says otherwise. DRC is the router's count of violations.
      - 0
      - 0
      - 53,700 cells
+   * - eco-2
+     - revision 2 as an ECO on the routed database of pnr-11: 4 flops and 14
+       gates added, 7 cells rewired, 49 nets rerouted
+     - ECO layout, GDS, hand-off, so-5
+     - +60.9 / +502.0 / +187.4 (so-5)
+     - 0 (so-5)
+     - +10.3 at FF (so-5)
+     - 0
+     - 0
+     - 53,718 cells
+   * - pnr-12
+     - the layout of candidate 170da51 from a clean clone, byte for byte the
+       DEF of pnr-11, and its ECO rebuilt on it
+     - GDS, frozen hand-off, ECO layout, release-1.1
+     - +61.0 / +501.5 / +187.4 (so-6)
+     - 0 (so-6)
+     - +10.3 at FF (so-6)
+     - 0
+     - 0
+     - 53,700 cells; ECO 53,718
 
 The WNS and TNS of pnr-9 and later rows are the sign-off's, read from its
 setup report by path group and from its list of endpoint slacks at SS in the
@@ -287,3 +307,27 @@ Verification runs
        register paths and 5 ps of setup (it read -26.0 ps of SS hold without
        wires); the hand-off carries sign-off's parasitics and reads back with
        9.8 ps of FF hold on clk_core (6.4 before, sign-off 10.3)
+   * - so-5
+     - ``signoff run signoff/wcb_eco.toml -j 4`` on eco-2, with the bench of
+       the first patch
+     - SIGNOFF FAIL on design alone (13 bench runs, at most 12); 29 checks
+       pass, frozen 27 of 27 with the listed exceptions, goals 8 of 8, record
+       19 of 19
+   * - ci-8
+     - ``.ci/run`` with an empty HOME on commit 170da51, empty build folder,
+       with the new ECO step
+     - all eight steps pass in 727 s, the ECO step in 213 s
+   * - so-6
+     - ``signoff/wcb.toml --release`` inside release-1.1
+     - SIGNOFF PASS with the release bars, 29 checks pass
+   * - so-7
+     - ``signoff run signoff/wcb_eco.toml --release`` by hand in the clone of
+       release-1.1
+     - no verdict: every check that ended passed, gatesim errored on a
+       compiler killed by hand, mutants and drc unfinished at the stop
+   * - release-1.1
+     - ``make signoff SIGNOFF_FLAGS=--release THREADS=4`` on commit 170da51
+       from a fresh clone and an empty build folder
+     - stopped during the patched bench's build, after the frozen sign-off
+       (so-6) and every own check of 1.0 had passed and the ECO had been
+       rebuilt byte for byte; not a release

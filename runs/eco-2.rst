@@ -210,6 +210,8 @@ Own checks on the ECO layout
      - PASS, every floorplan and scan target
    * - ``make eco-clock-table``
      - PASS on so-5's parasitics, table above
+   * - ``scripts/final_figures.py`` on the ECO netlist and so-5's snoop run
+     - PASS, 1,135 SLVT of 53,718 cells (2.1%), snoop hit latency 5 cycles
    * - ``make eco-handoff-check``
      - PASS, 0 warnings, 160 model figures per corner within 0.6 ps of flat
        timing

@@ -21,37 +21,48 @@ block. Every own check passed too. No item is open, so the tree has no
 added since ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)), and the die holds
 the outline derived from it, 306.72 x 205.20 um.
 
-## Release
+## Releases
 
-Release 1.0 is commit a6a3520. From a fresh clone of it, `signoff run
-signoff/wcb.toml --release` ended **SIGNOFF PASS** with the release bars (29
-checks passed), and `make handoff handoff-check` built and read back every
-hand-off file (run release-1.0, in
-[runs/release-1.0.rst](runs/release-1.0.rst)). Nothing is open on the pending
+| release | commit | what | sign-off |
+|---|---|---|---|
+| 1.0 | a6a3520 | the frozen design, revision 1 (ID 0x5743_4201) | SIGNOFF PASS with the release bars, 29 checks ([runs/release-1.0.rst](runs/release-1.0.rst)); again so-6 from a clean clone of 170da51 |
+| 1.1, not yet declared | candidate 170da51 | revision 2 (ID 0x5743_4202): ERR_STATUS.FENCE_ERROR and its interrupt enable, made as an ECO on the routed database of 1.0 with 4 flops and 14 gates added and nothing removed, resized or moved ([eco/README.rst](eco/README.rst), [runs/eco-2.rst](runs/eco-2.rst)) | so-7 (`signoff run signoff/wcb_eco.toml --release` from the clean clone): every check that ended passed (frozen 27 of 27, equiv, rtl, bench, coverage, slack, power, ir, routing and 16 more) but gatesim, whose compile was killed by hand while `make signoff` was stopped; mutants and drc had not ended at the stop. Not signed off yet ([runs/release-1.1.rst](runs/release-1.1.rst)) |
+
+Release 1.0 is the frozen base: its RTL and layout scripts are unchanged, and
+`make signoff` still rebuilds and signs it off. Release 1.1 is the ECO on it,
+and it is not declared yet. From a fresh clone of commit 170da51 with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt 1.0, signed it
+off with the release bars (so-6) and passed every own check of its layout,
+then built the ECO, byte for byte that of eco-2, whose cone, equivalence,
+scan, reset and floorplan checks passed. The run was stopped during the
+Verilator build of the patched bench, which had not finished after 40
+minutes, so `make signoff` has not yet run to its end on this commit
+([runs/release-1.1.rst](runs/release-1.1.rst)). Nothing is open on the pending
 list. What stands, none of which fails the sign-off, is listed at the end of
 the next section.
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup, routed, both modes, SS/TT/FF | slack >= 0 | +61.0 ps worst (func, SS); clk_cfg +501.5 ps, clk_media +187.4 ps; TNS 0 | so-4 |
-| hold, both modes, SS/TT/FF | slack >= 0 | +10.3 ps worst (FF) | so-4 |
-| static IR drop | at most 2% per rail | 0.76% VDD, 0.76% VSS | so-4 |
-| routing, DRC, LVS | clean | 0 opens, 0 shorts, 0 rule violations; DRC and LVS pass; antenna N/A (no rules in the kit) | so-4 |
-| die area (frozen outline) | 62,938 to 62,940 um2 | 62,938.9 um2 (306.72 x 205.20 um) | so-4 |
-| starting utilization | 54% in a 3:2 core | 53.8%, core 302.40 x 200.88 um | pnr-10 (`make route-check`) |
-| placed instances | about 50,000 | 53,700 cells, 6,837 taps, 24 macros | so-4 |
-| SLVT share | at most 28% | 2.1% of standard cells | pnr-10 (`make final-figures`) |
-| core cycles per line | at most 2.0 | 2.000 | so-4 |
-| media cycles per block | at most 8.0 | 8.000 | so-4 |
-| snoop hit latency | first beat within 6 core cycles without contention | 5 cycles | ms-2 (`make final-figures`) |
-| insertion delay | at most 350 ps | 344.3 ps (SS), 235.1 ps (FF) | pnr-10 on so-4's parasitics (`make clock-table-final`) |
-| skew | at most 80 ps | clk_core 47.3 ps (SS), 57.6 ps (FF); with clk_cfg 47.3 and 59.7 ps | pnr-10 on so-4's parasitics |
-| gated share of clk_core sinks | at least 40% | 59.5% | pnr-10 |
-| line and branch coverage | at least 90% | 99.7% of lines, 98.3% of branches | so-4 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | so-4 |
-| power on the workload | reported | 117.2 mW (TT) | so-4 |
+| target | limit | release 1.1 (ECO) | release 1.0 | run |
+|---|---|---|---|---|
+| setup, routed, both modes, SS/TT/FF | slack >= 0 | +60.9 ps worst (func, SS); clk_cfg +502.0 ps, clk_media +187.4 ps; TNS 0 | +61.0 ps; +501.5, +187.4 ps; TNS 0 | so-5, so-6 |
+| hold, both modes, SS/TT/FF | slack >= 0 | +10.3 ps worst (FF) | +10.3 ps | so-5, so-6 |
+| static IR drop | at most 2% per rail | 0.76% VDD, 0.76% VSS | 0.76%, 0.76% | so-5, so-6 |
+| routing, DRC, LVS | clean | 0 opens, 0 shorts, 0 rule violations; DRC and LVS pass; antenna N/A (no rules in the kit) | same | so-5, so-6 |
+| die area (frozen outline) | 62,938 to 62,940 um2 | 62,938.9 um2 (306.72 x 205.20 um) | same | so-5, so-6 |
+| starting utilization | 54% in a 3:2 core | 53.8%, core 302.40 x 200.88 um | same | eco-2 (`make eco-route-check`), release-1.1 (`make route-check`) |
+| placed instances | about 50,000 | 53,718 cells, 6,837 taps, 24 macros | 53,700 cells | so-5, so-6 |
+| ECO cells | as few as the change needs | 18 added (4 flops, 14 gates), 0 removed, resized or moved | | so-5 (goals) |
+| SLVT share | at most 28% | 2.1% of standard cells | 2.1% | eco-2 (`scripts/final_figures.py` on the ECO netlist), release-1.1 (`make final-figures`) |
+| core cycles per line | at most 2.0 | 2.000 | 2.000 | so-5, so-6 |
+| media cycles per block | at most 8.0 | 8.000 | 8.000 | so-5, so-6 |
+| snoop hit latency | first beat within 6 core cycles without contention | 5 cycles | 5 cycles | eco-2 (on so-5's snoop run), release-1.1 (`make final-figures`) |
+| insertion delay | at most 350 ps | 344.3 ps (SS), 235.1 ps (FF) | same | eco-2 on so-5's parasitics, release-1.1 on so-6's |
+| skew | at most 80 ps | clk_core 47.3 ps (SS), 57.6 ps (FF); with clk_cfg 47.3 and 59.7 ps | same | eco-2, release-1.1 |
+| gated share of clk_core sinks | at least 40% | 59.5% | 59.5% | eco-2, release-1.1 |
+| line and branch coverage | at least 90% | 99.7% of lines, 98.3% of branches | 99.7%, 98.3% | so-5, so-6 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | so-5, so-6 |
+| power on the workload | reported | 117.2 mW (TT) | 117.2 mW | so-5, so-6 |
 
 Every figure names the run in [runs/](runs/README.rst) that produced it. The
 region table by gate, with both corners, is in
@@ -64,6 +75,17 @@ that the sum stays at 3 or less in every run. The insertion delay leaves 5.7
 ps to the target at SS, set by the read registers of quadrant 1, which spread
 toward the global read mux ([runs/ms-2.rst](runs/ms-2.rst)). The DRC deck ran
 on the windows that the sign-off drew, and the kit has no antenna rules.
+
+For release 1.1: none of the 30 mutants that sign-off drew fell in the new
+logic, so the new logic's faults were tried only by hand (13 planted faults in
+a scratch copy, each caught by the fence error test, not kept in the
+repository). The two new tests share one bench run (`test=errors,fence_error`),
+because the bench may have twelve runs. `make bench`'s own run list splits a
+run name at every comma, so the project's Verilator targets run the two tests
+one at a time (`make eco-bench`), while sign-off runs the combined entry. The
+frozen layout's routing and shift-hold stages still time on the router's
+estimates rather than an extraction ([runs/tc-1.rst](runs/tc-1.rst)); their
+scripts are frozen, and sign-off found no miss on their result.
 
 ## Using the repository
 
@@ -91,14 +113,15 @@ The test command is `make ci`; `.ci/run` calls it. It runs, in order:
 
 `make signoff` rebuilds the level from a clean checkout to GDS, runs
 `signoff run signoff/wcb.toml`, builds the hand-off of release 1.0 (`make
-handoff`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes,
-the region clock table and a manifest), then the project's own checks: the
+handoff-frozen`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC of both
+modes, the region clock table and a manifest), then the project's own checks: the
 scan shift and reset simulations, the region clock table on the sign-off's
 parasitics, the routed floorplan check (which includes the starting
 utilization), `scripts/final_figures.py` (SLVT share and snoop hit latency),
 the read-back of the hand-off, the margin report (`make margins`) and the
 routed picture. It then builds the ECO of release 1.1 (`make eco eco-bench`),
-runs `signoff run signoff/wcb_eco.toml`, and the same checks on the ECO's
+runs `signoff run signoff/wcb_eco.toml`, builds the hand-off of release 1.1
+(`make handoff`, into `build/eco/handoff`), and the same checks on the ECO's
 layout, with the check that every changed cell lies in the cone of the change
 (`make eco-cone`) and the equivalence in two steps (`make eco-equiv`).
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars to both
