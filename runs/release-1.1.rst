@@ -62,9 +62,13 @@ except gatesim::
 
 The gatesim error is not the design's: stopping ``make signoff`` at 06:27
 also ended every running C++ compiler on the machine, among them the one that
-this sign-off had started for its gate simulation. mutants and drc had not
-ended when the session closed, so so-7 has no verdict and counts for nothing
-but the checks listed. It must be run again, and the release is not declared.
+this sign-off had started for its gate simulation. The run ended at 06:55
+after 2,338 s (peak 12.6 GB) with mutants, drc, goals and record passing too::
+
+  SIGNOFF FAIL wcb (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults
+
+So so-7 is not a release sign-off. It must be run again without
+interference, and the release is not declared.
 
 The ECO's own checks ran on the same layout::
 

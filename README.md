@@ -26,7 +26,7 @@ the outline derived from it, 306.72 x 205.20 um.
 | release | commit | what | sign-off |
 |---|---|---|---|
 | 1.0 | a6a3520 | the frozen design, revision 1 (ID 0x5743_4201) | SIGNOFF PASS with the release bars, 29 checks ([runs/release-1.0.rst](runs/release-1.0.rst)); again so-6 from a clean clone of 170da51 |
-| 1.1, not yet declared | candidate 170da51 | revision 2 (ID 0x5743_4202): ERR_STATUS.FENCE_ERROR and its interrupt enable, made as an ECO on the routed database of 1.0 with 4 flops and 14 gates added and nothing removed, resized or moved ([eco/README.rst](eco/README.rst), [runs/eco-2.rst](runs/eco-2.rst)) | so-7 (`signoff run signoff/wcb_eco.toml --release` from the clean clone): every check that ended passed (frozen 27 of 27, equiv, rtl, bench, coverage, slack, power, ir, routing and 16 more) but gatesim, whose compile was killed by hand while `make signoff` was stopped; mutants and drc had not ended at the stop. Not signed off yet ([runs/release-1.1.rst](runs/release-1.1.rst)) |
+| 1.1, not yet declared | candidate 170da51 | revision 2 (ID 0x5743_4202): ERR_STATUS.FENCE_ERROR and its interrupt enable, made as an ECO on the routed database of 1.0 with 4 flops and 14 gates added and nothing removed, resized or moved ([eco/README.rst](eco/README.rst), [runs/eco-2.rst](runs/eco-2.rst)) | so-7 (`signoff run signoff/wcb_eco.toml --release` from the clean clone): 29 checks passed (frozen 27 of 27, equiv, rtl, bench, coverage, mutants, slack, power, ir, routing, drc, goals, record and more), and gatesim failed because its compiler was killed by hand while `make signoff` was stopped. Not signed off yet ([runs/release-1.1.rst](runs/release-1.1.rst)) |
 
 Release 1.0 is the frozen base: its RTL and layout scripts are unchanged, and
 `make signoff` still rebuilds and signs it off. Release 1.1 is the ECO on it,
