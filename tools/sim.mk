@@ -29,10 +29,14 @@ $(SIM_DIR)/bench.f: $(BENCH_RTL) macros/files.f
 	for file in $(BENCH_FILES); do echo $$file >> $@; done
 
 # Build a bench from a file list into a folder: $(call verilate_bench,FILE_LIST,FOLDER)
+# The bench's test program becomes one coroutine of about 200,000 lines of
+# C++, which Verilator does not split. At -O1 the compiler took 7 minutes on
+# it for the frozen bench and 15 to 40 for the patched one; at -O0, 39 s.
+# Runs last well under a second either way, so the model is built at -O0.
 define verilate_bench
 $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
   --x-initial unique --x-assign unique --output-groups $(THREADS) --output-split-cfuncs 1000 \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module wcb_tb -f $(1) -v $(CELL_MODELS) --Mdir $(2)/verilator -o wcb_tb \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" --top-module wcb_tb -f $(1) -v $(CELL_MODELS) --Mdir $(2)/verilator -o wcb_tb \
   > $(2)/verilator_build.log 2>&1 || (tail -40 $(2)/verilator_build.log; exit 1)
 endef
 
