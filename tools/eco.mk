@@ -74,10 +74,66 @@ $(ECO_DIR)/eco.stamp: $(PNR_DIR)/final.stamp pnr-force
 ECO_BENCH_TESTS = $(shell sed -n 's/^ *"+test=\([a-z_,]*\)",\{0,1\}$$/\1/p' $(ECO_DIR)/src/design.json | tr ',' ' ')
 ECO_BENCH_RUNS = $(BENCH_RUNS) $(filter-out $(BENCH_RUNS),$(addprefix test=,$(ECO_BENCH_TESTS)))
 
+ECO_BENCH_FILES = $(ECO_DIR)/src/model/wcb_model.sv $(ECO_DIR)/src/tb/wcb_tb.sv
+
 eco-bench: eco
 	rm -f $(ECO_DIR)/tb/bench.f
 	$(MAKE) --no-print-directory bench SIM_DIR=$(ECO_DIR)/tb BENCH_RTL=$(ECO_DIR)/src/rtl/files.f \
-	  BENCH_FILES="$(ECO_DIR)/src/model/wcb_model.sv $(ECO_DIR)/src/tb/wcb_tb.sv" BENCH_RUNS="$(ECO_BENCH_RUNS)"
+	  BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+# Faults planted in the logic that the patch adds, one at a time, each in a
+# copy of the patched RTL. The patched bench is built on the copy and runs
+# every run of make eco-bench once, from the first start state; the fault is
+# caught when a run fails. eco-faults passes only when every fault is caught
+# (eco-bench first shows that every run passes with no fault). A fault file
+# that does not apply, changes nothing or does not build is an error.
+ECO_FAULT_DIR   := $(ECO_DIR)/faults
+ECO_FAULTS      ?= $(sort $(wildcard tests/cases/eco_faults/*.patch))
+ECO_FAULT_FIRST := tests/cases/eco_fault_negative.patch
+
+.PHONY: eco-faults eco-faults-negative eco-fault-one
+
+# One fault: make eco-fault-one FAULT=FILE BENCH_RUNS="the runs of eco-bench"
+
+eco-fault-one: eco
+	@name=$$(basename "$(FAULT)" .patch); dir=$(ECO_FAULT_DIR)/$$name; \
+	[ -f "$(FAULT)" ] || { echo "$$name: ERROR (no fault file $(FAULT))"; exit 1; }; \
+	rm -rf $$dir; mkdir -p $$dir; cp -r $(ECO_DIR)/src/rtl $$dir/rtl; \
+	patch -s -p1 --batch --forward -d $$dir < $(FAULT) > $$dir/patch.log 2>&1 || { echo "$$name: ERROR (the fault does not apply)"; exit 1; }; \
+	if diff -rq $(ECO_DIR)/src/rtl $$dir/rtl > /dev/null; then echo "$$name: ERROR (the fault changes nothing)"; exit 1; fi; \
+	sed "s|^$(ECO_DIR)/src/rtl/|$$dir/rtl/|" $(ECO_DIR)/src/rtl/files.f > $$dir/bench.f; \
+	cat macros/files.f >> $$dir/bench.f; \
+	for file in $(ECO_BENCH_FILES); do echo $$file >> $$dir/bench.f; done; \
+	[ $$(grep -c "^$$dir/rtl/" $$dir/bench.f) -eq $$(grep -c . $(ECO_DIR)/src/rtl/files.f) ] || { echo "$$name: ERROR (the bench would not read the copy)"; exit 1; }; \
+	( $(call verilate_bench,$$dir/bench.f,$$dir) ) > /dev/null || { echo "$$name: ERROR (the bench does not build, $$dir/verilator_build.log)"; exit 1; }; \
+	( $(call run_bench,$$dir,,+verilator+rand+reset+2) ) > $$dir/runs.txt 2>&1; \
+	runs=$$(grep -c -E ' (pass|FAIL) +[0-9.]+ s$$' $$dir/runs.txt); \
+	[ $$runs -eq $(words $(BENCH_RUNS)) ] || { echo "$$name: ERROR ($$runs of $(words $(BENCH_RUNS)) runs reported, $$dir/runs.txt)"; exit 1; }; \
+	failing=$$(awk '$$NF == "s" && $$(NF-2) == "FAIL" {print $$1}' $$dir/runs.txt | tr '\n' ' '); \
+	if [ -z "$$failing" ]; then echo "$$name: SURVIVED (every run passed)"; exit 1; fi; \
+	echo "$$name: caught by $$failing"; \
+	for run in $$failing; do \
+	  echo "  $$run: $$( { grep -E 'BENCH FAIL|CHECK FAILED|%Error|%Fatal|Assertion failed' $$dir/$$run.log || tail -n 1 $$dir/$$run.log; } | head -n 1 | cut -c1-160)"; \
+	done
+
+eco-faults: eco-bench
+	@total=0; caught=0; \
+	for fault in $(ECO_FAULTS); do \
+	  total=$$((total + 1)); \
+	  if $(MAKE) --no-print-directory eco-fault-one FAULT=$$fault BENCH_RUNS="$(ECO_BENCH_RUNS)"; then caught=$$((caught + 1)); fi; \
+	done; \
+	if [ $$total -eq 0 ]; then echo "eco-faults: FAIL (no fault files in tests/cases/eco_faults)"; exit 1; fi; \
+	if [ $$caught -ne $$total ]; then echo "eco-faults: FAIL ($$caught of $$total faults caught)"; exit 1; fi; \
+	echo "eco-faults: PASS ($$caught of $$total faults caught)"
+
+# The same check on a change that no output shows must report it as a survivor
+eco-faults-negative: eco
+	@$(MAKE) --no-print-directory eco-faults ECO_FAULTS=$(ECO_FAULT_FIRST) > $(ECO_DIR)/faults-negative.txt 2>&1; \
+	status=$$?; grep -v -e '^make' -e '^test=' -e '^FIGURE' -e '^start state' $(ECO_DIR)/faults-negative.txt; \
+	if [ $$status -eq 0 ]; then \
+	  echo "eco-faults-negative: FAIL (a fault that changes no output passed as caught)"; exit 1; fi; \
+	grep -q 'SURVIVED' $(ECO_DIR)/faults-negative.txt || { echo "eco-faults-negative: FAIL (no survivor reported)"; exit 1; }; \
+	echo "eco-faults-negative: PASS (the fault that changes no output was reported as a survivor)"
 
 eco-equiv: eco
 	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_DIR)/syn SYNTH_FILES=$(ECO_DIR)/src/rtl/files.f EQUIV_DIR=$(ECO_DIR)/equiv
