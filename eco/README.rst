@@ -119,21 +119,29 @@ the added and touched cells, the fill and the rerouted nets as exceptions,
 and its goals bound the cells added, removed, resized and moved. For another
 build folder, run it with ``-D build=FOLDER``.
 
-=========================== ==============================================
-Target                      What it does
-=========================== ==============================================
-``make eco-signoff``        the sign-off of the ECO
-``make eco-bench``          the patched testbench, every run and start state
-``make eco-equiv``          the patched RTL against its netlist, then the
-                            ECO netlist against that netlist
-``make eco-scan-sim``       shifts every chain of the ECO netlist
-``make eco-reset-sim``      resets the ECO netlist from an unknown state
-``make eco-clock-table``    region table on the ECO sign-off's parasitics
-``make eco-route-check``    floorplan and scan targets of the ECO layout
-``make eco-final-figures``  SLVT share and snoop hit latency
-``make handoff``            the hand-off of the ECO layout (release 1.1),
-                            also as ``make eco-handoff``
-``make handoff-check``      reads that hand-off back
-=========================== ==============================================
+============================= ==============================================
+Target                        What it does
+============================= ==============================================
+``make eco-signoff``          the sign-off of the ECO
+``make eco-bench``            the patched testbench, every run and start state
+``make eco-faults``           plants each of the 16 faults of
+                              ``tests/cases/eco_faults/`` (written by
+                              ``scripts/eco_faults.py``) in a copy of the
+                              patched RTL and passes when every one makes a
+                              bench run fail; about 15 minutes, not part of
+                              ``make signoff``
+``make eco-faults-negative``  the same check must report a change that no
+                              output shows as a survivor
+``make eco-equiv``            the patched RTL against its netlist, then the
+                              ECO netlist against that netlist
+``make eco-scan-sim``         shifts every chain of the ECO netlist
+``make eco-reset-sim``        resets the ECO netlist from an unknown state
+``make eco-clock-table``      region table on the ECO sign-off's parasitics
+``make eco-route-check``      floorplan and scan targets of the ECO layout
+``make eco-final-figures``    SLVT share and snoop hit latency
+``make handoff``              the hand-off of the ECO layout (release 1.1),
+                              also as ``make eco-handoff``
+``make handoff-check``        reads that hand-off back
+============================= ==============================================
 
 ``make signoff`` runs all of them after the frozen design's own sign-off.

@@ -332,3 +332,8 @@ Verification runs
      - stopped during the patched bench's build, after the frozen sign-off
        (so-6) and every own check of 1.0 had passed and the ECO had been
        rebuilt byte for byte; not a release
+   * - mut-4
+     - ``make eco-faults`` and ``make eco-faults-negative`` on commit 9a3ff3b,
+       sixteen faults planted one at a time in the ECO's new logic
+     - 16 of 16 caught, 8 of them by more than one run; the change that no
+       output shows is reported as a survivor

@@ -77,9 +77,11 @@ toward the global read mux ([runs/ms-2.rst](runs/ms-2.rst)). The DRC deck ran
 on the windows that the sign-off drew, and the kit has no antenna rules.
 
 For release 1.1: none of the 30 mutants that sign-off drew fell in the new
-logic, so the new logic's faults were tried only by hand (13 planted faults in
-a scratch copy, each caught by the fence error test, not kept in the
-repository). The two new tests share one bench run (`test=errors,fence_error`),
+logic, so `make eco-faults` plants sixteen faults there, one rule of the
+change each, and all sixteen make a bench run fail (run
+[mut-4](runs/mut-4.rst)); four of them are caught by one test alone. They are
+chosen from the patch's lines, not drawn, and the target is not part of `make
+signoff` or CI (about 15 minutes of builds). The two new tests share one bench run (`test=errors,fence_error`),
 because the bench may have twelve runs. `make bench`'s own run list splits a
 run name at every comma, so the project's Verilator targets run the two tests
 one at a time (`make eco-bench`), while sign-off runs the combined entry. The
