@@ -19,9 +19,9 @@ Two releases stand on that layout. Release 1.0 is the frozen design
 database of 1.0 with four flops and fourteen gates added, and it adds
 ERR_STATUS.FENCE_ERROR, its enable and the ID 0x5743_4202 ("Corncockle-WCB
 interface", section Register map). Its outline, pins, macros and clock tree
-are those of 1.0, and its sign-off (run so-5, record eco-2) gave the same
-figures as so-4 to within 0.5 ps, so every figure below holds for both
-releases unless a release is named. Take the views of the release that you
+are those of 1.0, and its release sign-off (run so-9, record release-1.1)
+gave the same figures as so-4 to within 0.5 ps, as did so-5 (record eco-2),
+so every figure below holds for both releases unless a release is named. Take the views of the release that you
 integrate, because the two netlists differ.
 
 
@@ -505,9 +505,10 @@ them:
   the macros were taken as their LEF pins.
 * The crossing check is structural. Gray coding and data stability across
   clk_media are left to the testbench.
-* The block was timed alone. Timing of the block inside your level is yours, and
-  its worst hold slack alone was +10.3 ps at FF (so-4 and so-5). With the
-  hand-off files the read-back found 9.8 ps at FF on clk_core, because the
-  hand-off constraints leave out the input drivers, whose part the models'
-  input tables carry (tc-1). An earlier hand-off with the flow's own extraction
-  read 6.4 ps.
+* The block was timed alone. Timing of the block inside your level is yours,
+  and its worst hold slack alone was +10.3 ps at FF (so-4, so-5, so-8 and
+  so-9). With the hand-off files the read-back found 9.8 ps at FF on clk_core
+  and 7.6 ps on clk_cfg for release 1.0 (tc-1), and 9.7 and 7.6 ps for release
+  1.1 (ms-3), because the hand-off constraints leave out the input drivers,
+  whose part the models' input tables carry. An earlier hand-off with the
+  flow's own extraction read 6.4 ps on clk_core.

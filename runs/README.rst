@@ -189,6 +189,17 @@ mode unless the row says otherwise. DRC is the router's count of violations.
      - 0
      - 0
      - 53,700 cells; ECO 53,718
+   * - pnr-13
+     - the layout of release 1.1 (commit 28e8174) from a clean clone inside
+       ms-3, byte for byte the DEF of pnr-11, and its ECO, byte for byte that
+       of eco-2
+     - GDS, both hand-offs, ECO layout, release 1.1
+     - +61.0 / +501.5 / +187.4 (so-8); ECO +60.9 / +502.0 / +187.4 (so-9)
+     - 0 (so-8, so-9)
+     - +10.3 at FF (so-8, so-9)
+     - 0
+     - 0
+     - 53,700 cells; ECO 53,718
 
 The WNS and TNS of pnr-9 and later rows are the sign-off's, read from its
 setup report by path group and from its list of endpoint slacks at SS in the
@@ -327,13 +338,29 @@ Verification runs
        make signoff was stopped; the other 29 checks pass, mutants and drc
        among them
    * - release-1.1
-     - ``make signoff SIGNOFF_FLAGS=--release THREADS=4`` on commit 170da51
-       from a fresh clone and an empty build folder
-     - stopped during the patched bench's build, after the frozen sign-off
-       (so-6) and every own check of 1.0 had passed and the ECO had been
-       rebuilt byte for byte; not a release
+     - first attempt: ``make signoff SIGNOFF_FLAGS=--release THREADS=4`` on
+       commit 170da51 from a fresh clone and an empty build folder; then ms-3
+     - the first attempt was stopped during the patched bench's build, after
+       the frozen sign-off (so-6) and every own check of 1.0 had passed and
+       the ECO had been rebuilt byte for byte; ms-3 on 28e8174 is the release
    * - mut-4
      - ``make eco-faults`` and ``make eco-faults-negative`` on commit 9a3ff3b,
        sixteen faults planted one at a time in the ECO's new logic
      - 16 of 16 caught, 8 of them by more than one run; the change that no
        output shows is reported as a survivor
+   * - so-8
+     - ``signoff run signoff/wcb.toml --release -j 4`` inside ms-3
+     - SIGNOFF PASS with the release bars, 29 checks pass; mutant 2 set aside
+       by the sign-off's rule and redrawn, so 30 of 30
+   * - so-9
+     - ``signoff run signoff/wcb_eco.toml --release -j 4`` inside ms-3, on the
+       ECO of pnr-13
+     - SIGNOFF PASS with the release bars, 30 checks pass (frozen 27 of 27,
+       goals 8 of 8, record 19 of 19, mutants 29 of 30 and 20 of 20)
+   * - ms-3
+     - ``make signoff SIGNOFF_FLAGS=--release THREADS=4``, then ``make
+       handoff handoff-check LAYOUT_RUN=ms-3``, on commit 28e8174 from a fresh
+       clone and an empty build folder
+     - every step passes in 74 minutes: pnr-13, so-8 and the own checks of
+       1.0, the ECO, its bench, so-9 and the ECO's own checks; the ECO's
+       hand-off of 11 files reads back; release 1.1
