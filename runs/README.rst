@@ -364,3 +364,6 @@ Verification runs
      - every step passes in 74 minutes: pnr-13, so-8 and the own checks of
        1.0, the ECO, its bench, so-9 and the ECO's own checks; the ECO's
        hand-off of 11 files reads back; release 1.1
+   * - ci-9
+     - ``.ci/run`` with an empty HOME on commit 2a2d703, empty build folder
+     - all eight steps pass, 665 s in the steps, the ECO step 194 s

@@ -149,5 +149,6 @@ Not run here
 ------------
 
 ``make eco-faults`` (mut-4) is not part of ``make signoff`` and ran in the
-main build folder on the same patched sources. CI on the commits after the
-release is run ci-9.
+main build folder on the same patched sources. CI (``.ci/run`` with an empty
+HOME in another fresh clone) passed all eight steps on commit 2a2d703, which
+holds the release commit and the planted-fault check (run ci-9).
