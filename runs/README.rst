@@ -346,7 +346,7 @@ Verification runs
    * - mut-4
      - ``make eco-faults`` and ``make eco-faults-negative`` on commit 9a3ff3b,
        sixteen faults planted one at a time in the ECO's new logic
-     - 16 of 16 caught, 8 of them by more than one run; the change that no
+     - 16 of 16 caught, 12 of them by more than one run; the change that no
        output shows is reported as a survivor
    * - so-8
      - ``signoff run signoff/wcb.toml --release -j 4`` inside ms-3
