@@ -72,7 +72,7 @@
       "+test=conflict",
       "+test=stride",
       "+test=regs",
-      "+test=errors",
+      "+test=errors,fence_error",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_media",

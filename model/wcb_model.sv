@@ -383,16 +383,20 @@ package wcb_model;
     localparam bit [11:0] ERR_STATUS   = 12'h014;
     localparam bit [11:0] IRQ_ENABLE   = 12'h018;
 
-    localparam bit [31:0] ID_VALUE = 32'h5743_4201;
+    localparam bit [31:0] ID_VALUE = 32'h5743_4202;
 
     bit [31:0] ctrl;
     bit [31:0] age_limit;
     bit [31:0] age_prescale;
     bit [31:0] irq_enable;
 
-    // error bits that must be set, and bits whose event may still be in flight
-    bit [4:0] errors;
-    bit [4:0] errors_maybe;
+    localparam int FENCE_ERROR = 5;
+
+    // error bits that must be set, bits whose event may still be in flight,
+    // and events seen at their source that have not reached their edge yet
+    bit [5:0] errors;
+    bit [5:0] errors_maybe;
+    bit [5:0] events_due;
 
     function new();
       reset();
@@ -405,6 +409,37 @@ package wcb_model;
       irq_enable = 32'h0;
       errors = '0;
       errors_maybe = '0;
+      events_due = '0;
+    endfunction
+
+    // Events
+    // An event sets its bit at one clk_cfg edge, after a clearing write taken
+    // at that edge, so the bit stays set. A read taken at that edge or before
+    // returns the old value, so the bit is not compared until the edge after.
+    function void event_due(int index);
+      events_due[index] = 1'b1;
+      errors_maybe[index] = 1'b1;
+    endfunction
+
+    // recorded is 0 for an event that the registers miss while in reset
+    function void event_edge(int index, bit recorded);
+      events_due[index] = 1'b0;
+      if (recorded) begin
+        errors[index] = 1'b1;
+      end
+    endfunction
+
+    function void event_settled(int index);
+      if (!events_due[index]) begin
+        errors_maybe[index] = 1'b0;
+      end
+    endfunction
+
+    // a fence done with host_fence_error sets FENCE_ERROR
+    function void fence_done(bit error);
+      if (error) begin
+        event_due(FENCE_ERROR);
+      end
     endfunction
 
     function bit defined(bit [11:0] byte_address);
@@ -445,11 +480,11 @@ package wcb_model;
         end
         ERR_STATUS: begin
           merged = strobe_merge(32'h0, data, strobe);
-          errors = errors & ~merged[4:0];
-          errors_maybe = errors_maybe & ~merged[4:0];
+          errors = errors & ~merged[5:0];
+          errors_maybe = (errors_maybe & ~merged[5:0]) | events_due;
         end
         IRQ_ENABLE: begin
-          irq_enable = strobe_merge(irq_enable, data, strobe) & 32'h1f;
+          irq_enable = strobe_merge(irq_enable, data, strobe) & 32'h3f;
         end
         default: begin
         end
@@ -472,8 +507,8 @@ package wcb_model;
         AGE_PRESCALE: value = age_prescale;
         STATUS: compare = 32'h0;
         ERR_STATUS: begin
-          value = {27'h0, errors};
-          compare = ~{27'h0, errors_maybe};
+          value = {26'h0, errors};
+          compare = ~{26'h0, errors_maybe};
         end
         IRQ_ENABLE: value = irq_enable;
         default: value = 32'h0;

@@ -161,6 +161,7 @@ module wcb
   logic [3:0]  sts_fifo_blocks;
   logic [7:0]  sts_entries_used;
   logic        evt_media_reset;
+  logic        evt_fence_error;
   logic        evt_tag_parity;
   logic        evt_flush_done;
   logic        media_credit_overflow_toggle;
@@ -643,6 +644,7 @@ module wcb
     .egress_clock_enable (egress_clock_enable),
     .sts_fifo_blocks     (sts_fifo_blocks),
     .evt_media_reset     (evt_media_reset),
+    .evt_fence_error     (evt_fence_error),
     .fifo_wen            (fifo_wen),
     .fifo_waddr          (fifo_waddr),
     .fifo_wdata          (fifo_wdata),
@@ -771,6 +773,7 @@ module wcb
     .evt_tag_parity               (evt_tag_parity),
     .evt_wr_framing               (ing_framing_event),
     .evt_flush_done               (evt_flush_done),
+    .evt_fence_error              (evt_fence_error),
     .media_credit_overflow_toggle (media_credit_overflow_toggle)
   );
 

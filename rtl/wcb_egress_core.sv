@@ -38,6 +38,7 @@ module wcb_egress_core
   output logic                                   egress_clock_enable,
   output logic [3:0]                             sts_fifo_blocks,
   output logic                                   evt_media_reset,
+  output logic                                   evt_fence_error,
 
   // FIFO write port, on clk_egress
   output logic                                   fifo_wen,
@@ -170,6 +171,7 @@ module wcb_egress_core
   logic       loss;
   logic       unconfirmed;
   logic       event_hold;
+  logic       fence_error_hold;
   logic       write_stop;
   logic       dropping;
 
@@ -383,6 +385,17 @@ module wcb_egress_core
     end else begin
       event_hold <= resync_start;
       evt_media_reset <= resync_start | event_hold;
+    end
+  end
+
+  // Raise the fence error event for two cycles after a failed fence's done pulse
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fence_error_hold <= 1'b0;
+      evt_fence_error <= 1'b0;
+    end else begin
+      fence_error_hold <= host_fence_done & host_fence_error;
+      evt_fence_error <= (host_fence_done & host_fence_error) | fence_error_hold;
     end
   end
 

@@ -3,7 +3,9 @@
 package wcb_pkg;
 
   // directory
-  localparam int ENTRIES    = 96;
+  // ENTRIES sets the size of the variant: 128 for release 2.0, 32 sets of
+  // four ways, which fills every row of the tag and data macros.
+  localparam int ENTRIES    = 128;
   localparam int WAYS       = 4;
   localparam int SETS       = ENTRIES / WAYS;
   localparam int SET_BITS   = 5;
@@ -25,8 +27,9 @@ package wcb_pkg;
   // over quadrants and sets. Bits 1:0 take two-bit groups and bits 4:2
   // three-bit groups. Bit 4 also takes every fourth address bit, because with
   // plain groups both halves have the parity of the whole address and only
-  // half of the sets could be reached. A fold past the last set is moved down
-  // by 8 or 4, which keeps the quadrant.
+  // half of the sets could be reached. With fewer than 32 sets a fold past
+  // the last set is moved down by 8 or 4, which keeps the quadrant; with 32
+  // sets the fold is the set index.
   function automatic logic [SET_BITS-1:0] set_index(input logic [BLOCK_BITS-1:0] block);
     logic [1:0] fold_low;
     logic [2:0] fold_high;
@@ -45,7 +48,7 @@ package wcb_pkg;
       fold_high[2] = fold_high[2] ^ padded[4*k];
     end
     fold = {fold_high, fold_low};
-    if (32'(fold) >= SETS) begin
+    if (SETS < 32 && 32'(fold) >= SETS) begin
       fold = fold - SET_BITS'(32 - SETS);
     end
     return fold;

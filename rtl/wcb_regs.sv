@@ -40,6 +40,7 @@ module wcb_regs (
   input  logic        evt_tag_parity,
   input  logic        evt_wr_framing,
   input  logic        evt_flush_done,
+  input  logic        evt_fence_error,
 
   input  logic        media_credit_overflow_toggle
 );
@@ -53,7 +54,7 @@ module wcb_regs (
   localparam logic [9:0] WORD_ERR_STATUS   = 10'h005;
   localparam logic [9:0] WORD_IRQ_ENABLE   = 10'h006;
 
-  localparam logic [31:0] ID_VALUE = 32'h5743_4201;
+  localparam logic [31:0] ID_VALUE = 32'h5743_4202;
   localparam logic [1:0]  RESP_OKAY = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
 
@@ -69,10 +70,10 @@ module wcb_regs (
   logic        parity_inject_q;
   logic [6:0]  age_limit_q;
   logic [15:0] age_prescale_q;
-  logic [4:0]  err_status_q;
-  logic [4:0]  irq_enable_q;
-  logic [4:0]  err_set;
-  logic [4:0]  err_clear;
+  logic [5:0]  err_status_q;
+  logic [5:0]  irq_enable_q;
+  logic [5:0]  err_set;
+  logic [5:0]  err_clear;
   logic        flush_requested_q;
   logic        flush_busy;
   logic [31:0] status_value;
@@ -194,7 +195,7 @@ module wcb_regs (
         age_prescale_q[15:8] <= write_data[15:8];
       end
       if (write_word == WORD_IRQ_ENABLE && write_strobe[0]) begin
-        irq_enable_q <= write_data[4:0];
+        irq_enable_q <= write_data[5:0];
       end
     end
   end
@@ -258,8 +259,8 @@ module wcb_regs (
   // Set and clear error bits
   // An event in the cycle of a clearing write sets its bit again, so that
   // it is never lost.
-  assign err_set = {evt_flush_done, evt_wr_framing, evt_tag_parity, evt_media_reset, credit_overflow};
-  assign err_clear = (write_fire && write_strobe[0] && write_word == WORD_ERR_STATUS) ? write_data[4:0] : 5'd0;
+  assign err_set = {evt_fence_error, evt_flush_done, evt_wr_framing, evt_tag_parity, evt_media_reset, credit_overflow};
+  assign err_clear = (write_fire && write_strobe[0] && write_word == WORD_ERR_STATUS) ? write_data[5:0] : 6'd0;
 
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
@@ -301,10 +302,10 @@ module wcb_regs (
         read_value = status_value;
       end
       WORD_ERR_STATUS: begin
-        read_value = {27'd0, err_status_q};
+        read_value = {26'd0, err_status_q};
       end
       WORD_IRQ_ENABLE: begin
-        read_value = {27'd0, irq_enable_q};
+        read_value = {26'd0, irq_enable_q};
       end
       default: begin
         read_value = 32'd0;
