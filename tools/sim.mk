@@ -9,8 +9,11 @@ CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 
 BENCH_FILES ?= model/wcb_model.sv tb/wcb_tb.sv
 BENCH_RTL   ?= rtl/files.f
-BENCH_RUNS  := test=workload test=snoop test=fence_flush test=age test=conflict test=stride \
-               test=regs test=errors test=reset_core test=reset_cfg test=reset_media test=ordering
+# The runs of design.json, named as sign-off names them: an entry's
+# plusargs without their plus signs, joined by commas. An entry such as
+# +test=errors,fence_error is one run with one plusarg.
+BENCH_DESIGN ?= design.json
+BENCH_RUNS  := $(shell python3 -c 'import json,sys; print(" ".join(",".join(a.lstrip("+") for a in e.split()) for e in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN))
 
 .PHONY: lint bench bench-build bench-runs bench-seeds bench-sim bench-schedule-fault
 
@@ -50,7 +53,7 @@ define run_bench
 failed=0; \
 for run in $(BENCH_RUNS); do \
   log=$(1)/$$run$(2).log; \
-  args="$$(echo $$run | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g') +period_ns=$(PERIOD_NS)"; \
+  args="$$(python3 -c 'import json,sys; print(next((e for e in json.load(open(sys.argv[1]))["bench"]["plusargs"] if ",".join(a.lstrip("+") for a in e.split()) == sys.argv[2]), "+" + sys.argv[2].replace(",", " +")))' $(BENCH_DESIGN) $$run) +period_ns=$(PERIOD_NS)"; \
   start=$$(date +%s.%N); \
   $(1)/verilator/wcb_tb $$args $(3) > $$log 2>&1; \
   seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -111,7 +114,7 @@ bench-sim: $(SIM_DIR)/bench.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(SIM_DIR)/$$run.sim.log; \
-	  args="$$(echo $$run | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g') +period_ns=$(PERIOD_NS)"; \
+	  args="$$(python3 -c 'import json,sys; print(next((e for e in json.load(open(sys.argv[1]))["bench"]["plusargs"] if ",".join(a.lstrip("+") for a in e.split()) == sys.argv[2]), "+" + sys.argv[2].replace(",", " +")))' $(BENCH_DESIGN) $$run) +period_ns=$(PERIOD_NS)"; \
 	  start=$$(date +%s.%N); \
 	  $(POPPY) sim -f $(SIM_DIR)/bench.f -v $(CELL_MODELS) --top wcb_tb --seed $(SIM_SEED) --threads $(THREADS) \
 	    --cache $(SIM_DIR)/poppy_cache $$args > $$log 2>&1; \
