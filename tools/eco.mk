@@ -9,7 +9,7 @@ ECO_START   := $(PNR_DIR)/final.odb
 
 # The stage times the start on the frozen design's sign-off parasitics when
 # a sign-off run of it is at hand, and on laypnr's own extraction otherwise.
-ECO_SPEF_DIR ?= $(if $(wildcard $(BUILD)/signoff/wcb/parasitics/SS.spef),$(BUILD)/signoff/wcb/parasitics)
+ECO_SPEF_DIR ?= $(if $(wildcard $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef),$(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics)
 
 ECO_IN := $(PNR_SETTINGS) flow/eco_change.tcl $(PNR_SDC) scripts/merge_gds.py \
   tools/hooks/finish_route.tcl tools/hooks/check_wiring.tcl tools/synth.tcl rtl/files.f $(SYNTH_RTL) $(ECO_PATCH) $(ECO_SCRIPT) \

@@ -1,7 +1,8 @@
 # Margin reports of the final layout with laypnr, on the sign-off's parasitics
 
+SIGNOFF_NAME ?= wcb_128
 MARGIN_DIR   ?= $(BUILD)/margins
-MARGIN_SPEF  ?= $(BUILD)/signoff/wcb/parasitics
+MARGIN_SPEF  ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 MARGIN_SINKS ?= $(PNR_DIR)/reports/7_route_arrivals.txt
 
 .PHONY: margins clock-table-final
