@@ -45,8 +45,7 @@ proc box_of {name} {
 # The channel of quadrant q runs between its west column (slots 0 and 1) and
 # its east column (slots 2 and 3). The gap between the south and north rows
 # of quadrants is where the channels open, and where the trunk runs east.
-# Taps sit on the west side of each mouth, because the placer draws part of
-# every quadrant's registers west toward the read mux.
+# Taps sit on the west side of each mouth, where the trunk arrives.
 set port_box [[$block findBTerm clk_core] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set port_y [expr {double([$port_box yMax]) / $dbu}]

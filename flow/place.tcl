@@ -91,6 +91,101 @@ foreach inst [$block getInsts] {
   lappend room [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $pin_edge_density]
 }
 
+# Hold each quadrant's registers and read muxes in its channel
+# Left free, the timing-driven placer drew part of a quadrant's snoop and
+# eviction read registers west toward the global read mux, which made the
+# quadrant's clock tree deep and late. With only the read registers held,
+# the write stages went west instead, so every register behind the
+# quadrant's gate is held, and the cycle after the read registers carries
+# the route to the mux. The placer keeps other cells out of a region, so
+# the logic that starts and ends in the quadrant is held too.
+set held_regions {}
+foreach quadrant {0 1 2 3} {
+  set gate_clock [get_pins -of_objects [get_cells u_gate_quadrant_$quadrant.*] -filter "direction == output"]
+  set macros {}
+  set registers {}
+  foreach sink [get_fanout -from $gate_clock -endpoints_only -only_cells] {
+    if {[[[$block findInst [get_full_name $sink]] getMaster] isBlock]} {
+      lappend macros $sink
+    } else {
+      lappend registers $sink
+    }
+  }
+
+  # Check that the snoop and eviction read registers are among them
+  set read_data [get_pins -of_objects $macros -filter "direction == output"]
+  set readers [get_fanout -from $read_data -endpoints_only -only_cells]
+  set expected [expr {2 * [llength $read_data] / [llength $macros]}]
+  set held 0
+  foreach reader $readers {
+    if {[lsearch -exact $registers $reader] >= 0} {
+      incr held
+    }
+  }
+  if {$held != $expected} {
+    utl::error FLW 28 "quadrant $quadrant has $held read registers behind its gate, not $expected"
+  }
+
+  # Find the logic that both starts and ends in the quadrant
+  set outputs [get_pins -of_objects [concat $macros $registers] -filter "direction == output"]
+  set downstream {}
+  foreach cell [get_fanout -from $outputs -only_cells] {
+    dict set downstream [get_full_name $cell] 1
+  }
+  set members {}
+  foreach register $registers {
+    dict set members [get_full_name $register] 1
+  }
+  set logic 0
+  foreach cell [get_fanin -to [get_pins -of_objects $registers -filter "direction == input"] -only_cells] {
+    set name [get_full_name $cell]
+    if {[dict exists $downstream $name] && ![dict exists $members $name] &&
+        ![[[$block findInst $name] getMaster] isBlock]} {
+      dict set members $name 1
+      incr logic
+    }
+  }
+
+  # Find the channel between the two macro columns
+  set boxes {}
+  foreach macro $macros {
+    lappend boxes [[$block findInst [get_full_name $macro]] getBBox]
+  }
+  set middle 0
+  foreach box $boxes {
+    incr middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set middle [expr {$middle / [llength $boxes]}]
+  set die [$block getDieArea]
+  set x0 [$die xMin]
+  set x1 [$die xMax]
+  set y0 [$die yMax]
+  set y1 [$die yMin]
+  foreach box $boxes {
+    if {[$box xMax] < $middle} {
+      set x0 [expr {max($x0, [$box xMax])}]
+    } else {
+      set x1 [expr {min($x1, [$box xMin])}]
+    }
+    set y0 [expr {min($y0, [$box yMin])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set halo [expr {round($macro_halo * $dbu)}]
+  set x0 [expr {$x0 + $halo}]
+  set x1 [expr {$x1 - $halo}]
+
+  # Hold the cells in a region over the channel
+  set region [odb::dbRegion_create $block quadrant_$quadrant]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  foreach name [dict keys $members] {
+    $region addInst [$block findInst $name]
+  }
+  lappend held_regions $region
+  puts [format "place: quadrant %d holds %d registers (%d read registers) and %d logic cells in x %.1f to %.1f um, y %.1f to %.1f um" \
+    $quadrant [llength $registers] $held $logic [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] \
+    [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
 # Place, timed at the slow corner
 global_placement -timing_driven -routability_driven -density $place_density
 foreach blockage $room {
@@ -104,6 +199,13 @@ buffer_ports
 repair_design
 detailed_placement
 check_placement
+
+# Release the quadrant regions
+# The tree builder's buffers and the later repairs need the channels too,
+# and the legalizer would push them out of a region.
+foreach region $held_regions {
+  odb::dbRegion_destroy $region
+}
 
 # Join new cells to the supplies and check the grid
 global_connect

@@ -293,7 +293,7 @@ def check_scan(layout):
                 return instance
             if instance == "PIN" and pin.startswith("scan_in"):
                 return pin
-            if pin == "Y" and re.match(r"(BUF|HB|INV)", masters.get(instance, "")) and depth < 50:
+            if pin == "Y" and re.match(r"(BUF|HB|INV|CKINV)", masters.get(instance, "")) and depth < 50:
                 return source(pins_of[instance].get("A"), depth + 1)
         return None
 
