@@ -7,14 +7,15 @@ import time
 
 # Each step is a make target; the order follows the flow
 STEPS = [
-    ("signoff lock, design, bench, mutants and coverage", ["make", "ci-signoff"]),
-    ("flow through global placement", ["make", "ci-flow"]),
-    ("equivalence of the placed netlist", ["make", "ci-equiv"]),
-    ("early sign-off on the placed layout", ["make", "ci-early"]),
-    ("floorplan and scan targets", ["make", "pnr-check"]),
-    ("floorplan check fails on a bad input", ["make", "pnr-check-negative"]),
-    ("routed layout: clock table, scan shift and reset simulations", ["make", "ci-layout"]),
-    ("ECO on the routed layout: stage, equivalence, scan shift, bench", ["make", "ci-eco"]),
+    ("release 2.0: signoff lock, design, bench, mutants and coverage", ["make", "ci-signoff"]),
+    ("release 2.0: flow through global placement", ["make", "ci-flow"]),
+    ("release 2.0: equivalence of the placed netlist", ["make", "ci-equiv"]),
+    ("release 2.0: early sign-off on the placed layout", ["make", "ci-early"]),
+    ("release 2.0: floorplan and scan targets", ["make", "pnr-check"]),
+    ("release 2.0: floorplan check fails on a bad input", ["make", "pnr-check-negative"]),
+    ("release 2.0: routed layout, clock table, scan shift, reset, equivalence, age bound", ["make", "ci-layout"]),
+    ("release 1.0 rebuilt from its commit: DEF of the release", ["make", "r1-layout-check"]),
+    ("release 1.1: ECO on 1.0's layout, equivalence, scan shift, bench", ["make", "ci-eco"]),
 ]
 
 

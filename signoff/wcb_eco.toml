@@ -3,17 +3,17 @@ include = ["signoff/wcb.limits.toml", "signoff/wcb.common.toml"]
 # Named after the frozen design, because the lock holds a configuration to
 # the locked limits of its own name
 name = "wcb"
-design = "$build/eco/src/design.json"
+design = "$build/r1/eco-design.json"
 
 [vars]
 build = "build"
 
-# Outputs of the ECO stage
-# synth is the netlist of the patched RTL.
+# Outputs of the ECO stage of release 1.1, made by make r1-eco in the release
+# tree on 1.0's rebuilt layout; synth is the netlist of the patched RTL.
 [files]
-synth = "$build/eco/syn/wcb.synth.v"
-def = "$build/eco/final.def"
-gds = "$build/eco/final.gds"
+synth = "$build/r1/out/eco/syn/wcb.synth.v"
+def = "$build/r1/out/eco/final.def"
+gds = "$build/r1/out/eco/final.gds"
 
 # The frozen layout, less what revision 2 needs
 # Every item and layer is kept. The exceptions are the cells and nets that
@@ -29,7 +29,7 @@ gds = "$build/eco/final.gds"
 # - the nets whose pins changed, and the few neighbouring nets that the
 #   router moved while it routed them.
 [frozen]
-start = "$build/pnr/final.def"
+start = "$build/r1/out/pnr/final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 except = [
