@@ -452,6 +452,19 @@ the channel has returned every credit. A fence with nothing to
 wait for still completes through the handshake with the media side, after a few
 cycles of both clocks.
 
+A fence sweeps the directory with the age scanner, which runs one sweep at a
+time. With nothing to wait for and the scanner idle, the fence's request to the
+media side is raised at edge SETS + 9 after the acceptance (edge 41 at 128
+entries and edge 33 at 96). A fence whose sweep is due while an age sweep runs
+waits for the end of that sweep, so the request, and with it host_fence_done,
+comes up to SETS - 1 cycles later (31 at 128 entries and 23 at 96). A fence that
+finds the scanner running but no sweep in progress starts its sweep one cycle
+sooner than with the scanner idle. At 128 entries with PRESCALE 32 the age sweeps
+run back to back, so every fence meets one, and over the phases of the sweep the
+change ranges evenly from one cycle earlier to 31 cycles later. A flush meets the
+age sweeps in the same way, and FLUSH_BUSY falls and FLUSH_DONE is set up to
+SETS - 1 cycles later than with the scanner idle.
+
 A fence completes with host_fence_error high in three cases:
 
 * a media reset resynchronized the egress while the fence was pending, and the
@@ -672,10 +685,50 @@ AGE_PRESCALE (0x00C)
      - clk_core cycles per age tick (values below 32 act as 32)
 
 Both fields read back as written. An entry takes the tick count when it is
-allocated, and merges do not renew it. With AGE_EN set, a partial block that is
-not evicted for another reason is queued more than (LIMIT - 1) x PRESCALE and at
-most about LIMIT x PRESCALE + 32 clk_core cycles after its allocation, taking the
-values as they act. Its read-out follows any blocks queued before it.
+allocated, and merges do not renew it. With AGE_EN set since the allocation and
+both fields unchanged, a partial block that is not evicted for another reason is
+queued for eviction within the window below. The window is counted in clk_core
+cycles from the edge that allocates the entry. L and P are LIMIT and PRESCALE as
+they act, s is the block's set (0 to SETS - 1, with SETS = ENTRIES / 4, as
+"Corncockle-WCB write combiner" derives it in section Set index), and the
+read-out follows any blocks queued before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - case
+     - earliest
+     - latest
+   * - P of s + 5 or more (every block at 96 entries, and at 128 entries with
+       P of 36 or more)
+     - (L - 1) x P + s + 4
+     - L x P + s + 4
+   * - 128 entries, P of 33 to 35, s of P - 4 or more
+     - (L - 1) x P + 1
+     - L x P + s + 4
+   * - 128 entries, P of 32
+     - (L - 1) x P + 1
+     - L x P + 32
+
+A block is never queued sooner than 2 cycles after its allocation. The latest
+time of the first row is reached when P is at least SETS + 4 and the block is
+otherwise idle at the tick, so the bound over the whole directory is L x P + 27
+at 96 entries and L x P + 35 at 128 entries. The earliest time of the first row
+needs other traffic that keeps the age scanner running at the tick, and without
+it the earliest is one cycle later. Both ends of the last row are reached, and
+those of the second row are bounds only.
+
+You can see the window at the ports. A write line whose last beat is accepted at
+edge 0 and that meets no other request allocates its entry at edge 3. A block
+that is queued at clk_core edge q while the egress is idle (FIFO empty, no block
+being read out or sent, and at least as many credits as the block has lines)
+drives its first media beat from the seventh clk_media edge after clk_core edge
+q + 13. A clk_media edge at the same instant as that clk_core edge does not
+count. For example, with 128 entries, L = 1 and P = 32, a single line written to
+an idle block in set 31 is queued 2 to 64 cycles after its allocation, so its
+first beat comes from the seventh clk_media edge after a clk_core edge between
+edge 18 and edge 80 after the line's last beat.
 
 STATUS (0x010)
 --------------
