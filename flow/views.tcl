@@ -82,8 +82,12 @@ if {$spef_dir ne ""} {
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints take as they are read. Read before the wires, the written
 # constraints counted from a register 12 ps early at SS and 7 ps at FF.
+# A timing model is written without the port drivers, which its input
+# tables cover at the top level. The hand-off constraints keep them, so that
+# an integrator's flat timing of the netlist drives the inputs as sign-off
+# does; without them hold at the inputs read up to 2.7 ps below sign-off's.
 set ::clock_tree_built 1
-set ::timing_view 1
+set ::timing_view [expr {[llength $corners] == 1}]
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -94,12 +98,31 @@ if {[llength $corners] == 1} {
   puts "views: wrote ${design_name}_$corners.spef and ${design_name}_$corners.lib"
 } else {
 
+  # Name the driving cell without its library
+  # The constraints are written with the slow corner's library on each
+  # driver, which a session at the fast corner doesn't load.
+  proc portable_drivers {file} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set count [regsub -all -line {^(set_driving_cell .*)-library \S+ ?} $text {\1} text]
+    set out [open $file w]
+    puts -nonewline $out $text
+    close $out
+    set drivers [regexp -all -line {^set_driving_cell } $text]
+    if {$drivers == 0} {
+      utl::error FLW 103 "$file has no port drivers"
+    }
+    puts "views: [file tail $file] drives its inputs by $drivers set_driving_cell lines, $count of them named a library"
+  }
+
   # Write the abstract, netlist and functional constraints
   # Fillers and taps have no Liberty view and no function, so the netlist
   # leaves them to the DEF and GDS.
   write_abstract_lef -bloat_occupied_layers $views/$design_name.lef
   write_verilog -remove_cells [concat $filler_cells $tap_cell] $views/$design_name.v
   write_sdc $views/${design_name}_func.sdc
+  portable_drivers $views/${design_name}_func.sdc
   puts "views: wrote $design_name.lef, $design_name.v and ${design_name}_func.sdc"
 
   # Write the shift-mode constraints
@@ -109,5 +132,6 @@ if {[llength $corners] == 1} {
   read_sdc $::env(SHIFT_SDC_FILE)
   set_propagated_clock [all_clocks]
   write_sdc $views/${design_name}_shift.sdc
+  portable_drivers $views/${design_name}_shift.sdc
   puts "views: wrote ${design_name}_shift.sdc"
 }
