@@ -310,3 +310,91 @@ fix was also run once switched off, and every one of those runs failed.
        eviction beat waits without bound.
      - hold new snoops after a 16-cycle wait
      - +test=snoop (passes)
+
+Review of the 128-entry derivative
+==================================
+
+Release 2.0 is the design at 128 entries (32 sets of four ways, with every row of
+the tag and data macros in use) and the function of revision 2. Its plan was
+reviewed in the same way, against the requirements, the released design and the
+run records of releases 1.0 and 1.1, and every finding below is fixed. Runs are
+named as in runs/, and a cover marked not yet run has no run on record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Moving quadrant 1's gate to a tap between its two groups of sinks does
+       not shorten its tree. With the gates at the mean x of their sinks (ct-1)
+       every quadrant got later, because the read registers spread from x = 111
+       to 271 um and need four levels under the gate. With that spread, and the
+       age scanner's gate growing from about 1,190 to 1,560 sinks, insertion
+       reaches about 348 ps against the 330 ps that the clock margin needs.
+     - medium
+     - Every register behind a quadrant's gate (1,024 per quadrant, 512 of
+       them the snoop and eviction read registers) and the logic that starts
+       and ends in the quadrant (2,560 cells) are held in the quadrant's channel
+       during global placement and then released (``flow/place.tcl``). The
+       cycle after the read registers carries the distance to the global read
+       mux, and the scanner's larger tree is budgeted.
+     - pnr-16 on the router's extraction: quadrants 0 to 3 at 301.2, 290.5,
+       287.3 and 307.1 ps at SS, age_scan 285.1 ps (1,557 sinks), clk_core
+       skew 35.9 ps at SS and 34.6 ps at FF, 59.8% gated. pnr-15, the same flow
+       without the regions: quadrant 1 at 351.1 ps, skew 46.3 ps. The region
+       table on the sign-off's parasitics is in doc/region_table.rst.
+   * - D2
+     - Once revision 2 is part of the main sources, ``make eco`` applies its
+       patch to sources that already hold it and stops. signoff/wcb.toml runs
+       the RTL of 1.0 against the locked revision-2 testbench (ID 0x5743_4202,
+       ERR_STATUS bit 5), so release 1.0 fails, or passes only on a bench that
+       is not the locked one.
+     - medium
+     - The whole input set of 1.0 is taken from the commit of release 1.1
+       (28e8174), whose RTL, model, bench, design description, macros,
+       constraints, layout and synthesis scripts equal those of a6a3520. It is
+       checked out as a clone in build/r1/tree and built there by its own make
+       files. signoff/wcb.toml reads that tree's design description and bench,
+       and ``make r1-eco`` applies the patch of 1.1 to the sources of 1.0.
+     - pnr-14, a clean clone of 28e8174: the final DEF of 1.0 has the SHA-256
+       recorded in runs/r1.sha256, which ``make r1-layout-check`` compares.
+       so-10, 1.0 signed off from the main checkout: SIGNOFF PASS, 29 checks.
+       Not yet run: the ECO's DEF against that of eco-2, the sign-off of 1.1
+       and of 2.0 (wcb_eco, wcb_128), and ``make signoff-1x`` from a fresh clone.
+   * - D3
+     - With 32 sets, an entry allocated in the last set just after a tick is
+       queued about LIMIT x PRESCALE + 35 cycles after its allocation, later than
+       the +32 that the interface gave. At the smallest prescale (32) a sweep
+       pass lasts longer than a tick, so age passes run back to back, and a
+       fence accepted during one waits for its end, later than the interface
+       allowed.
+     - medium
+     - The interface states the exact age window and the fence and flush delay
+       for each size ("Corncockle-WCB interface", sections AGE_PRESCALE (0x00C)
+       and Fence port). The reason why no stamp wraps unseen is given in
+       "Corncockle-WCB write combiner", section Eviction and egress.
+     - +test=age_last_set (an entry of the last set at every phase of the tick
+       and the sweep, against the window) and +test=fence_in_age_pass (fences
+       during age passes, against the delay) of tests/age_bound_tb.sv, run by
+       ``make bench-age``. No run is recorded yet.
+   * - D4
+     - The plan grew each side of the outline by 1.5 to 3%, an area growth
+       applied to lengths, which would leave about 51% utilization. It expected
+       the host input path to shorten, although the dropped set reduction only
+       changed set bit 3 and the worst path ends at bit 2. It also listed the
+       release map as growing, but it holds 8 slots of 7-bit entry numbers at
+       either size.
+     - medium
+     - The outline grows by one 2.16 um step each way, derived at the first
+       synthesis of 2.0 (core 304.56 x 203.04 um, 53.5% at the floorplan). Host
+       inputs are expected to stay the worst setup path, and the release map and
+       the egress ready path are unchanged.
+     - floorplan of the first 2.0 synthesis (47,230 cells, 6,822.3 um2 of
+       cells), with the bank array flush with the east, north and south edges
+       (pnr-16), and ``scripts/check_floorplan.py`` in CI. ``make margins`` on
+       the first routed 2.0 layout is planned (not yet run).

@@ -8,37 +8,40 @@ the north edge, its media ports on the south edge, its register and scan ports o
 the west edge, and its clocks and resets at the southwest corner, next to the
 clock generator and the PHY. The bank array of 16 data macros fills the east part
 of the block, and the east edge has no pins. Signals inside the block route on M2
-to M7, and its supply reaches you as M9 straps. The figures below come from the
-routed layout of run pnr-10 and from its sign-off, run so-4, which ended SIGNOFF
-PASS in both modes. Both were made by ``make signoff`` from a clean clone of
-commit 406ee20 (run ms-2), and the layout of pnr-10 is the DEF of pnr-9 byte
-for byte.
+to M7, and its supply reaches you as M9 straps.
 
-Two releases stand on that layout. Release 1.0 is the frozen design
-(revision 1). Release 1.1 is revision 2, made as an ECO on the routed
-database of 1.0 with four flops and fourteen gates added, and it adds
-ERR_STATUS.FENCE_ERROR, its enable and the ID 0x5743_4202 ("Corncockle-WCB
-interface", section Register map). Its outline, pins, macros and clock tree
-are those of 1.0, and its release sign-off (run so-9, record release-1.1)
-gave the same figures as so-4 to within 0.5 ps, as did so-5 (record eco-2),
-so every figure below holds for both releases unless a release is named. Take the views of the release that you
-integrate, because the two netlists differ.
+These notes describe release 2.0, the current hand-off. It holds 128 entries (32
+sets of four ways, with every row of the four tag macros and the 16 data macros
+in use) and the function of revision 2 (ID 0x5743_4202, "Corncockle-WCB
+interface", section Register map). Its ports, registers, clocks, modes and port
+budgets are those of releases 1.0 and 1.1. The outline, pins and supply straps
+below are those of the routed layout of run pnr-16, and its clock figures come
+from the router's extraction of that layout. ``make signoff`` signs release 2.0
+off with ``signoff/wcb_128.toml``. That sign-off has not yet run, so the figures
+that only it gives, such as the static drop and the hold slack, are not yet
+stated here for 2.0. "Changes from release 1.x" lists what differs from the
+earlier releases.
 
 
 Outline
 =======
 
-The outline was frozen at the RTL freeze, and the layout of pnr-10 keeps it. The
-die measures 306.72 x 205.20 um (62,938.9 um2). The core measures 302.40 x
-200.88 um and sits 2.16 um inside the die on every side. The bank array covers
-x = 121.56 to 304.56 um over the full core height, and the four egress FIFO
-macros stand on the south core edge between x = 23.76 and 97.20 um (pnr-10 DEF).
+The outline was derived from the first synthesis of release 2.0 in the same way
+as that of release 1.0. The synthesized cells (6,822.3 um2) and the macros
+(26,242.5 um2 as the layout counts them) at 54% starting utilization need
+61,231 um2, which a 3:2 core reaches at 303.06 x 202.04 um. Rounded up to whole
+2.16 um placement steps, the core measures 304.56 x 203.04 um and is filled to
+53.5% at the floorplan. It sits 2.16 um inside the die on every side, and the die
+measures 308.88 x 207.36 um (64,049.4 um2). The bank array covers x = 123.72 to
+306.72 um over the full core height, flush with the east, north and south core
+edges, and the four egress FIFO macros stand on the south core edge between
+x = 25.92 and 99.36 um (pnr-16 DEF).
 
 The LEF abstract obstructs every layer from M1 to M9 over the whole outline. You
 reach the block only at its pin shapes and route neither signals nor supply
 across it. The 24 SRAM macros of the kit have no layout and stay empty cells in
 the GDS, and your DRC and LVS see them as black boxes, as the block's own
-sign-off did.
+sign-off does.
 
 
 Pins
@@ -50,7 +53,7 @@ pins on one edge stand closer than 0.096 um. A span is measured from the die's
 southwest corner, in x on the north and south edges and in y on the west edge.
 The host interfaces share one stretch of the north edge, and their spans overlap.
 
-.. list-table:: Signal pins by interface (routed layout of pnr-10)
+.. list-table:: Signal pins by interface (routed layout of pnr-16)
    :header-rows: 1
    :widths: 34 10 10 26 20
 
@@ -62,37 +65,37 @@ The host interfaces share one stretch of the north edge, and their spans overlap
    * - host write (host_wr\_)
      - north
      - M5
-     - 58.956 to 95.148
+     - 54.060 to 121.644
      - 305 (304, 1)
    * - host snoop (host_snp\_)
      - north
      - M5
-     - 59.436 to 77.676
+     - 54.252 to 67.980
      - 56 (55, 1)
    * - host response (host_rsp\_)
      - north
      - M5
-     - 81.324 to 119.532
+     - 71.628 to 117.996
      - 267 (0, 267)
    * - host fence (host_fence\_)
      - north
      - M5
-     - 73.932 to 74.988
+     - 67.308 to 73.644
      - 4 (1, 3)
    * - media egress (media_eg\_)
      - south
      - M5
-     - 31.500 to 89.100
+     - 33.708 to 91.212
      - 310 (0, 310)
    * - media credit (media_cr_valid)
      - south
      - M5
-     - 69.996
+     - 68.364
      - 1 (1, 0)
    * - clocks and resets (clk\_, rst\_)
      - south
      - M5
-     - 6.060 to 16.140
+     - 5.676 to 16.140
      - 6 (6, 0)
    * - scan (scan\_)
      - west
@@ -102,12 +105,12 @@ The host interfaces share one stretch of the north edge, and their spans overlap
    * - registers (cfg\_)
      - west
      - M4
-     - 44.172 to 192.972
+     - 44.172 to 195.180
      - 107 (65, 42)
 
 That makes 632 pins on the north edge, 317 on the south edge and 140 on the west
-edge, 1,089 signal pins in all. The clock and reset pins stand at x = 6.060
-(clk_cfg), 7.596 (rst_cfg_n), 13.740 (clk_core), 15.948 (rst_media_n), 16.044
+edge, 1,089 signal pins in all. The clock and reset pins stand at x = 5.676
+(clk_cfg), 8.268 (rst_cfg_n), 13.740 (clk_core), 15.948 (rst_media_n), 16.044
 (rst_core_n) and 16.140 um (clk_media).
 
 
@@ -116,11 +119,11 @@ Supply pins and grid
 
 The block has one supply pair, VDD and VSS. Each is a block pin made of 28
 vertical M9 straps, 1.6 um wide at a pitch of 10.8 um, which run the full core
-height from y = 2.151 to 203.049 um. Under them the grid has M1 and M2 rails, M5
+height from y = 2.151 to 205.209 um. Under them the grid has M1 and M2 rails, M5
 and M6 straps over the west strip and the channels, M7 straps, and an M8 and M9
 mesh at the same 10.8 um pitch (``flow/pdn.tcl``).
 
-.. list-table:: Supply pins (routed layout of pnr-10)
+.. list-table:: Supply pins (routed layout of pnr-16)
    :header-rows: 1
    :widths: 12 12 12 18 46
 
@@ -140,9 +143,9 @@ mesh at the same 10.8 um pitch (``flow/pdn.tcl``).
      - 1.6, 10.8 um
      - 6.16 + 10.8 k for k = 0 to 27 (last 297.76)
 
-Your grid must connect to every one of the 56 straps on M9. The block's drop was
+Your grid must connect to every one of the 56 straps on M9. The block's drop is
 computed with an ideal supply on all 28 straps of each net, and a strap that you
-leave unfed raises the drop inside the block above the figure below.
+leave unfed raises the drop inside the block above its computed figure.
 
 
 Static IR drop
@@ -150,27 +153,12 @@ Static IR drop
 
 The specification allows 2% of static drop per rail from the supply to the cells.
 Drops add across levels, and the block's own share leaves the rest to your grid
-between the supply and the block's M9 straps.
+between the supply and the block's M9 straps. You must keep the drop of your own
+grid within that rest on each rail.
 
-.. list-table:: Static drop per rail (run so-4)
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - item
-     - VDD
-     - VSS
-   * - drop inside the block
-     - 0.76% (5.34 mV)
-     - 0.76% (5.34 mV)
-   * - left to the parent
-     - 1.24% (8.7 mV)
-     - 1.24% (8.7 mV)
-
-The drop was taken at the typical corner (0.70 V) with 117.2 mW on the workload
-run. The worst point of VDD is at tag macro u_directory.u_tag_0, and that of VSS
-at a clk_media leaf buffer near (71.8, 6.5) um. You must keep the drop of your
-own grid within 1.24% of the supply on each rail. The drop inside the block is an
-estimate (see Estimates).
+The sign-off computes the block's drop at the typical corner (0.70 V) with the
+power of the workload run. For release 2.0 that figure comes from its sign-off,
+which has not yet run. The drop inside the block is an estimate (see Estimates).
 
 
 Clocks
@@ -184,56 +172,63 @@ The block times every path between clk_cfg and clk_core with both clocks rising
 at the same instant at their pins. You must derive clk_cfg from the clk_core
 source and keep it phase-aligned at the block's pins, with every rising edge of
 clk_cfg on a rising edge of clk_core. The skew between the two pins adds to the
-block's own skew between the two domains, which was 47.3 ps at SS and 59.7 ps at
-FF (region table of run pnr-10). To keep the specification's 80 ps between the
-two clocks, the skew between the clk_cfg and clk_core pins must stay within
-32.7 ps at SS and 20.3 ps at FF.
+block's own skew between the two domains, and the specification allows 80 ps in
+all. On the router's extraction of pnr-16 the block's own share is 45.1 ps at SS
+and 44.0 ps at FF, which would leave 34.9 and 36.0 ps between the pins. The
+figures that bind you are those of the sign-off's parasitics (see Region clock
+table).
 
 For the balancing of your clock tree, the table gives the insertion delay from
-each pin to the block's sinks (flops and macro clock pins). The figures are late
-arrivals with the 5% derate, timed on the sign-off's own extraction of the
-routed layout, with a BUFx4_ASAP7_75t_R driving the pin. The spread is the
-difference between the latest and the earliest sink. The region table below
-gives the same figures by region.
+each pin to the latest sink (flop or macro clock pin) of each clock region. The
+figures are late arrivals with the 5% derate at SS, timed on the router's
+extraction of pnr-16, with a BUFx4_ASAP7_75t_R driving the pin. The quadrant,
+age_scan and egress regions lie behind the regional gates of clk_core, and the
+trunk region holds its ungated sinks.
 
-.. list-table:: Insertion delay on the sign-off's parasitics, run pnr-10 (ps)
+.. list-table:: Latest insertion delay on the router's extraction, run pnr-16 (ps)
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 40 30 30
 
-   * - clock
+   * - region
+     - clock
      - SS latest
-     - SS spread
-     - FF latest
-     - FF spread
-   * - clk_core (all regions)
-     - 344.3
-     - 47.3
-     - 235.1
-     - 57.6
+   * - quadrant_0
+     - clk_core
+     - 301.2
+   * - quadrant_1
+     - clk_core
+     - 290.5
+   * - quadrant_2
+     - clk_core
+     - 287.3
+   * - quadrant_3
+     - clk_core
+     - 307.1
+   * - age_scan
+     - clk_core
+     - 285.1
+   * - egress
+     - clk_core
+     - 283.8
+   * - trunk
+     - clk_core
+     - 299.7
    * - clk_cfg
-     - 299.4
-     - 2.1
-     - 177.4
-     - 2.0
+     - clk_cfg
+     - 266.8
    * - clk_media
-     - 299.4
-     - 4.8
-     - 170.1
-     - 4.6
+     - clk_media
+     - 264.0
 
-The latest clk_core sinks are the snoop and eviction read registers of
-quadrant 1, 5.7 ps inside the specification's 350 ps at SS. The quadrant's
-registers spread toward the global read mux at the array's west edge, so the
-tree behind its gate takes four levels. The router's own estimate of the same
-tree was 10 ps earlier (334.4 ps). The hand-off SPEF is the sign-off's own,
-so it gives the figures of the table.
+The skew of clk_core is 35.9 ps at SS and 34.6 ps at FF on the same extraction,
+and 59.8% of its sinks are behind a regional gate. The latest sinks are those of
+quadrant 3, 42.9 ps inside the specification's 350 ps at SS. The hand-off SPEF is
+the sign-off's own, so it gives the figures of the region table and not those
+above.
 
 The port budgets count from the mean clock arrival at the block's registers of
-each clock, midway between early and late. In so-4 that mean was 296.4 ps at SS
-and 190.5 ps at FF for clk_core, 278.5 and 165.3 ps for clk_cfg, and 277.0 and
-157.2 ps for clk_media. At every corner each port register stood within 24.1 ps
-of the mean of clk_core and within 2.4 ps of the means of the other two clocks
-(so-4).
+each clock, midway between early and late. The hand-off constraints take that
+mean from the netlist and parasitics as they are read.
 
 
 Port budgets
@@ -277,11 +272,15 @@ clocked at the block's mean arrival, the budgets count from your own clock pins.
      - 2,000 (shift), 200 (func)
 
 The host, media and register budgets hold in both modes, and the scan ports
-idle in the func mode. The block assumes a BUFx4_ASAP7_75t_R driving every input, clocks and resets
-included, and a load of 10 fF on every output. The hand-off Liberty is written
-without the input drivers, because its input tables stand in for them, and your
-timing applies your real drivers. scan_en is held by case analysis in each mode
-(low in func, high in shift), and no path from it is timed.
+idle in the func mode. The block assumes a BUFx4_ASAP7_75t_R driving every
+input, clocks and resets included, and a load of 10 fF on every output. The
+hand-off constraints keep those drivers, as a set_driving_cell on every input
+written without a library name, so that the Liberty of either corner resolves
+the cell. A flat timing of the netlist with them drives the inputs as the
+sign-off does. The hand-off Liberty is still written without the input drivers,
+because its input tables stand in for them. In your own timing you apply your
+real drivers. scan_en is held by case analysis in each mode (low in func, high
+in shift), and no path from it is timed.
 
 The reset pins are asynchronous. Each feeds only the two-flop synchronizer of its
 clock, with at most 1,000 ps from the pin inside the block and no hold check.
@@ -327,10 +326,12 @@ transfer in that span.
 
 The specification requires no order between the three resets. It gives the
 outcome of each reset alone and of all three together. The four-state reset
-simulation of the routed netlist, with all three resets asserted from power-up
-and released within one clk_media cycle of each other, left no control output
-unknown (pnr-10). At power-up you can assert all three with the clocks running
-and release them in any order, with two effects to keep in mind:
+simulation of the routed netlist (``make reset-sim``, part of ``make signoff``)
+asserts all three resets from power-up, releases them within one clk_media
+cycle of each other and fails if a control output is unknown. It has not yet
+been recorded on the layout of release 2.0. At power-up you can assert all
+three with the clocks running and release them in any order, with two effects
+to keep in mind:
 
 * The first fence after power-up completes with host_fence_error if the core
   published a block before the media side's first resynchronization reached it.
@@ -347,7 +348,7 @@ clock pins, each under its own clock name. scan_en also drives the test enable o
 the six regional clock gates, which lets every gated flop shift. The 16 chains
 each lie inside one clock domain.
 
-.. list-table:: Scan chains (routed layout of pnr-10, 11,191 scan flops)
+.. list-table:: Scan chains (routed layout of pnr-16, 11,755 scan flops)
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -357,11 +358,11 @@ each lie inside one clock domain.
      - inverting
    * - 0 to 13
      - clk_core
-     - 751, and 752 in chain 6
-     - all but chain 6
+     - 791, and 792 in chains 2, 6 and 11
+     - all but chains 2, 6 and 11
    * - 14
      - clk_cfg
-     - 113
+     - 115
      - yes
    * - 15
      - clk_media
@@ -372,10 +373,10 @@ Chain i starts at scan_in[i], which drives its head flop through a buffer beside
 the pin, and ends at its tail flop, which drives scan_out[i] through an output
 buffer. The falling-edge flops of a chain come first, so that every flop holds
 its own bit during shift. Each flop passes its inverted output to the next one,
-and a chain of odd length therefore inverts the pattern. The ECO stage of pnr-10
-added 35 hold buffers for the shift mode. The scan shift simulation of the
-routed netlist shifted all 11,191 flops on the 16 chains (pnr-10). The sign-off
-timed the shift mode at 10 ns (so-4) and no other test mode.
+and a chain of odd length therefore inverts the pattern. The scan shift
+simulation of the routed netlist (``make scan-sim``) shifts every flop of the 16
+chains, and the sign-off times the shift mode at 10 ns and no other test mode.
+Neither has yet been recorded on the layout of release 2.0.
 
 
 Estimates
@@ -384,23 +385,24 @@ Estimates
 The 24 SRAM macros have typical-only timing views, whose arcs carry a 10% derate
 at every corner. These figures rest on them and are estimates:
 
-* the setup and hold slack of every path that starts or ends at a macro (so-4),
+* the setup and hold slack of every path that starts or ends at a macro,
 * the SS and FF Liberty of the hand-off, which read the macros' typical view at
   both corners,
-* the macro power (94.6 of 117.2 mW) and with it the static drop of 0.76% (so-4),
-* the clock arrival at the macro clock pins in the region table (pnr-10).
+* the macro power and with it the static drop,
+* the clock arrival at the macro clock pins, in the table above and in the
+  region table.
 
 
 Hand-off files
 ==============
 
-``make handoff`` builds the files below for release 1.1 into
-``build/eco/handoff``, from the ECO's layout and the parasitics of its own
-sign-off in ``build/signoff/wcb_eco``. ``make handoff-frozen`` builds the same
-files of release 1.0 into ``build/handoff``, from the frozen layout and the
-parasitics in ``build/signoff/wcb``. ``make signoff`` builds both. The
-manifest lists every file with its size and checksum, the commit it was built
-from, the layout (the frozen one or the ECO) and the layout run.
+``make handoff`` builds the files below for release 2.0 into ``build/handoff``,
+from the final layout in ``build/pnr`` and the parasitics of its sign-off in
+``build/signoff/wcb_128``, so the sign-off must have run first. ``make
+signoff`` runs it after the sign-off. The manifest lists every file with its
+size and checksum, the commit it was built from, the layout and the layout run.
+The views of release 1.1 come from ``make handoff-1x`` (see Changes from
+release 1.x).
 
 The SPEF files are those that the sign-off timed, after a check that the
 sign-off read this very layout. ASAP7 has one set of extraction rules, and the
@@ -409,15 +411,15 @@ a timing session with that corner alone, and the abstract, netlist and
 constraints in a session with both, so that the constraints count the port
 budgets from a register near the mean clock arrival at either corner.
 
-``make handoff-check`` (``make handoff-check-frozen`` for 1.0) reads the files
-back as you would, each corner and mode in a timing session of its own. It loads the LEF with each corner's Liberty
-and the netlist with its SPEF and each mode's SDC, and fails on any warning. It
+``make handoff-check`` reads the files back as you would, each corner and mode
+in a timing session of its own. It loads the LEF with each corner's Liberty and
+the netlist with its SPEF and each mode's SDC, and fails on any warning. It
 compares every LEF pin with the final DEF, and sets the model's setup, hold and
 clock-to-output figures beside the flat timing of the same ports.
 
 The Liberty models carry the 5% derate on their check arcs, but not on their
 delay arcs. Apply the same derate in your timing, or every clock-to-output
-figure reads 20 to 38 ps early at SS. Time the model with propagated clocks,
+figure reads about 5% early. Time the model with propagated clocks,
 because its arcs count from the clock pin and include the block's tree.
 
 .. list-table::
@@ -437,7 +439,7 @@ because its arcs count from the clock pin and include the block's tree.
    * - wcb_ss.spef, wcb_ff.spef
      - parasitics for the SS and the FF timing
    * - wcb_func.sdc, wcb_shift.sdc
-     - constraints of the func and the shift modes
+     - constraints of the func and the shift modes, with the input drivers
    * - region_clock_table.txt, region_table.rst
      - gated share, insertion delay and skew of each clock region at SS and FF,
        as text and as a list-table
@@ -450,10 +452,10 @@ Region clock table
 
 The table gives each clock region's share of the clk_core sinks behind its gate,
 and its insertion delay and skew at SS and FF, on the sign-off's extraction of
-the routed layout of run pnr-10, and the ECO's table is the same to 0.4 ps
-(eco-2). The hand-off targets write it with
-``scripts/clock_table.py``, which also holds each figure to its target, and the
-file below is that output.
+the routed layout. The hand-off targets write it with ``scripts/clock_table.py``,
+which also holds each figure to its target, and the file below is that output.
+The region table on the sign-off's parasitics is in doc/region_table.rst, and
+its caption names the layout run.
 
 .. include:: region_table.rst
 
@@ -461,54 +463,86 @@ file below is that output.
 Changes after sign-off (ECO)
 ============================
 
-A change to the signed-off design is made as an ECO, and the frozen RTL and
-layout scripts are never edited, so that make still rebuilds the frozen
+A change to the signed-off design is made as an ECO, and the released RTL and
+layout scripts are never edited, so that make still rebuilds the released
 database. The RTL, model and testbench changes stand in ``eco/change.patch``,
 as a unified diff taken from the project root, and the layout edits in
 ``eco/eco.tcl``, as OpenROAD commands on the routed database.
-``eco/README.rst`` gives the rules. Release 1.1 is the first such change.
+``eco/README.rst`` gives the rules.
 
 ``make eco`` copies the sources to ``build/eco/src``, applies the patch there
 and synthesizes the patched copy. The ECO stage (``flow/eco_change.tcl``) then
-runs on a copy of the final database, timed on the frozen sign-off's
-parasitics, and sources ``eco/eco.tcl``. It legalizes only the new cells with
-every other cell locked, takes the wires off the touched nets, routes them
-again and fills the rows, and writes ``final.odb``, ``final.def``,
-``final.v`` and ``final.gds`` to ``build/eco``. No tool derives the layout
-edits from the RTL. For release 1.1 the new logic was built from the frozen
-netlist's own cones of the neighbouring register bits, and the equivalence
-check proves the result equal to the patched RTL (``make eco-equiv``).
+runs on a copy of the final database, timed on the sign-off's parasitics of the
+released layout when they are at hand and on the router's extraction otherwise,
+and sources ``eco/eco.tcl``. It legalizes only the new cells
+with every other cell locked, takes the wires off the touched nets, routes them
+again and fills the rows, and writes ``final.odb``, ``final.def``, ``final.v``
+and ``final.gds`` to ``build/eco``. No tool derives the layout edits from the
+RTL, and ``make eco-equiv`` proves the result equal to the patched RTL.
 
-``signoff/wcb_eco.toml`` signs the ECO off under the same locked limits and
-the settings of ``signoff/wcb.common.toml``, which the frozen configuration
-includes too. Its [frozen] table keeps every item and layer of the frozen
-layout and lists as exceptions only the cells and nets that the change adds or
-touches, and its goals allow 18 added cells and none removed, resized or
-moved. The ECO's new flops are scan flops in the chains of their own clocks,
-so the scan ports and chain count are those of release 1.0.
+An ECO is signed off under the same locked limits with a configuration of its
+own, whose [frozen] table keeps every item and layer of the released layout and
+lists as exceptions only the cells and nets that the change adds or touches.
+Release 2.0 holds no change, and ``make eco-unchanged`` checks that the ECO stage
+with the empty patch and edits keeps its routed database. Release 1.1 is the
+ECO of release 1.0, signed off with ``signoff/wcb_eco.toml``.
 
 
-What the sign-off left out
-==========================
+What the sign-off leaves out
+============================
 
-Run so-4 passed every check that applies. These points stand as its notes give
-them:
+The sign-off of release 2.0 has not yet run. These points follow from the kit
+and from the checks of the sign-off command, and they held in every sign-off of
+release 1.x:
 
 * Antenna is not applicable, because the kit has no antenna rules. The abstract
   carries no antenna data either.
-* The DRC deck ran on 131 of the die's 651 windows, which the command drew. Its
-  markers in 14 rules that the kit's stock blocks break too (106,254) are not
-  judged.
-* ASAP7 has no LVS deck. The sign-off traced the GDS's metal and vias to every
-  cell pin and port, supplies included, and found no open, no short, no port
-  without its label and no n-well without a tap. No device was extracted, and
-  the macros were taken as their LEF pins.
+* The DRC deck runs on windows of the die that the command draws. Its markers
+  in rules that the kit's stock blocks break too are not judged.
+* ASAP7 has no LVS deck. The sign-off traces the GDS's metal and vias to every
+  cell pin and port, supplies included, and looks for opens, shorts, ports
+  without their label and n-wells without a tap. No device is extracted, and
+  the macros are taken as their LEF pins.
 * The crossing check is structural. Gray coding and data stability across
   clk_media are left to the testbench.
-* The block was timed alone. Timing of the block inside your level is yours,
-  and its worst hold slack alone was +10.3 ps at FF (so-4, so-5, so-8 and
-  so-9). With the hand-off files the read-back found 9.8 ps at FF on clk_core
-  and 7.6 ps on clk_cfg for release 1.0 (tc-1), and 9.7 and 7.6 ps for release
-  1.1 (ms-3), because the hand-off constraints leave out the input drivers,
-  whose part the models' input tables carry. An earlier hand-off with the
-  flow's own extraction read 6.4 ps on clk_core.
+* The block is timed alone. Timing of the block inside your level is yours.
+
+
+Changes from release 1.x
+========================
+
+Release 2.0 holds 128 entries where releases 1.0 and 1.1 hold 96, which left 8
+of the 32 rows of each tag macro and 16 of the 64 rows of each data macro unused.
+STATUS.ENTRIES_USED reads 0 to 128 (0 to 96 before). The function is that of
+revision 2, which release 1.1 added as an ECO, and the ports, registers, clocks,
+modes and port budgets are unchanged.
+
+The outline is one 2.16 um step larger each way. The core of release 1.x
+measures 302.40 x 200.88 um and its die 306.72 x 205.20 um (62,938.9 um2). Every
+port group keeps its edge and its order along the edge, and the bank array stays
+flush with the east, north and south edges. The west strip takes the added
+width, so the pin spans above differ from those of release 1.x.
+
+In release 1.x the snoop and eviction read registers of each quadrant spread
+toward the global read mux, and those of quadrant 1 were the latest clock sinks
+(344.3 ps at SS on the sign-off's parasitics of pnr-10). In release 2.0 every
+register behind a quadrant's gate, with the logic that starts and ends in the
+quadrant, is held in the quadrant's channel during global placement and then
+released. The same flow without that (pnr-15) put quadrant 1 at 351.1 ps on the
+router's extraction, against 290.5 ps in pnr-16.
+
+The hand-off constraints of release 1.x leave out the input drivers, and the
+read-back of that hand-off found a hold slack at FF up to 2.7 ps below the
+sign-off's (7.6 ps on clk_cfg against 10.3 ps, tc-1 and ms-3). The
+constraints of release 2.0 keep the drivers (see Port budgets).
+
+Take the views of the release that you integrate, because the netlists differ.
+``make handoff-1x`` checks out release 1.1's commit (28e8174) in
+``build/r1/tree``, rebuilds the layout of release 1.0 and the ECO of 1.1 there,
+and builds and reads back the hand-off of 1.1 in ``build/r1/out/eco/handoff``.
+``make signoff-1x`` signs off both releases with ``signoff/wcb.toml`` and
+``signoff/wcb_eco.toml``. A rebuild of release 1.0 from that commit (pnr-14)
+gave the final DEF of the release (SHA-256 in runs/r1.sha256), and its sign-off
+from this checkout (so-10) ended SIGNOFF PASS. The pins, static drop, scan
+chains and sign-off figures of release 1.x are those of pnr-10 and of so-4, so-8
+and so-9, as the integration notes of release 1.1 (commit cfa8400) give them.

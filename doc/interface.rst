@@ -768,7 +768,7 @@ STATUS (0x010)
      - 23:16
      - RO
      - 0
-     - directory entries not INVALID (0 to 96)
+     - directory entries not INVALID (0 to 128)
 
 The reset column gives the values after a reset of all domains. STATUS shows the
 core's state, so a reset of clk_cfg alone does not change it.

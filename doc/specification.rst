@@ -5,11 +5,15 @@ Corncockle-WCB write combiner
 Corncockle-WCB is the write combiner of one DIMM channel of the persistent-memory
 host controller. The controller has four channels and places one combiner in each.
 The combiner takes 64-byte writeback lines from the host at clk_core, gathers them
-into aligned 256-byte media blocks in a 96-entry, four-way directory, and sends
+into aligned 256-byte media blocks in a 128-entry, four-way directory, and sends
 every block to the channel at clk_media as one credit group. Host reads snoop the
 directory and get hit lines back. A fence completes once every older block has been
 sent and the channel has returned its credits. The registers sit on AXI4-Lite at
 clk_cfg. The design is one flat level, ``wcb``, in ASAP7 at 900 MHz.
+
+This specification describes release 2.0, which holds 128 entries and the
+function of revision 2. Releases 1.0 and 1.1 hold 96 entries and keep their own
+specification in their commits (a6a3520 and 28e8174).
 
 The ports, the protocols, the register map and the outcome wherever two requests
 meet are given in "Corncockle-WCB interface". Here you find the structure, the
@@ -53,14 +57,14 @@ line slot is bits 7:6 (line address bits 1:0).
      - value
      - meaning
    * - ENTRIES
-     - 96
-     - directory entries, chosen by trial synthesis
+     - 128
+     - directory entries
    * - WAYS
      - 4
      - ways per set
    * - SETS
-     - 24
-     - ENTRIES / 4
+     - 32
+     - ENTRIES / WAYS
    * - INGRESS_LINES
      - 4
      - lines in the ingress buffer
@@ -74,7 +78,15 @@ line slot is bits 7:6 (line address bits 1:0).
      - 8
      - width of the age tick count and of each entry's stamp
 
-An entry is numbered {set, way} (7 bits), with sets 0 to 23.
+An entry is numbered {set, way} (7 bits), with sets 0 to 31.
+
+ENTRIES is the one size parameter of the RTL (``rtl/wcb_pkg.sv``), and SETS
+follows from it. The entry state, the line-valid bits and the age stamps
+(128 x 8 bits) grow with it, as do the age scanner's pending, fence and flush
+vectors (128 bits each), its picker (16 groups of 8 entries) and the directory's
+allocation. The release map (8 FIFO slots of 7-bit entry numbers) and the egress
+ready path do not depend on ENTRIES. At 128 entries every row of the tag and
+data macros is used (see Memories).
 
 The plan sizes the directory at 128 entries and allows 96, 112 or 128 once trial
 synthesis has counted the design, against about 50,000 placed instances in the
@@ -86,7 +98,7 @@ specification's requirements. Trial synthesis gave these counts:
 
    * - ENTRIES
      - synthesized cells
-     - placed instances
+     - placed instances in the trial
    * - 128
      - 47,456
      - 60,055 in the first placement, with taps and repair buffers
@@ -95,11 +107,14 @@ specification's requirements. Trial synthesis gave these counts:
      - not placed
    * - 96
      - 43,469
-     - not yet placed
+     - not placed
 
 Placement added about 27% to the cell count at 128 entries. At that ratio 96
-entries place about 55,000 instances, the size nearest 50,000, so the design is
-built at 96 entries.
+entries place about 55,000 instances, the size nearest 50,000, so releases 1.0
+and 1.1 were built at 96 entries, which left 8 of the 32 rows of each tag macro
+and 16 of the 64 rows of each data macro unused. Release 2.0 goes to the plan's
+128 entries. Its first synthesis gave 47,230 cells (11,755 flops) with
+6,822.3 um2 of cell area.
 
 Set index
 ---------
@@ -112,24 +127,26 @@ a reduction of the 44-bit address in D0 would not fit the cycle.
 * ``fold[4:2]`` is the XOR over k = 0 to 14 of ``block[3k+2:3k]``, where bits
   above 43 read as 0, and ``fold[4]`` is further XORed with every fourth address
   bit, ``block[0]``, ``block[4]``, up to ``block[40]``.
-* The set is ``fold`` if ``fold < SETS``, and ``fold - (32 - SETS)`` otherwise.
-  With 24 sets, folds 24 to 31 are moved down by 8 to sets 16 to 23.
+* With 32 sets the set is ``fold`` itself.
 * The bank quadrant is ``set[1:0]``.
 
-The reduction subtracts a multiple of 4, so it never changes the quadrant. Because bits 1:0
-of the fold take every 2-bit group of the address, blocks at any power-of-two
-stride fall in different quadrants. The controller may interleave its channels on
-256-byte blocks, which fixes block address bits 1:0 in each combiner, and the fold
-still spreads such a stream over all quadrants and sets. The extra term in
-``fold[4]`` is needed because with plain groups both halves of the fold carry the
-parity of the whole address, so only the 16 sets of even parity could be reached.
-With it, the 32 fold values are reached evenly: 128 consecutive blocks at any
-power-of-two stride give four blocks to each value when they start at block 0.
-Sets 16 to 23 take two fold values each, so they carry twice the load of sets 0 to
-15. Evaluated from the index function for strides 1 to 2^36, 96 consecutive blocks
-from block 0 reach all 24 sets, with two to eight blocks in one set. A tag word
-holds the whole block address, so the correctness of a lookup does not depend on
-the index function.
+The RTL keeps a reduction for fewer than 32 sets, which moves a fold of SETS or
+more down by 32 - SETS (by 8 at 24 sets). It subtracts a multiple of 4, so it
+never changes the quadrant, and it drops out at 32 sets. At 24 sets it changed
+only set bit 3, so dropping it does not shorten the path from host_wr_addr to
+``u_ingress.slot_set``, and that path is expected to stay the worst setup path at
+128 entries, as it was at 96.
+
+Because bits 1:0 of the fold take every 2-bit group of the address, blocks at any
+power-of-two stride fall in different quadrants. The controller may interleave its
+channels on 256-byte blocks, which fixes block address bits 1:0 in each combiner,
+and the fold still spreads such a stream over all quadrants and sets. The extra
+term in ``fold[4]`` is needed because with plain groups both halves of the fold
+carry the parity of the whole address, so only the 16 sets of even parity could
+be reached. With it, the 32 sets are reached evenly. Evaluated from the index
+function for strides of 1 to 2^36 blocks, 128 consecutive blocks from block 0
+give exactly four blocks to each set. A tag word holds the whole block address,
+so the correctness of a lookup does not depend on the index function.
 
 
 Units and clock regions
@@ -204,14 +221,14 @@ Memories
    * - tags
      - fakeregfile_32x46 (1R1W)
      - 4
-     - one per way, row = set (rows 0 to 23 of 32 used), word = {parity_hi,
+     - one per way, row = set (all 32 rows used), word = {parity_hi,
        parity_lo, block[43:0]}
      - rclk and wclk on clk_core, ungated
    * - block data
      - fakeram7_64x256
      - 16
      - one per quadrant q and line slot s, row = {set[4:2], way, beat}, with
-       set[4:2] from 0 to 5 (48 of 64 rows used)
+       set[4:2] from 0 to 7 (all 64 rows used)
      - quadrant gate q
    * - egress FIFO
      - fakeregfile_64x64 (two clocks)
@@ -378,9 +395,9 @@ read register edge. The scheduler sets it one cycle before the first of these.
 A snoop that meets no contention returns its first beat five cycles after it is
 accepted, against six in the specification's requirements, and a miss is answered
 at the same edge. The sixth cycle is kept as a spare for the route to the north
-edge. The snoop run of the testbench (``+test=snoop``, seed 1) measured at most
-five cycles for its snoops without contention, in Verilator (28 hits) and in the
-four-state simulator (25 hits).
+edge. On the RTL of release 1.0 (96 entries) the snoop run of the testbench
+(``+test=snoop``, seed 1) measured at most five cycles for its snoops without
+contention, in Verilator (28 hits) and in the four-state simulator (25 hits).
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +431,8 @@ A snoop meets contention in any of these cases:
 
 Under load the latency grows. The stride run of the testbench (``+test=stride``,
 seed 1) streams 200 full blocks at the full host rate with a snoop every 5 cycles
-to a line written shortly before, at strides of 1, 4 and 64 blocks. It measured:
+to a line written shortly before, at strides of 1, 4 and 64 blocks. On the RTL
+of release 1.0 it measured:
 
 .. list-table::
    :header-rows: 1
@@ -437,8 +455,9 @@ to a line written shortly before, at strides of 1, 4 and 64 blocks. It measured:
      - 6.5 / 6.7
      - 13 / 12
 
-The write stream held one line every 2.000 cycles in all six cases. The six-cycle
-bound of the requirements therefore holds only without contention.
+The write stream held one line every 2.000 cycles in all six cases of release
+1.0. The six-cycle bound of the requirements therefore holds only without
+contention.
 
 The other requests take these edges without contention, counted from edge 0 as
 named in each row (directed simulation of the RTL):
@@ -503,8 +522,56 @@ back waits (see Bank access and snoop latency).
 The age tick divides clk_core by AGE_PRESCALE in a divider on the ungated trunk.
 Each entry stamps the 8-bit tick count when it is allocated. A sweep after every
 tick queues each GATHERING entry whose age has reached AGE_LIMIT (1 to 127). A sweep
-visits every set within 32 cycles and AGE_PRESCALE is at least 32, so an age
-never wraps unseen.
+visits one set per cycle, and AGE_PRESCALE acts as 32 or more. The timing of the
+passes, and the reason why an age never wraps unseen, are given below.
+
+Age passes at 32 sets
+---------------------
+
+Age, fence and flush sweeps share one pass of the scanner over the sets, and
+requests that wait when a pass starts share that pass. A pass starts at the edge
+after its request is registered. After an age tick that is edge 2 when the
+scanner's gate is already open, and edge 3 when it is closed, because the gate's
+enable is registered and the one-cycle tick leaves it closed for one more edge. A
+fence or flush request loses the same edge to a closed gate. The pass reads the
+state and stamps of set s in cycle s after its start, compares them at edge
+s + 1 with the tick count that holds after that edge, and sets the pending bits
+at edge s + 2. It holds the scanner for SETS + 1 cycles (25 at 24 sets and 33 at
+32 sets), and a request that arrives meanwhile starts the next pass at edge
+SETS + 1.
+
+At 96 entries every pass has ended 28 cycles after its tick, inside the
+smallest tick of 32 cycles. At 128 entries with AGE_PRESCALE 32 a pass lasts 33
+cycles, so the next tick always waits when a pass ends. The age passes then run
+back to back, one every 33 cycles, and the scanner's gate stays open as long as
+the prescale is that small. Once in 33 ticks two ticks share a pass, which loses
+nothing because each visit compares with the count of its own edge. Every set is
+visited every 33 cycles at any phase of the tick, which gives the window of
+L x P + 32 in "Corncockle-WCB interface" (section AGE_PRESCALE). With
+AGE_PRESCALE 33 to 35 the pass of one tick can reach the last sets after the
+next tick, so those sets see the newer count and their window is given as
+bounds.
+
+A fence or flush whose request arrives while an age pass runs waits for the end
+of that pass. Relative to a fence or flush that finds the scanner idle, its own
+pass starts from one cycle sooner (gate open, no pass running) to SETS - 1 cycles
+later (the request registered at the edge at which the age pass starts), which
+is 31 cycles at 32 sets and 23 at 24. The end of its pass, the fence's request to
+the media side and FLUSH_DONE move by the same amount. A fence or flush pass
+that holds an age pass back does not widen the age window. It queues every
+block that it reaches, and a block allocated in a set after the pass has left it
+is at most SETS + 2 cycles old when the age pass behind reaches it.
+
+The stamp and the tick count are 8 bits wide, and the age is their difference
+modulo 256. A block is queued at the first visit at which its age is at least
+AGE_LIMIT (at most 127), so it could only be missed if its age passed from
+AGE_LIMIT through 255 between two visits of its set. That range is at least 129
+ticks of at least 32 cycles each, more than 4,000 cycles, while the set is
+visited once in every tick, or every 33 cycles at AGE_PRESCALE 32. The first
+visit therefore sees an age of at most AGE_LIMIT + 1. The argument needs AGE_EN
+set, because the tick count runs while AGE_EN is clear. A block held for 256
+ticks or more with AGE_EN clear can read as young when AGE_EN is set again, and
+it then waits up to another 256 ticks.
 
 
 Fences and flush
@@ -757,8 +824,9 @@ straight from a flop, with no logic after it.
 Gated share
 -----------
 
-The table counts the clk_core sinks of each region from the structure, as an
-estimate until the clock tree run counts them.
+The table counts the clk_core sinks of each region at 128 entries. The quadrant
+and scanner rows are the counts of the layout of release 2.0, and the egress and
+trunk rows are estimates from the structure.
 
 .. list-table::
    :header-rows: 1
@@ -772,29 +840,29 @@ estimate until the clock tree run counts them.
        each 256 bits (4 x 4 x 256), and 16 data macros
      - 4,112
    * - scanner
-     - stamps (96 x 8), pending, fence mark and flush mark (96 x 3), sweep and
-       picker (about 40)
-     - 1,100
+     - stamps (128 x 8), pending, fence mark and flush mark (128 x 3), sweep
+       state and the picker of 16 groups
+     - 1,557
    * - egress
      - rising and falling stages into the FIFO (2 x 256 and about 10), header array
        (8 x 48), release map and sequencer (about 120), 4 FIFO write clocks
      - 1,030
    * - gated total
      -
-     - 6,240
+     - 6,700
    * - trunk
      - ingress buffer (4 x (512 + 46) and control, about 2,260), entry state and
-       line-valid (96 x 6) with D0 to D2 registers (about 300), scheduler
+       line-valid (128 x 6) with D0 to D2 registers (about 300), scheduler
        (about 380), snoop request and response registers (about 400), tick,
        synchronizers and tag inputs (about 130), 4 tag macros
-     - 4,050
+     - 4,240
    * - share gated
-     - 6,240 / 10,290
+     - 6,700 / 10,940
      - 61%
 
-The share is 61% against the specification's 40%. It would fall to 40% only if the
-trunk grew to about 9,400 sinks. The quadrants alone hold 40%, so the scanner and
-egress gates are needed to meet the target with margin.
+The share is about 61% against the specification's 40%. It would fall to 40% only
+if the trunk grew to about 10,000 sinks. The quadrants alone hold about 38%, so
+the scanner and egress gates are needed to meet the target.
 
 Insertion and skew
 ------------------
@@ -806,7 +874,18 @@ budgeted at 330 ps nominal at SS, about 180 ps of trunk to the farthest tap and
 
 Skew is budgeted at 70 ps at SS, so that 80 ps holds at FF, where padded branches
 speed up more than wire-heavy ones. The clk_cfg tree is padded to the clk_core
-mean, which keeps the skew between the two domains within the same 80 ps.
+mean, which keeps the skew between the two domains within the same 80 ps. Every
+region is therefore aimed at 330 ps or less and the skew at 70 ps or less at SS,
+against the specification's limits of 350 and 80 ps, with at least 40% of the
+clk_core sinks gated.
+
+A quadrant's tree stays within that aim only while its sinks stay together, so
+its registers are held in its channel during global placement (see Floorplan).
+At 128 entries the age scanner's gate drives 1,557 sinks, against about 1,190 at
+96 entries, through a tree of three levels. On the router's extraction of the
+layout of run pnr-16 the latest region reads 307.1 ps at SS and the clk_core skew
+35.9 ps at SS. The figures on the sign-off's parasitics are in the region clock
+table (doc/region_table.rst).
 
 
 Timing budgets
@@ -916,18 +995,18 @@ side, so it measures (W + 2m) x (H + 2m).
      - 208.6
      - 129.9
      - 19.7
-   * - 6,361 (trial synthesis, 96 entries)
-     - 60,376
-     - 300.9
-     - 200.6
-     - 117.9
-     - 11.7
-   * - 6,427.7 (synthesis at the RTL freeze)
-     - 60,487.6
-     - 301.2
-     - 200.8
-     - 119.4
-     - 11.9
+   * - 6,802 (trial synthesis at 128 entries, pnr-1)
+     - 61,193.5
+     - 303.0
+     - 202.0
+     - 120.0
+     - 13.1
+   * - 6,822.3 (first synthesis of release 2.0)
+     - 61,231.1
+     - 303.1
+     - 202.0
+     - 120.1
+     - 13.1
 
 A quadrant is two columns of two data macros whose pin edges face a 25 um channel.
 The channel holds the quadrant's write stage, read registers and muxes. The two
@@ -938,8 +1017,14 @@ is 2 x 33.25 + 25 = 91.5 um wide and 2 x 46.8 + 0.864 = 94.464 um high, so the
 east, north and south core edges. The west strip takes the remaining width
 (W - 183.0), and the remaining height (H - 188.928) lies between the north and
 south rows of quadrants.
-The channel of a quadrant offers 2,340 um2 for about 1,030 flops (about 380 um2 of
-scan flops) and its muxes.
+
+The channel of a quadrant offers 2,340 um2 for the 1,024 registers behind the
+quadrant's gate (about 380 um2 of scan flops) and its muxes. During global
+placement those registers, 512 of which are the snoop and eviction read
+registers, and the logic that starts and ends in the quadrant are held in the
+channel. This keeps the read registers from spreading toward the global read
+mux, which would deepen the quadrant's clock tree, and the cycle after them
+carries the route of about 150 um to that mux (see Timing budgets).
 
 The macros block M1 to M4 only, so buses cross the array on M5 to M7, and the
 supply straps over the array stay sparse on those layers. The global read muxes
@@ -964,7 +1049,7 @@ Pins
      - north
      - 632
      - 500 ps in, 450 ps out
-     - about one pin per 0.47 um at W = 295 um
+     - about one pin per 0.48 um at W = 304.56 um
    * - media egress and credit
      - south
      - 311
@@ -989,14 +1074,22 @@ Pins
 Signals route on M1 to M7. M8 and M9 carry power.
 
 
-Frozen outline
---------------
+Outline
+-------
 
-At the RTL freeze the synthesized cell area is C = 6,427.7 um2, which gives
-A = 60,487.6 um2, W = 301.2 um and H = 200.8 um. Rounded to steps of 2.16 um, H is
-93 steps and W is 140 steps, so the core is 302.40 x 200.88 um (60,746.1 um2, 53.8%
-starting utilization) and the die is 306.72 x 205.20 um (62,938.9 um2). This is
-the outline that the layout holds from the freeze on.
+The first synthesis of release 2.0, with the same synthesis script as release
+1.0, gives C = 6,822.3 um2 and, with the 26,242.5 um2 of macros, A = 61,231.1 um2,
+W = 303.06 um and H = 202.04 um. Rounded to steps of 2.16 um, H is 94 steps and W
+is 141 steps, so the core is 304.56 x 203.04 um (61,837.9 um2, 53.5% starting
+utilization) and the die is 308.88 x 207.36 um (64,049.4 um2). The west strip is
+121.56 um wide, and the rows of quadrants are 14.112 um apart.
+
+Release 1.0 derived its outline in the same way from 6,427.7 um2 of cells at its
+RTL freeze, with a core of 302.40 x 200.88 um (53.8%) and a die of
+306.72 x 205.20 um (62,938.9 um2). The outline of 2.0 is one step larger each
+way. The bank array stays flush with the east, north and south edges, and the
+west strip takes the added width. The die area will become a goal in
+``signoff/wcb_128.toml`` once the RTL of 2.0 is frozen.
 
 
 Power grid and static IR drop
@@ -1027,10 +1120,10 @@ static drop with the current fed at the M9 pins.
    * - lumped resistance for that drop
      - 0.175 ohm
 
-The logic figure assumes about 1.5 fF of clock load per sink. The 10,300 clk_core
-sinks then take 10,300 x 1.5 fF x (0.63 V)^2 x 900 MHz = 5.5 mW with every gate
-open, data switching is taken as much again, and the rest is margin. The workload
-run's activity replaces this assumption.
+The logic figure assumes about 1.5 fF of clock load per sink. About 10,900 clk_core
+sinks (see Gated share) then take 10,900 x 1.5 fF x (0.63 V)^2 x 900 MHz = 5.8 mW
+with every gate open, data switching is taken as much again, and the rest is
+margin. The workload run's activity replaces this assumption.
 
 In the worst case the current crosses the full core height (about 200 um) on M8 to
 reach an M9 pin. A uniformly loaded strap fed at both ends drops I x R / 8 at its
@@ -1042,10 +1135,11 @@ straps are sparse, so the M8 and M9 mesh over the array feeds each macro's suppl
 pins through its own via stacks.
 
 The plan estimated 28,000 to 35,000 synthesized cells and 40,000 to 45,000 placed
-instances. Trial synthesis at 96 entries gave 43,469 cells (11,120 flops) with
-6,361 um2 of cell area and 165 SLVT cells (0.4%), so the placed count will come
-near the specification's 50,000 (see Addresses and sizes). SLVT cells stay under
-28% of instances.
+instances. The first synthesis of release 2.0 gave 47,230 cells (11,755 flops),
+and the trial placement at 128 entries held 60,055 instances, above the
+specification's estimate of about 50,000 (see Addresses and sizes). Trial
+synthesis at 96 entries had 165 SLVT cells (0.4%). SLVT cells must stay under 28%
+of instances.
 
 
 Revisions
@@ -1066,21 +1160,25 @@ Revisions
    * - 2
      - 0x5743_4202
      - 1.1
-     - ERR_STATUS.FENCE_ERROR and IRQ_ENABLE bit 5, made as an ECO on the
-       routed layout of 1.0
+     - ERR_STATUS.FENCE_ERROR (bit 5) and IRQ_ENABLE bit 5, made as an ECO on
+       the routed layout of 1.0
+   * - 2
+     - 0x5743_4202
+     - 2.0
+     - the function of 1.1 in the main sources, at 128 entries
 
-Revision 2 adds four flops and their logic. Its RTL, model and testbench changes
-are kept as a patch to the frozen sources, and the layout change as a script on
-the frozen routed database, so that the build still makes release 1.0 from the
-same sources. The fence protocol, the pipelines and the protocol models are the
-same in both revisions.
+Revision 2 adds four flops and their logic. Release 1.1 added them as an ECO on
+the 96-entry layout of 1.0, and release 2.0 holds them in its own sources. The
+fence protocol, the pipelines and the protocol models are the same in both
+revisions. The ports, registers, clocks, modes and targets are the same in every
+release, except that STATUS.ENTRIES_USED counts up to ENTRIES.
 
 
 Departures from the plan
 ========================
 
 The design as built differs from the architecture plan in these points. Each was
-forced by a failing case of the protocol models or by timing and size, as given.
+forced by a failing case of the protocol models or by timing, as given.
 
 .. list-table::
    :header-rows: 1
@@ -1089,9 +1187,6 @@ forced by a failing case of the protocol models or by timing and size, as given.
    * - point
      - plan
      - design, and why
-   * - directory size
-     - 128 entries (96 to 128 allowed)
-     - 96 entries, the size nearest 50,000 placed instances after trial synthesis
    * - D0 order
      - eviction tag reads win, then writes, then snoops
      - a read-out start lets a write of the same cycle go first once, then wins,
