@@ -94,12 +94,12 @@ handoff-check:
 	$(MAKE) --no-print-directory layout-handoff-check
 
 # The ECO stage with the empty change of eco/ keeps the routed database: its
-# DEF differs from the final one only in the first line, which names the
-# start, the patch and the edits
+# DEF is the final one with a first line added, which names the start, the
+# patch and the edits
 eco-unchanged: eco
-	@tail -n +2 $(PNR_DIR)/final.def > $(ECO_DIR)/final_body.def.part; \
+	@rm -f $(ECO_DIR)/*.def.part; \
 	tail -n +2 $(ECO_DIR)/final.def > $(ECO_DIR)/eco_body.def.part; \
-	if cmp -s $(ECO_DIR)/final_body.def.part $(ECO_DIR)/eco_body.def.part; then rm -f $(ECO_DIR)/*.def.part; \
+	if cmp -s $(PNR_DIR)/final.def $(ECO_DIR)/eco_body.def.part; then rm -f $(ECO_DIR)/*.def.part; \
 	  echo "eco-unchanged: PASS (the ECO's DEF is the final DEF but its first line)"; \
 	else echo "eco-unchanged: FAIL (the empty ECO changed the layout)"; exit 1; fi
 

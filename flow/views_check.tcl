@@ -267,6 +267,13 @@ if {$part eq "abstract"} {
   read_lef $handoff/$design_name.lef
   read_liberty $handoff/${design_name}_$corner.lib
 
+  # Read the kit's buffers for the port drivers that the constraints name
+  foreach lib [expr {$corner eq "ss" ? $slow_libs : $fast_libs}] {
+    if {[string match "*INVBUF_RVT*" [file tail $lib]]} {
+      read_liberty $lib
+    }
+  }
+
   # Place the block in a top of its own
   # The top takes the block's ports from the netlist's header, one for one.
   set netlist [open $handoff/$design_name.v]
@@ -366,7 +373,8 @@ if {$part eq "abstract"} {
   }
 
   # Time the model at the sampled ports
-  # Clocks, loads and the 5% derate come from the functional constraints.
+  # Clocks, loads, port drivers and the 5% derate come from the functional
+  # constraints, as the flat timing reads them.
   # Each sampled port gets a zero delay on its own clock, and no uncertainty
   # is set. The model's constraint arcs carry the derate, but its delay arcs
   # do not and take it from the top, as they would at integration. The clocks
@@ -374,7 +382,8 @@ if {$part eq "abstract"} {
   # inside the model and moves its edge back by the model's clock tree delay.
   set sdc_text [read [set in [open $handoff/${design_name}_func.sdc]]][close $in]
   foreach line [split $sdc_text \n] {
-    if {[string match "create_clock *" $line] || [string match "set_load *" $line] || [regexp {^set_timing_derate -(early|late) [0-9.]+$} $line]} {
+    if {[string match "create_clock *" $line] || [string match "set_load *" $line] || [string match "set_driving_cell *" $line] ||
+        [regexp {^set_timing_derate -(early|late) [0-9.]+$} $line]} {
       eval $line
     }
   }
