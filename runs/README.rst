@@ -200,6 +200,25 @@ mode unless the row says otherwise. DRC is the router's count of violations.
      - 0
      - 0
      - 53,700 cells; ECO 53,718
+   * - pnr-15
+     - release 2.0, 128 entries, with 1.0's flow unchanged
+       (`pnr-16 <pnr-16.rst>`_)
+     - route
+     - +47.6 / +492.0 / +151.0
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - 6,822 cells + 26,243 macros
+   * - pnr-16
+     - release 2.0 with each quadrant's registers held in its channel
+     - route, every region 307.1 ps or less at SS
+     - +76.2 / +479.6 / +168.2
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 6,822 cells + 26,243 macros
 
 The WNS and TNS of pnr-9 and later rows are the sign-off's, read from its
 setup report by path group and from its list of endpoint slacks at SS in the
@@ -367,3 +386,27 @@ Verification runs
    * - ci-9
      - ``.ci/run`` with an empty HOME on commit 2a2d703, empty build folder
      - all eight steps pass, 665 s in the steps, the ECO step 194 s
+   * - pnr-14
+     - ``make route`` and ``make eco`` in a plain clone of commit 28e8174
+       with an empty build folder, for the reference DEFs
+       (`r1-1 <r1-1.rst>`_)
+     - release 1.0's final DEF, SHA-256 ec3a3584...; the ECO timed on the
+       router's extraction differs from eco-2, as expected
+   * - so-10
+     - ``make signoff-1.0`` from the main checkout, 1.0 rebuilt in the
+       history tree and signed off with ``signoff/wcb.toml``
+     - SIGNOFF PASS, 29 checks; the DEF is pnr-14's; the tree's hand-off
+       passed once the tree was a clone
+   * - so-11
+     - ``make signoff-1.1``, the ECO of 1.1 on so-10's layout and parasitics
+     - SIGNOFF PASS, 30 checks (frozen 27 of 27); the DEF is eco-2's but for
+       the path in its first line
+   * - ci-10
+     - ``.ci/run`` with an empty HOME on commit fcb81f1, in a fresh clone
+       with an empty build folder
+     - all nine steps pass in 1,353 s, 1.1's ECO step 331 s
+   * - so-12
+     - ``make signoff SIGNOFF_FLAGS=--record`` on pnr-16, commit fcb81f1
+       (`so-12 <so-12.rst>`_)
+     - SIGNOFF PASS for wcb_128, 28 checks; the hand-off read-back and the
+       empty ECO's check failed and were mended after it
