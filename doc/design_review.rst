@@ -346,8 +346,9 @@ named as in runs/, and a cover marked not yet run has no run on record.
      - pnr-16 on the router's extraction: quadrants 0 to 3 at 301.2, 290.5,
        287.3 and 307.1 ps at SS, age_scan 285.1 ps (1,557 sinks), clk_core
        skew 35.9 ps at SS and 34.6 ps at FF, 59.8% gated. pnr-15, the same flow
-       without the regions: quadrant 1 at 351.1 ps, skew 46.3 ps. The region
-       table on the sign-off's parasitics is in doc/region_table.rst.
+       without the regions: quadrant 1 at 351.1 ps, skew 46.3 ps. so-12, on the
+       sign-off's parasitics: every region at 319.6 ps or less at SS, clk_core
+       skew 52.4 ps at SS (doc/region_table.rst).
    * - D2
      - Once revision 2 is part of the main sources, ``make eco`` applies its
        patch to sources that already hold it and stops. signoff/wcb.toml runs
@@ -364,8 +365,10 @@ named as in runs/, and a cover marked not yet run has no run on record.
      - pnr-14, a clean clone of 28e8174: the final DEF of 1.0 has the SHA-256
        recorded in runs/r1.sha256, which ``make r1-layout-check`` compares.
        so-10, 1.0 signed off from the main checkout: SIGNOFF PASS, 29 checks.
-       Not yet run: the ECO's DEF against that of eco-2, the sign-off of 1.1
-       and of 2.0 (wcb_eco, wcb_128), and ``make signoff-1x`` from a fresh clone.
+       so-11, 1.1 signed off: SIGNOFF PASS, 30 checks, and its DEF is eco-2's
+       but for the path in its first line (r1-1). so-12, 2.0 signed off with
+       wcb_128: SIGNOFF PASS, 28 checks. Not yet run: ``make signoff-1x`` and
+       the sign-off of 2.0 from a fresh clone with the release bars.
    * - D3
      - With 32 sets, an entry allocated in the last set just after a tick is
        queued about LIMIT x PRESCALE + 35 cycles after its allocation, later than
@@ -381,7 +384,9 @@ named as in runs/, and a cover marked not yet run has no run on record.
      - +test=age_last_set (an entry of the last set at every phase of the tick
        and the sweep, against the window) and +test=fence_in_age_pass (fences
        during age passes, against the delay) of tests/age_bound_tb.sv, run by
-       ``make bench-age``. No run is recorded yet.
+       ``make bench-age``, which passed in CI (ci-10) and in so-12: latest 64
+       and earliest 2 cycles at LIMIT 1 and PRESCALE 32 in set 31, fence delay
+       -1 to 31 cycles.
    * - D4
      - The plan grew each side of the outline by 1.5 to 3%, an area growth
        applied to lengths, which would leave about 51% utilization. It expected
@@ -396,5 +401,6 @@ named as in runs/, and a cover marked not yet run has no run on record.
        the egress ready path are unchanged.
      - floorplan of the first 2.0 synthesis (47,230 cells, 6,822.3 um2 of
        cells), with the bank array flush with the east, north and south edges
-       (pnr-16), and ``scripts/check_floorplan.py`` in CI. ``make margins`` on
-       the first routed 2.0 layout is planned (not yet run).
+       (pnr-16), and ``scripts/check_floorplan.py`` in CI. ``make margins`` in
+       so-12: the host inputs stay the worst setup path, host_wr_addr[40] to
+       u_ingress.slot_set at +84.1 ps at SS.
