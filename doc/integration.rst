@@ -17,10 +17,10 @@ interface", section Register map). Its ports, registers, clocks, modes and port
 budgets are those of releases 1.0 and 1.1. The outline, pins and supply straps
 below are those of the routed layout of run pnr-16, and its clock figures come
 from the router's extraction of that layout. ``make signoff`` signs release 2.0
-off with ``signoff/wcb_128.toml``. That sign-off has not yet run, so the figures
-that only it gives, such as the static drop and the hold slack, are not yet
-stated here for 2.0. "Changes from release 1.x" lists what differs from the
-earlier releases.
+off with ``signoff/wcb_128.toml``; its first whole run (so-12, without the
+release bars) ended SIGNOFF PASS with setup +82.1 ps at SS and hold +10.1 ps
+at FF. "Changes from release 1.x" lists what differs from the earlier
+releases.
 
 
 Outline
@@ -157,8 +157,8 @@ between the supply and the block's M9 straps. You must keep the drop of your own
 grid within that rest on each rail.
 
 The sign-off computes the block's drop at the typical corner (0.70 V) with the
-power of the workload run. For release 2.0 that figure comes from its sign-off,
-which has not yet run. The drop inside the block is an estimate (see Estimates).
+power of the workload run. For release 2.0 it read 0.92% on VDD and 0.76% on
+VSS (so-12). The drop inside the block is an estimate (see Estimates).
 
 
 Clocks
@@ -328,8 +328,8 @@ The specification requires no order between the three resets. It gives the
 outcome of each reset alone and of all three together. The four-state reset
 simulation of the routed netlist (``make reset-sim``, part of ``make signoff``)
 asserts all three resets from power-up, releases them within one clk_media
-cycle of each other and fails if a control output is unknown. It has not yet
-been recorded on the layout of release 2.0. At power-up you can assert all
+cycle of each other and fails if a control output is unknown. It passed on
+the layout of release 2.0 in so-12. At power-up you can assert all
 three with the clocks running and release them in any order, with two effects
 to keep in mind:
 
@@ -491,9 +491,8 @@ ECO of release 1.0, signed off with ``signoff/wcb_eco.toml``.
 What the sign-off leaves out
 ============================
 
-The sign-off of release 2.0 has not yet run. These points follow from the kit
-and from the checks of the sign-off command, and they held in every sign-off of
-release 1.x:
+These points follow from the kit and from the checks of the sign-off
+command, and they held in every sign-off of release 1.x and in so-12:
 
 * Antenna is not applicable, because the kit has no antenna rules. The abstract
   carries no antenna data either.
