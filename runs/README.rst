@@ -410,3 +410,7 @@ Verification runs
        (`so-12 <so-12.rst>`_)
      - SIGNOFF PASS for wcb_128, 28 checks; the hand-off read-back and the
        empty ECO's check failed and were mended after it
+   * - ci-11
+     - ``.ci/run`` with an empty HOME on commit 213673c, in a fresh clone
+       with an empty build folder
+     - all nine steps pass in 1301 s, 1.1's ECO step 281 s
