@@ -44,3 +44,25 @@ slots, the fence count and published headers. Synthesis gives the same netlist
 as at the freeze, and the bench, mutants, coverage and both equivalence checks
 passed again in so-4. Mutant 28 is now caught, and mutant 2 is argued in
 ``mut-3.rst``.
+
+Release 2.0
+-----------
+
+The RTL of release 2.0 is frozen at commit 2716fe9, which folded revision 2
+into ``rtl/`` and set ENTRIES to 128 in ``wcb_pkg``. No later commit changes
+``rtl/``. At the freeze, synthesis gives 47,230 cells, 11,755 of them flops,
+and 6,822.3 um2 of cell area (run pnr-16). 54% starting utilization in a 3:2
+rectangle gives a core of 304.56 x 203.04 um and a die of 308.88 x 207.36 um
+(64,049.4 um2), one 2.16 um step larger each way than release 1.0.
+``signoff/wcb_128.toml`` holds this outline as a goal on the die area, and the
+layout keeps it from now on.
+
+Known weaknesses at the freeze, not changed:
+
+- Mutant 2 of the 1.0 draw (bit 3 of the reserved slot sum) survives as
+  before, argued in ``mut-3.rst``.
+- Two control mutants of the 2.0 draw survive the locked bench (so-12):
+  101 keeps one entry EVICTING where it should become ISSUED, which no port
+  shows because every reader of the state treats the two alike, and 106
+  loses one entry's release to INVALID, which the locked bench never
+  notices because it does not fill that set again.

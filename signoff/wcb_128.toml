@@ -8,6 +8,13 @@ synth = "build/syn/wcb.synth.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# Frozen outline of release 2.0: 308.88 x 207.36 um, 54% starting
+# utilization in a 3:2 core
+[[goal]]
+figure = "die_area_um2"
+min = 64049
+max = 64050
+
 # Age bound and fence delay at 32 sets
 # The locked bench holds the size-independent age test, so the exact bound
 # of the last set and a fence during an age pass have a bench of their own.
