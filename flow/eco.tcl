@@ -22,6 +22,16 @@ foreach lib $fast_libs {
   read_liberty -corner ff $lib
 }
 read_db $results/7_route.odb
+
+# Time the routed wires
+# The timer sees the extraction only once its SPEF is read back, and the
+# constraints follow the wires so that the port budgets count from the mean
+# clock arrival of the routed tree.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $reports/8_eco_before.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $reports/8_eco_before.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -29,9 +39,6 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
-
-# Time the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_slacks "eco before, shift" $reports/8_eco_before_slack.rpt
 
 # Note the cells that are there before the repair
@@ -94,6 +101,10 @@ write_def $results/8_eco.def
 
 # Time shift mode again
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $reports/8_eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $reports/8_eco.spef
+}
 write_slacks "eco after, shift" $reports/8_eco_slack.rpt
 report_checks -path_delay min -scene ff -group_path_count 3 -digits 1 > $reports/8_eco_shift_hold.rpt
 puts "eco: $violations router violations, $wiring_faults wiring faults"

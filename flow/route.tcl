@@ -74,7 +74,16 @@ write_db $results/7_route.odb
 write_def $results/7_route.def
 
 # Time the extracted design at both corners
+# The timer sees the extraction only once its SPEF is read back, and the
+# constraints are read again so that the port budgets count from the mean
+# clock arrival with the wires in.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/7_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $results/7_route.spef
+}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 write_slacks route $reports/7_route_slack.rpt
 report_clock_skew -scene ss
 report_clock_skew -scene ff
