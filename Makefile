@@ -19,6 +19,7 @@ include tools/eco.mk
 include model/model.mk
 include tools/netlist_sim.mk
 include tests/age_bench.mk
+include tests/refill_bench.mk
 
 # The layout starts from the synthesized netlist
 $(PNR_DIR)/1_floorplan.stamp: $(SYNTH_NET)
@@ -42,7 +43,7 @@ ci-early: place
 
 # The routed layout against the clock targets, with its scan chains shifted,
 # its control outputs known after reset, the routed netlist proved equal to
-# the synthesized one, and the age bound tests of its RTL
+# the synthesized one, and the age bound and refill tests of its RTL
 ci-layout: route
 	$(MAKE) --no-print-directory clock-table
 	$(MAKE) --no-print-directory scan-sim
@@ -51,6 +52,7 @@ ci-layout: route
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(PNR_DIR)/final.v LAYOUT_EQUIV=$(BUILD)/equiv-final
 	$(MAKE) --no-print-directory final-figures
 	$(MAKE) --no-print-directory bench-age
+	$(MAKE) --no-print-directory bench-refill
 
 # The ECO of release 1.1 on release 1.0's layout, rebuilt from the release
 # tree: its stage, the equivalence of its netlist in the two steps of
@@ -68,7 +70,7 @@ ci-eco: r1-eco
 # make signoff-1x rebuilds and signs off releases 1.0 and 1.1.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := handoff scan-sim reset-sim clock-table-final route-check final-figures handoff-check margins layout-picture \
-  bench-age eco eco-unchanged
+  bench-age bench-refill eco eco-unchanged
 
 signoff: route bench
 	@status=0; \

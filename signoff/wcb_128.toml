@@ -22,3 +22,12 @@ max = 64050
 top = "wcb_age_tb"
 files = ["tests/age_bound_tb.sv"]
 plusargs = ["+test=age_last_set", "+test=fence_in_age_pass"]
+
+# Every entry released and taken again
+# The state order run reads the directory by name, which the sign-off's
+# flattened build does not keep, so only the refill run is listed here and
+# make bench-refill runs both.
+[[extra_bench]]
+top = "wcb_refill_tb"
+files = ["tests/refill_tb.sv"]
+plusargs = ["+test=refill"]
