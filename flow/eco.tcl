@@ -47,10 +47,35 @@ foreach inst [$block getInsts] {
   set old([$inst getName]) 1
 }
 
+# Keep the repair off the functional paths that the routing stage listed
+set guard_file $results/7_route_setup_guard.txt
+if {![file exists $guard_file]} {
+  utl::error FLW 120 "no list of guarded nets in $guard_file"
+}
+set guard [open $guard_file]
+set guarded {}
+foreach line [split [string trim [read $guard]] \n] {
+  set kind [lindex [split $line] 0]
+  set name [string range $line [string length "$kind "] end]
+  switch $kind {
+    net { set object [get_nets -quiet $name] }
+    cell { set object [get_cells -quiet $name] }
+    default { utl::error FLW 122 "unknown line in $guard_file: $line" }
+  }
+  if {$object eq ""} {
+    utl::error FLW 121 "guarded $kind $name is not in the routed design"
+  }
+  lappend guarded $object
+}
+close $guard
+set_dont_touch $guarded
+puts "eco: [llength $guarded] nets and cells of functional paths guarded"
+
 # Repair hold with the routed wires, then legalize only the new cells
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $guarded
 set added {}
 set locked {}
 foreach inst [$block getInsts] {

@@ -85,6 +85,28 @@ foreach corner {ss ff} {
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 write_slacks route $reports/7_route_slack.rpt
+
+# List the nets and cells of functional paths short of the setup guard
+set guard {}
+set guard_paths 0
+foreach path_end [find_timing_paths -path_delay max -scene ss -slack_max $setup_guard -group_path_count 100000 \
+    -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+  incr guard_paths
+  foreach pin [[$path_end path] pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set guard "net [get_full_name $net]" 1
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [get_full_name $cell] ne ""} {
+      dict set guard "cell [get_full_name $cell]" 1
+    }
+  }
+}
+set guard_file [open $results/7_route_setup_guard.txt w]
+puts $guard_file [join [dict keys $guard] \n]
+close $guard_file
+puts "route: [dict size $guard] nets and cells on $guard_paths paths under $setup_guard ps of setup slack"
 report_clock_skew -scene ss
 report_clock_skew -scene ff
 write_clock_arrivals $reports/7_route_arrivals.txt

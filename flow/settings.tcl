@@ -141,6 +141,11 @@ set hold_margin 10
 set slew_margin 15
 set cap_margin 10
 
+# Keep shift-mode hold buffers off functional paths with less setup slack
+# than this at SS. The shift clocks run at 10 ns, so the shift-mode repair
+# sees no setup limit of its own.
+set setup_guard 150
+
 # Routing
 set route_layer_adjustment 0.3
 set route_time_limit 3000
