@@ -16,10 +16,12 @@ in use) and the function of revision 2 (ID 0x5743_4202, "Corncockle-WCB
 interface", section Register map). Its ports, registers, clocks, modes and port
 budgets are those of releases 1.0 and 1.1. The outline, pins and supply straps
 below are those of the routed layout of run pnr-16, and its clock figures come
-from the router's extraction of that layout. ``make signoff`` signs release 2.0
-off with ``signoff/wcb_128.toml``; its first whole run (so-12, without the
-release bars) ended SIGNOFF PASS with setup +82.1 ps at SS and hold +10.1 ps
-at FF. "Changes from release 1.x" lists what differs from the earlier
+from the router's extraction of that layout. The layout of release 2.0
+(pnr-18) keeps pnr-16's placement, clock tree and routes and adds only the
+hold buffers of the shift-mode stage, so these tables hold for it.
+``make signoff`` signs release 2.0 off with ``signoff/wcb_128.toml``; its run
+so-14 (without the release bars) ended SIGNOFF PASS with setup +82.0 ps at SS
+and hold +11.8 ps at FF. "Changes from release 1.x" lists what differs from the earlier
 releases.
 
 
@@ -158,7 +160,7 @@ grid within that rest on each rail.
 
 The sign-off computes the block's drop at the typical corner (0.70 V) with the
 power of the workload run. For release 2.0 it read 0.92% on VDD and 0.76% on
-VSS (so-12). The drop inside the block is an estimate (see Estimates).
+VSS (so-14). The drop inside the block is an estimate (see Estimates).
 
 
 Clocks
@@ -329,7 +331,7 @@ outcome of each reset alone and of all three together. The four-state reset
 simulation of the routed netlist (``make reset-sim``, part of ``make signoff``)
 asserts all three resets from power-up, releases them within one clk_media
 cycle of each other and fails if a control output is unknown. It passed on
-the layout of release 2.0 in so-12. At power-up you can assert all
+the layout of release 2.0 in so-14. At power-up you can assert all
 three with the clocks running and release them in any order, with two effects
 to keep in mind:
 
@@ -492,7 +494,7 @@ What the sign-off leaves out
 ============================
 
 These points follow from the kit and from the checks of the sign-off
-command, and they held in every sign-off of release 1.x and in so-12:
+command, and they held in every sign-off of release 1.x and in so-14:
 
 * Antenna is not applicable, because the kit has no antenna rules. The abstract
   carries no antenna data either.

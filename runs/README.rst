@@ -219,6 +219,26 @@ mode unless the row says otherwise. DRC is the router's count of violations.
      - 0
      - 0
      - 6,822 cells + 26,243 macros
+   * - pnr-17
+     - routing and shift-mode hold stages timed on the extraction read back
+       (`pnr-17 <pnr-17.rst>`_)
+     - route, so-13
+     - +42.1 (so-13)
+     - 0 (so-13)
+     - 12.1 (so-13)
+     - 0
+     - 0
+     - 57,762 cells
+   * - pnr-18
+     - functional paths within 150 ps of setup guarded from the shift-mode
+       repair (`pnr-17 <pnr-17.rst>`_)
+     - route, so-14, layout of release 2.0
+     - +82.0 (so-14)
+     - 0 (so-14)
+     - 11.8 (so-14)
+     - 0
+     - 0
+     - 57,822 cells
 
 The WNS and TNS of pnr-9 and later rows are the sign-off's, read from its
 setup report by path group and from its list of endpoint slacks at SS in the
@@ -410,6 +430,16 @@ Verification runs
        (`so-12 <so-12.rst>`_)
      - SIGNOFF PASS for wcb_128, 28 checks; the hand-off read-back and the
        empty ECO's check failed and were mended after it
+   * - so-13
+     - ``make signoff SIGNOFF_FLAGS=--record`` on pnr-17, commit 7289029
+       (`so-13 <so-13.rst>`_)
+     - SIGNOFF PASS for wcb_128, 28 checks, every own check passed; setup
+       +42.1 ps, mended in pnr-18
+   * - so-14
+     - ``make signoff SIGNOFF_FLAGS=--record`` on pnr-18, commit 6e4bea7
+       (`so-14 <so-14.rst>`_)
+     - SIGNOFF PASS for wcb_128, 28 checks, every own check passed; setup
+       +82.0 ps, hold +11.8 ps, mutants 29/30 and 19/20
    * - ci-11
      - ``.ci/run`` with an empty HOME on commit 213673c, in a fresh clone
        with an empty build folder
