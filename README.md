@@ -9,15 +9,15 @@ fences that complete once every older block is on the media side. It is one flat
 block in ASAP7 at 900 MHz with 24 SRAM macros and three clocks (clk_core 900 MHz,
 clk_cfg 450 MHz, clk_media 1 GHz), in a functional and a scan shift mode.
 
-![Routed layout of release 2.0 (run pnr-16, signed off in so-12, drawn by scripts/layout_picture.py): the clk_core trunk from the southwest corner, the six regional gates, the bank quadrants with their registers held in the channels, and the west strip's units](runs/so-12.png)
+![Routed layout of release 2.0 (run pnr-18, signed off in so-14, drawn by scripts/layout_picture.py): the clk_core trunk from the southwest corner, the six regional gates, the bank quadrants with their registers held in the channels, and the west strip's units](runs/so-14.png)
 
 The main sources hold release 2.0, the derivative at the plan's size: 128
 entries in 32 sets of four ways, so that every row of the tag and data macros
 is used, with the function of revision 2 and the same ports, registers,
-clocks, modes and targets. Release 2.0 is under way and not yet released:
-its layout (pnr-16) has its own outline, 308.88 x 207.36 um, and its first
-whole sign-off ended **SIGNOFF PASS** for `signoff/wcb_128.toml` (run so-12,
-28 checks), without the release bars and not from a fresh clone. The current
+clocks, modes and targets. Release 2.0 is not yet released: its RTL is
+frozen, its layout (pnr-18) has its own outline, 308.88 x 207.36 um, and its
+latest whole sign-off ended **SIGNOFF PASS** for `signoff/wcb_128.toml` (run
+so-14, 28 checks), without the release bars and not from a fresh clone. The current
 release is 1.1, and releases 1.0 and 1.1 are rebuilt
 and signed off from this checkout (`make signoff-1x`), from release 1.1's
 commit in the repository's history.
@@ -28,7 +28,7 @@ commit in the repository's history.
 |---|---|---|---|
 | 1.0 | a6a3520 | the frozen design, 96 entries, revision 1 (ID 0x5743_4201) | SIGNOFF PASS with the release bars, 29 checks ([runs/release-1.0.rst](runs/release-1.0.rst)); again so-6 and so-8 from clean clones of 170da51 and 28e8174, and so-10 from this checkout's history tree ([runs/r1-1.rst](runs/r1-1.rst)) |
 | 1.1 | 28e8174 | revision 2 (ID 0x5743_4202): ERR_STATUS.FENCE_ERROR and its interrupt enable, made as an ECO on the routed database of 1.0 with 4 flops and 14 gates added and nothing removed, resized or moved ([runs/eco-2.rst](runs/eco-2.rst)) | SIGNOFF PASS with the release bars for `signoff/wcb_eco.toml`, 30 checks (so-9), inside `make signoff`, which passed every step (ms-3); hand-off of 11 files read back ([runs/release-1.1.rst](runs/release-1.1.rst)); again so-11 from this checkout's history tree, with eco-2's DEF |
-| 2.0 | not yet | 128 entries, revision 2, in its own outline (308.88 x 207.36 um) | SIGNOFF PASS, 28 checks, without the release bars, on commit fcb81f1 in the working checkout ([runs/so-12.rst](runs/so-12.rst)); the release run is still to be made |
+| 2.0 | not yet | 128 entries, revision 2, in its own outline (308.88 x 207.36 um) | SIGNOFF PASS, 28 checks, without the release bars, on commit 6e4bea7 in the working checkout ([runs/so-14.rst](runs/so-14.rst)); the release run is still to be made |
 
 Releases 1.0 and 1.1 are kept as they were released: `make signoff-1x`
 checks out commit 28e8174 under `build/r1/tree` (its RTL, model, bench,
@@ -42,50 +42,50 @@ both DEFs were the releases' byte for byte and both sign-offs passed
 
 ## Targets and results
 
-| target | limit | release 2.0 (so-12) | release 1.1 (ECO) | release 1.0 | run |
+| target | limit | release 2.0 (so-14) | release 1.1 (ECO) | release 1.0 | run |
 |---|---|---|---|---|---|
-| setup, routed, both modes, SS/TT/FF | slack >= 0 | +82.1 ps worst (func, SS); TNS 0 | +60.9 ps; clk_cfg +502.0, clk_media +187.4 ps; TNS 0 | +61.0 ps; +501.5, +187.4 ps | so-12, so-9, so-8 |
-| hold, both modes, SS/TT/FF | slack >= 0 | +10.1 ps worst (FF) | +10.3 ps | +10.3 ps | so-12, so-9, so-8 |
-| static IR drop | at most 2% per rail | 0.92% VDD, 0.76% VSS | 0.76%, 0.76% | 0.76%, 0.76% | so-12, so-9, so-8 |
-| routing, DRC, LVS | clean | clean; DRC and LVS pass; antenna N/A (no rules in the kit) | same | same | so-12, so-9, so-8 |
-| die area | derived outline | 64,049.4 um2 (308.88 x 207.36 um); goal set at the RTL freeze of 2.0 | 62,938.9 um2 (306.72 x 205.20 um), frozen goal met | same | so-12, so-9, so-8 |
-| starting utilization | 54% in a 3:2 core | 53.5%, core 304.56 x 203.04 um | 53.8%, core 302.40 x 200.88 um | same | so-12 (`make route-check`), ms-3 |
-| placed instances | about 50,000 | 57,260 cells, 24 macros | 53,718 cells | 53,700 cells | so-12, so-9, so-8 |
-| SLVT share | at most 28% | 3.1% | 2.1% | 2.1% | so-12, ms-3 |
-| core cycles per line | at most 2.0 | 2.000 | 2.000 | 2.000 | so-12, so-9, so-8 |
-| media cycles per block | at most 8.0 | 8.000 | 8.000 | 8.000 | so-12, so-9, so-8 |
-| snoop hit latency | first beat within 6 core cycles without contention | 5 cycles | 5 cycles | 5 cycles | so-12, ms-3 |
-| insertion delay | at most 350 ps (aim 330 in 2.0) | 319.6 ps (SS), 216.2 ps (FF) | 344.3 ps, 235.1 ps | same | on so-12's, so-9's and so-8's parasitics |
+| setup, routed, both modes, SS/TT/FF | slack >= 0 | +82.0 ps worst (func, SS); TNS 0 | +60.9 ps; clk_cfg +502.0, clk_media +187.4 ps; TNS 0 | +61.0 ps; +501.5, +187.4 ps | so-14, so-9, so-8 |
+| hold, both modes, SS/TT/FF | slack >= 0 | +11.8 ps worst (FF) | +10.3 ps | +10.3 ps | so-14, so-9, so-8 |
+| static IR drop | at most 2% per rail | 0.92% VDD, 0.76% VSS | 0.76%, 0.76% | 0.76%, 0.76% | so-14, so-9, so-8 |
+| routing, DRC, LVS | clean | clean; DRC and LVS pass; antenna N/A (no rules in the kit) | same | same | so-14, so-9, so-8 |
+| die area | derived outline | 64,049.4 um2 (308.88 x 207.36 um), goal of the RTL freeze met | 62,938.9 um2 (306.72 x 205.20 um), frozen goal met | same | so-14, so-9, so-8 |
+| starting utilization | 54% in a 3:2 core | 53.5%, core 304.56 x 203.04 um | 53.8%, core 302.40 x 200.88 um | same | so-14 (`make route-check`), ms-3 |
+| placed instances | about 50,000 | 57,822 cells, 24 macros | 53,718 cells | 53,700 cells | so-14, so-9, so-8 |
+| SLVT share | at most 28% | 3.1% | 2.1% | 2.1% | so-14, ms-3 |
+| core cycles per line | at most 2.0 | 2.000 | 2.000 | 2.000 | so-14, so-9, so-8 |
+| media cycles per block | at most 8.0 | 8.000 | 8.000 | 8.000 | so-14, so-9, so-8 |
+| snoop hit latency | first beat within 6 core cycles without contention | 5 cycles | 5 cycles | 5 cycles | so-14, ms-3 |
+| insertion delay | at most 350 ps (aim 330 in 2.0) | 319.6 ps (SS), 216.2 ps (FF) | 344.3 ps, 235.1 ps | same | on so-14's, so-9's and so-8's parasitics |
 | skew | at most 80 ps (aim 70 in 2.0) | clk_core 52.4 ps (SS), 54.0 ps (FF); with clk_cfg 57.5 and 61.1 ps | 47.3, 57.6 ps; 47.3 and 59.7 ps | same | same |
-| gated share of clk_core sinks | at least 40% | 59.8% | 59.5% | 59.5% | so-12, ms-3 |
-| line and branch coverage | at least 90% | 99.7% of lines, 98.3% of branches | 99.7%, 98.3% | 99.7%, 98.3% | so-12, so-9, so-8 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | so-12, so-9, so-8 |
-| age bound at 32 sets | the interface's exact window | latest 64 and earliest 2 cycles at LIMIT 1, PRESCALE 32, set 31; fence delay -1 to 31 cycles | | | so-12 (`make bench-age`) |
-| power on the workload | reported | 117.9 mW (TT) | 117.2 mW | 117.2 mW | so-12, so-9, so-8 |
+| gated share of clk_core sinks | at least 40% | 59.8% | 59.5% | 59.5% | so-14, ms-3 |
+| line and branch coverage | at least 90% | 99.7% of lines, 98.3% of branches | 99.7%, 98.3% | 99.7%, 98.3% | so-14, so-9, so-8 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (18 of 20 on the locked bench alone) | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | so-14, so-9, so-8 |
+| age bound at 32 sets | the interface's exact window | latest 64 and earliest 2 cycles at LIMIT 1, PRESCALE 32, set 31; fence delay -1 to 31 cycles | | | so-14 (`make bench-age`) |
+| power on the workload | reported | 117.9 mW (TT) | 117.2 mW | 117.2 mW | so-14, so-9, so-8 |
 
 Every figure names the run in [runs/](runs/README.rst) that produced it. The
 region table of release 2.0, with both corners, is in
 [doc/region_table.rst](doc/region_table.rst), and
 [doc/integration.rst](doc/integration.rst) describes the hand-off. The
-figures of 2.0 come from commit fcb81f1 (so-12), and those of 1.0 and 1.1
+figures of 2.0 come from commit 6e4bea7 (so-14), and those of 1.0 and 1.1
 from their release runs, rebuilt again in r1-1.
 
 Still open for release 2.0: the release run from a fresh clone (`signoff run
 signoff/wcb_128.toml --release`, the hand-off and its read-back, and `make
-signoff-1x SIGNOFF_FLAGS=--release`) has not been made; the RTL of 2.0 is
-not yet frozen, so `signoff/wcb_128.toml` has no die-area goal yet; two new
-control mutants survive in the directory's state update (mutants 101 and 106
-of so-12, [runs/so-12.rst](runs/so-12.rst)) and need better tests; the hand-off
-read-back of so-12's run failed before the model was timed with the port
-drivers, and passed after the fix, on the same layout and parasitics. As
-before: mutant 2 (bit 3 of the egress reserved-slot sum) survives, argued
+signoff-1x SIGNOFF_FLAGS=--release`). Mutant 101 of the 2.0 draw (one
+entry kept EVICTING where it should become ISSUED) survives the sign-off's
+benches, because no port tells the two states apart; the state-order run of
+`make bench-refill` catches it by reading the directory's state, which the
+sign-off's flattened build cannot see ([runs/so-14.rst](runs/so-14.rst)).
+As before: mutant 2 (bit 3 of the egress reserved-slot sum) survives, argued
 unreachable in [runs/mut-3.rst](runs/mut-3.rst); the DRC deck ran on the
-windows that the sign-off drew, and the kit has no antenna rules; the routing
-and shift-hold stages still time on the router's estimates rather than an
-extraction; the planted faults of `make eco-faults` were chosen for 1.1's ECO
-and are outside `make signoff` and CI. `tb/pending` holds the locked row that
-lets items of 2.0 stay listed while it is under way; no item is listed under
-it, and `signoff/pending` has no rows.
+windows that the sign-off drew, and the kit has no antenna rules; the planted
+faults of `make eco-faults` were chosen for 1.1's ECO and are outside `make
+signoff` and CI. The routing and shift-hold stages now time on the router's
+extraction read back, and the shift-hold repair keeps off the functional
+paths within 150 ps of setup ([runs/pnr-17.rst](runs/pnr-17.rst)).
+`tb/pending` holds the locked row that lets items of 2.0 stay listed while it
+is under way; no item is listed under it, and `signoff/pending` has no rows.
 
 ## Using the repository
 
@@ -93,7 +93,7 @@ The test command is `make ci`; `.ci/run` calls it. It runs, in order:
 
 - `signoff run signoff/wcb_128.toml --only lock,design,bench,mutants,coverage`
   (the locked limits and bench, the design description, every testbench run
-  in Verilator, with the age bound bench of `tests/` counted for coverage and
+  in Verilator, with the age bound bench and the refill run of `tests/` counted for coverage and
   mutants, the mutation bars and line and branch coverage),
 - the flow of release 2.0 through global placement (`make place`, which first
   synthesizes), which fails on an unconstrained endpoint, a constraint that
@@ -108,7 +108,8 @@ The test command is `make ci`; `.ci/run` calls it. It runs, in order:
   (`scripts/clock_table.py`), the scan shift simulation of every chain, the
   four-state reset simulation of the netlist, the floorplan check on the
   routed DEF, the routed netlist proved equal to the synthesized one, the
-  SLVT share and snoop latency, and the age bound bench (`make bench-age`),
+  SLVT share and snoop latency, the age bound bench (`make bench-age`) and
+  the refill bench (`make bench-refill`),
 - release 1.0 rebuilt from its commit, with its final DEF compared with the
   release's (`make r1-layout-check`),
 - the ECO of release 1.1 on that layout (`make ci-eco`): the ECO stage on
@@ -125,7 +126,7 @@ the region clock table on the sign-off's parasitics, the routed floorplan
 check (which includes the starting utilization), `scripts/final_figures.py`
 (SLVT share and snoop hit latency), the read-back of the hand-off (`make
 handoff-check`), the margin report (`make margins`), the routed picture, the
-age bound bench, and the ECO stage with the empty change of `eco/` on the
+age bound and refill benches, and the ECO stage with the empty change of `eco/` on the
 routed database (`make eco eco-unchanged`). `make signoff-1x` rebuilds and
 signs off releases 1.0 and 1.1 the same way. `SIGNOFF_FLAGS=--release` applies
 the release bars. Each whole sign-off needs up to 36 GB.
