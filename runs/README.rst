@@ -444,3 +444,13 @@ Verification runs
      - ``.ci/run`` with an empty HOME on commit 213673c, in a fresh clone
        with an empty build folder
      - all nine steps pass in 1301 s, 1.1's ECO step 281 s
+   * - release-2.0
+     - ``make signoff SIGNOFF_FLAGS=--release LAYOUT_RUN=pnr-19``, ``make
+       signoff-1x SIGNOFF_FLAGS=--release`` and ``make handoff
+       handoff-check`` on commit 2d34046 from a fresh clone and an empty
+       build folder (`release-2.0 <release-2.0.rst>`_)
+     - pnr-19 is pnr-18's DEF byte for byte; so-15 (wcb_128), so-16 (wcb)
+       and so-17 (wcb_eco) SIGNOFF PASS with the release bars, 29, 29 and
+       30 checks; pnr-20 and eco-3 are the DEFs of releases 1.0 and 1.1
+       byte for byte; every own check and the hand-off read-back pass;
+       release 2.0
