@@ -14,11 +14,13 @@ clk_cfg 450 MHz, clk_media 1 GHz), in a functional and a scan shift mode.
 The main sources hold release 2.0, the derivative at the plan's size: 128
 entries in 32 sets of four ways, so that every row of the tag and data macros
 is used, with the function of revision 2 and the same ports, registers,
-clocks, modes and targets. Release 2.0 is not yet released: its RTL is
-frozen, its layout (pnr-18) has its own outline, 308.88 x 207.36 um, and its
-latest whole sign-off ended **SIGNOFF PASS** for `signoff/wcb_128.toml` (run
-so-14, 28 checks), without the release bars and not from a fresh clone. The current
-release is 1.1, and releases 1.0 and 1.1 are rebuilt
+clocks, modes and targets. **Release 2.0 is commit 2d34046.** From a fresh
+clone of it with an empty build folder, `signoff run signoff/wcb_128.toml
+--release` ended **SIGNOFF PASS** with 29 checks (run so-15), every own check
+and the hand-off read-back passed, and releases 1.0 and 1.1 rebuilt with
+their released DEFs and signed off with the release bars
+([runs/release-2.0.rst](runs/release-2.0.rst)). Its layout has its own
+outline, 308.88 x 207.36 um. Releases 1.0 and 1.1 are rebuilt
 and signed off from this checkout (`make signoff-1x`), from release 1.1's
 commit in the repository's history.
 
@@ -28,7 +30,7 @@ commit in the repository's history.
 |---|---|---|---|
 | 1.0 | a6a3520 | the frozen design, 96 entries, revision 1 (ID 0x5743_4201) | SIGNOFF PASS with the release bars, 29 checks ([runs/release-1.0.rst](runs/release-1.0.rst)); again so-6 and so-8 from clean clones of 170da51 and 28e8174, and so-10 from this checkout's history tree ([runs/r1-1.rst](runs/r1-1.rst)) |
 | 1.1 | 28e8174 | revision 2 (ID 0x5743_4202): ERR_STATUS.FENCE_ERROR and its interrupt enable, made as an ECO on the routed database of 1.0 with 4 flops and 14 gates added and nothing removed, resized or moved ([runs/eco-2.rst](runs/eco-2.rst)) | SIGNOFF PASS with the release bars for `signoff/wcb_eco.toml`, 30 checks (so-9), inside `make signoff`, which passed every step (ms-3); hand-off of 11 files read back ([runs/release-1.1.rst](runs/release-1.1.rst)); again so-11 from this checkout's history tree, with eco-2's DEF |
-| 2.0 | not yet | 128 entries, revision 2, in its own outline (308.88 x 207.36 um) | SIGNOFF PASS, 28 checks, without the release bars, on commit 6e4bea7 in the working checkout ([runs/so-14.rst](runs/so-14.rst)); the release run is still to be made |
+| 2.0 | 2d34046 | 128 entries, revision 2, in its own outline (308.88 x 207.36 um) | SIGNOFF PASS with the release bars for `signoff/wcb_128.toml`, 29 checks (so-15), inside `make signoff`, which passed every step; hand-off of 11 files read back; 1.0 and 1.1 rebuilt from the same clone with their DEFs and signed off with the release bars (so-16, so-17) ([runs/release-2.0.rst](runs/release-2.0.rst)) |
 
 Releases 1.0 and 1.1 are kept as they were released: `make signoff-1x`
 checks out commit 28e8174 under `build/r1/tree` (its RTL, model, bench,
@@ -67,12 +69,11 @@ Every figure names the run in [runs/](runs/README.rst) that produced it. The
 region table of release 2.0, with both corners, is in
 [doc/region_table.rst](doc/region_table.rst), and
 [doc/integration.rst](doc/integration.rst) describes the hand-off. The
-figures of 2.0 come from commit 6e4bea7 (so-14), and those of 1.0 and 1.1
+figures of 2.0 come from commit 6e4bea7 (so-14), which the release run on
+2d34046 (so-15) repeated exactly, and those of 1.0 and 1.1
 from their release runs, rebuilt again in r1-1.
 
-Still open for release 2.0: the release run from a fresh clone (`signoff run
-signoff/wcb_128.toml --release`, the hand-off and its read-back, and `make
-signoff-1x SIGNOFF_FLAGS=--release`). Mutant 101 of the 2.0 draw (one
+Open items, none of which fails a sign-off: mutant 101 of the 2.0 draw (one
 entry kept EVICTING where it should become ISSUED) survives the sign-off's
 benches, because no port tells the two states apart; the state-order run of
 `make bench-refill` catches it by reading the directory's state, which the
@@ -84,8 +85,9 @@ faults of `make eco-faults` were chosen for 1.1's ECO and are outside `make
 signoff` and CI. The routing and shift-hold stages now time on the router's
 extraction read back, and the shift-hold repair keeps off the functional
 paths within 150 ps of setup ([runs/pnr-17.rst](runs/pnr-17.rst)).
-`tb/pending` holds the locked row that lets items of 2.0 stay listed while it
-is under way; no item is listed under it, and `signoff/pending` has no rows.
+At the release only the locked bench counts for mutants, which catches 29 of
+30 and 18 of 20 (so-15). `tb/pending` holds only its locked row, with no item
+listed under it, and `signoff/pending` has no rows.
 
 ## Using the repository
 
