@@ -44,7 +44,7 @@ $(ECO_DIR)/eco.stamp: $(PNR_DIR)/final.stamp pnr-force
 	  patch -p1 --batch --forward -d $(ECO_DIR)/src < $(ECO_PATCH) || { echo "eco: $(ECO_PATCH) does not apply"; exit 1; }; \
 	  sed -i -E 's#^(rtl|macros)/#$(ECO_DIR)/src/\1/#' $(ECO_DIR)/src/rtl/files.f; \
 	  echo "eco: synthesizing the patched RTL, log in $(ECO_DIR)/syn/synth.log"; \
-	  gatesyn tools/synth.tcl $(ECO_DIR)/syn $(ECO_DIR)/src/rtl/files.f constraints/func.sdc $(THREADS) \
+	  gatesyn tools/synth.tcl $(ECO_DIR)/syn $(ECO_DIR)/src/rtl/files.f $(SYNTH_FUNC_SDC) $(THREADS) \
 	    > $(ECO_DIR)/syn/synth.log 2>&1 || { tail -30 $(ECO_DIR)/syn/synth.log; echo "eco: synthesis FAILED"; exit 1; }; \
 	  grep -E '^synth:|FLOW-04[012]|ERROR' $(ECO_DIR)/syn/synth.log; \
 	else \

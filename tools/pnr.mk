@@ -8,7 +8,11 @@ PNR_DIR      ?= $(BUILD)/pnr
 PNR_NETLIST  ?= $(BUILD)/syn/wcb.synth.v
 PNR_SDC      ?= constraints/func.sdc
 PNR_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-PNR_SETTINGS := flow/settings.tcl
+# A grade of the design names its own layout settings and its fixed
+# floorplan, the outline, macros and pins of a released layout
+FLOW_GRADE_SETTINGS ?=
+FIXED_FLOORPLAN     ?=
+PNR_SETTINGS := flow/settings.tcl $(FLOW_GRADE_SETTINGS)
 PNR_THREADS  := 4
 PNR_ROUTE_THREADS := 8
 
@@ -16,7 +20,8 @@ PNR_ROUTE_THREADS := 8
 # A stamp holds a hash of the stage's scripts, inputs and the previous stamp,
 # so that a stage is redone only when the content of what it reads changes.
 PNR_ENV = HOOK_DIR=$(CURDIR)/tools/hooks PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports \
-  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=constraints/shift.sdc
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=constraints/shift.sdc \
+  FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS) FIXED_FLOORPLAN=$(FIXED_FLOORPLAN)
 PNR_RUN = $(PNR_ENV) laypnr -threads $(if $(4),$(4),$(PNR_THREADS)) -no_splash -exit
 
 # The routed layout that the margins, the region table and the hand-off
@@ -43,7 +48,7 @@ define pnr_stage
 	fi
 endef
 
-PNR_FLOORPLAN_IN := $(PNR_SETTINGS) flow/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC) constraints/common.tcl
+PNR_FLOORPLAN_IN := $(PNR_SETTINGS) flow/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC) constraints/common.tcl $(FIXED_FLOORPLAN)
 PNR_SCAN_IN      := $(PNR_SETTINGS) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.stamp
 PNR_PDN_IN       := $(PNR_SETTINGS) flow/pdn.tcl $(PNR_DIR)/2_scan.stamp
 PNR_PLACE_IN     := $(PNR_SETTINGS) flow/place.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/3_pdn.stamp
@@ -110,6 +115,19 @@ $(PNR_DIR)/views_%.stamp: $(PNR_DIR)/final.stamp pnr-force
 	fi
 
 views: $(PNR_DIR)/views_ss.stamp $(PNR_DIR)/views_ff.stamp
+
+# The abstract of the final layout alone, written as the hand-off writes it,
+# for the outline check of a grade against release 2.0
+.PHONY: abstract-lef
+
+abstract-lef: $(PNR_DIR)/abstract/wcb.lef
+
+$(PNR_DIR)/abstract/wcb.lef: $(PNR_DIR)/final.stamp flow/abstract.tcl
+	@mkdir -p $(PNR_DIR)/abstract
+	@echo "pnr: abstract of $(PNR_DIR)/final.odb, log in $(PNR_DIR)/logs/abstract.log"
+	@env $(PNR_RUN) -log $(PNR_DIR)/logs/abstract.log flow/abstract.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(PNR_DIR)/logs/abstract.log; rm -f $@; echo "pnr: abstract FAILED"; exit 1; }
+	@grep -E '^abstract:|\[(ERROR|WARNING) ' $(PNR_DIR)/logs/abstract.log
 
 stitch: $(PNR_DIR)/5_stitch.stamp
 cts: $(PNR_DIR)/6_cts.stamp

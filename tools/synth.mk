@@ -3,7 +3,10 @@
 SYNTH_DIR   := $(BUILD)/syn
 SYNTH_FILES ?= rtl/files.f
 SYNTH_RTL   := $(shell sed -e 's/\#.*//' -e 's://.*::' $(SYNTH_FILES))
-SYNTH_SDC   := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+# The functional constraints that set the clocks: the 950 MHz grade gives
+# its own file
+SYNTH_FUNC_SDC ?= constraints/func.sdc
+SYNTH_SDC   := $(SYNTH_FUNC_SDC) constraints/shift.sdc constraints/common.tcl
 SYNTH_NET   := $(SYNTH_DIR)/wcb.synth.v
 
 # A netlist from the layout goes in EQUIV_NETLIST. With EQUIV_SCAN=1 its
@@ -21,8 +24,8 @@ synth: $(SYNTH_NET)
 
 $(SYNTH_NET): tools/synth.tcl $(SYNTH_FILES) $(SYNTH_RTL) $(SYNTH_SDC)
 	@mkdir -p $(SYNTH_DIR)
-	@echo "synth: gatesyn on $(words $(SYNTH_RTL)) files with $(THREADS) threads, log in $(SYNTH_DIR)/synth.log"
-	@gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILES) constraints/func.sdc $(THREADS) \
+	@echo "synth: gatesyn on $(words $(SYNTH_RTL)) files with $(SYNTH_FUNC_SDC) and $(THREADS) threads, log in $(SYNTH_DIR)/synth.log"
+	@gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILES) $(SYNTH_FUNC_SDC) $(THREADS) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -E '^synth:|FLOW-04[012]|ERROR' $(SYNTH_DIR)/synth.log
 	@cp $(SYNTH_SDC) $(SYNTH_DIR)/
