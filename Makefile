@@ -6,6 +6,9 @@ THREADS ?= 4
 # The sign-off configuration of the main sources, release 2.0
 SIGNOFF_NAME ?= wcb_128
 
+# Release 2.0's layout as the main sources build it
+LAYOUT_NAME ?= the layout of release 2.0
+
 .PHONY: all ci ci-signoff ci-equiv ci-early ci-layout ci-eco signoff layout-picture final-figures final-figures-negative clean
 
 all: place
@@ -69,10 +72,12 @@ ci-eco: r1-eco
 # applies the release bars. Every step runs even when one before it fails.
 # make signoff-1x rebuilds and signs off releases 1.0 and 1.1.
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN := handoff scan-sim reset-sim clock-table-final route-check final-figures handoff-check margins layout-picture \
+SIGNOFF_OWN := layout-handoff scan-sim reset-sim clock-table-final route-check final-figures layout-handoff-check margins layout-picture \
   bench-age bench-refill eco eco-unchanged
 
-signoff: route bench
+# make signoff-design signs off the design that the make variables name:
+# release 2.0 by default, the grade under $(G950_MAKE)
+signoff-design: route bench
 	@status=0; \
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) || status=1; \
 	run="$(LAYOUT_RUN)"; \
@@ -84,15 +89,14 @@ signoff: route bench
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# The hand-off of release 2.0 and its read-back
-.PHONY: handoff handoff-check eco-unchanged
+# The hand-off of release 2.0 and its read-back; make handoff and
+# handoff-check build the grade's
+.PHONY: signoff-design handoff-2.0 handoff-check-2.0 eco-unchanged
 
-LAYOUT_NAME = the layout of release 2.0
-
-handoff:
+handoff-2.0:
 	$(MAKE) --no-print-directory layout-handoff
 
-handoff-check:
+handoff-check-2.0:
 	$(MAKE) --no-print-directory layout-handoff-check
 
 # The ECO stage with the empty change of eco/ keeps the routed database: its
@@ -143,8 +147,8 @@ R1_MAKE = $(MAKE) --no-print-directory -C $(R1_TREE) BUILD=$(R1_OUT_REAL) THREAD
 
 # SHA-256 of the final DEF of release 1.0 (runs pnr-9 to pnr-13) and of the
 # ECO of release 1.1 (eco-2), as rebuilt from the release commit's own clone
-R1_DEF_SHA256     := $(shell sed -n 's/^layout //p' runs/r1.sha256)
-R1_ECO_DEF_SHA256 := $(shell sed -n 's/^eco //p' runs/r1.sha256)
+R1_DEF_SHA256     := $(shell sed -n 's/^layout //p' runs/releases.sha256)
+R1_ECO_DEF_SHA256 := $(shell sed -n 's/^eco //p' runs/releases.sha256)
 
 SIGNOFF_1X_OWN := handoff-frozen scan-sim reset-sim clock-table-final route-check final-figures handoff-check-frozen margins layout-picture
 ECO_1X_OWN     := eco-cone eco-equiv eco-scan-sim eco-reset-sim eco-clock-table eco-route-check eco-final-figures eco-handoff eco-handoff-check \
@@ -247,3 +251,134 @@ signoff-1.1: r1-eco
 # The hand-off of release 1.1 (the ECO) and its read-back
 handoff-1x: r1-eco
 	$(R1_MAKE) handoff handoff-check
+
+# Release 2.1, the 950 MHz grade of release 2.0
+# The grade builds the main RTL with its own functional constraints, design
+# description and sign-off configuration, with release 2.0's outline, macros
+# and pins from flow/fixed_floorplan_2.0.tcl, into a build folder of its own.
+# Nothing that releases 2.0, 1.1 and 1.0 read changes. $(G950_MAKE) runs a
+# target of these make files there, and make g950-TARGET does the same from
+# the command line (make g950-place, make g950-bench-age).
+G950_DIR  := $(BUILD)/g950
+G950_VARS := BUILD=$(G950_DIR) SIGNOFF_NAME=wcb_950 SYNTH_FUNC_SDC=constraints/func_950.sdc PNR_SDC=constraints/func_950.sdc \
+  BENCH_DESIGN=designs/wcb_950.json PERIOD_NS=1.0526 FIXED_FLOORPLAN=flow/fixed_floorplan_2.0.tcl \
+  LAYOUT_NAME='the layout of release 2.1, the 950 MHz grade of release 2.0'
+G950_MAKE := $(MAKE) --no-print-directory $(G950_VARS)
+
+.PHONY: signoff signoff-2.0 handoff handoff-check grade-inputs-check grade-inputs-check-negative \
+  r2-def-check r2-def-check-negative fixed-floorplan fixed-floorplan-check fixed-floorplan-check-negative \
+  outline-check outline-check-negative
+
+g950-%:
+	$(G950_MAKE) $*
+
+# Sign-off of release 2.1: every check of the sign-off command in both modes
+# and the project's own checks on the grade's layout, as make signoff-design
+# runs them for release 2.0, then the grade's inputs against the 900 MHz
+# design's, and its hand-off abstract and SRAM placement against release
+# 2.0's, which builds release 2.0 to GDS and compares its DEF with the
+# release's. Every step runs even when one before it fails.
+signoff:
+	@status=0; \
+	$(G950_MAKE) signoff-design || status=1; \
+	for target in grade-inputs-check outline-check; do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) --no-print-directory $$target OUTLINE_LEF=$(G950_DIR)/handoff/wcb.lef || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: release 2.1 FAIL"; exit 1; fi; \
+	echo "signoff: every step of release 2.1 passed"
+
+# Sign-off of release 2.0 from the main sources, with its DEF compared with
+# the release's
+signoff-2.0:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-design || status=1; \
+	echo "signoff-2.0: make r2-def-check"; \
+	$(MAKE) --no-print-directory r2-def-check || { echo "signoff-2.0: r2-def-check FAILED"; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "signoff-2.0: FAIL"; exit 1; fi; \
+	echo "signoff-2.0: every step passed"
+
+# The grade's hand-off and its read-back; make handoff-2.0 and
+# handoff-check-2.0 give release 2.0's
+handoff:
+	$(G950_MAKE) layout-handoff
+
+handoff-check:
+	$(G950_MAKE) layout-handoff-check
+
+# The grade's design description and shared sign-off settings, written from
+# the 900 MHz design's by scripts/grade_inputs.py, against what it writes
+grade-inputs-check:
+	@$(PYTHON) scripts/grade_inputs.py --check
+
+grade-inputs-check-negative:
+	@rm -rf $(BUILD)/grade-negative; mkdir -p $(BUILD)/grade-negative/designs $(BUILD)/grade-negative/signoff
+	@cp design.json $(BUILD)/grade-negative/
+	@cp signoff/wcb.common.toml signoff/wcb_950.common.toml $(BUILD)/grade-negative/signoff/
+	@sed 's/"period_ns": 1.0526/"period_ns": 1.111/' designs/wcb_950.json > $(BUILD)/grade-negative/designs/wcb_950.json
+	@if cmp -s designs/wcb_950.json $(BUILD)/grade-negative/designs/wcb_950.json; then \
+	  echo "grade-inputs-check-negative: FAIL (the period was not changed)"; exit 1; fi
+	@if (cd $(BUILD)/grade-negative && $(PYTHON) $(CURDIR)/scripts/grade_inputs.py --check); then \
+	  echo "grade-inputs-check-negative: FAIL (a grade at 900 MHz passed)"; exit 1; fi
+	@echo "grade-inputs-check-negative: PASS (the description at the wrong period was refused)"
+
+# Release 2.0's final DEF, built from the main sources, against the release's
+R2_DEF_SHA256 := $(shell sed -n 's/^release-2.0 //p' runs/releases.sha256)
+
+r2-def-check: route
+	@python3 scripts/same_file.py --sha256 $(R2_DEF_SHA256) $(PNR_DIR)/final.def --what "2.0's final DEF"
+
+r2-def-check-negative: route
+	@mkdir -p $(PNR_DIR)/negative
+	@sed '0,/^DESIGN /s/^DESIGN .*/DESIGN wcb_changed ;/' $(PNR_DIR)/final.def > $(PNR_DIR)/negative/final.def
+	@if python3 scripts/same_file.py --sha256 $(R2_DEF_SHA256) $(PNR_DIR)/negative/final.def --what "a changed DEF"; then \
+	  echo "r2-def-check-negative: FAIL (a changed DEF passed)"; exit 1; fi
+	@echo "r2-def-check-negative: PASS (the changed DEF was refused)"
+
+# The grade's fixed floorplan, read from release 2.0's final DEF: make
+# fixed-floorplan writes it, make fixed-floorplan-check holds the committed
+# table to the DEF
+FIXED_FLOORPLAN_TABLE := flow/fixed_floorplan_2.0.tcl
+FIXED_FLOORPLAN_LABEL := the layout of release 2.0
+
+fixed-floorplan: r2-def-check
+	$(PYTHON) scripts/fixed_floorplan.py $(PNR_DIR)/final.def --label "$(FIXED_FLOORPLAN_LABEL)" --output $(FIXED_FLOORPLAN_TABLE)
+
+fixed-floorplan-check: r2-def-check
+	@$(PYTHON) scripts/fixed_floorplan.py $(PNR_DIR)/final.def --label "$(FIXED_FLOORPLAN_LABEL)" --check $(FIXED_FLOORPLAN_TABLE)
+
+fixed-floorplan-check-negative: r2-def-check
+	@mkdir -p $(PNR_DIR)/negative
+	@perl -pe 's/^(  \{\{host_wr_valid\} \S+ )(\S+)/$${1} . ($$2 + 2.16)/e' $(FIXED_FLOORPLAN_TABLE) > $(PNR_DIR)/negative/fixed_floorplan.tcl
+	@if cmp -s $(FIXED_FLOORPLAN_TABLE) $(PNR_DIR)/negative/fixed_floorplan.tcl; then \
+	  echo "fixed-floorplan-check-negative: FAIL (host_wr_valid was not moved)"; exit 1; fi
+	@if $(PYTHON) scripts/fixed_floorplan.py $(PNR_DIR)/final.def --label "$(FIXED_FLOORPLAN_LABEL)" \
+	  --check $(PNR_DIR)/negative/fixed_floorplan.tcl; then \
+	  echo "fixed-floorplan-check-negative: FAIL (a table with a moved pin passed)"; exit 1; fi
+	@echo "fixed-floorplan-check-negative: PASS (the table with a moved pin was refused)"
+
+# The grade's abstract (its hand-off LEF in make signoff, else the same
+# abstract written alone) and its SRAM placement against release 2.0's,
+# after release 2.0's DEF and the fixed floorplan table are held to the
+# release
+OUTLINE_LEF ?= $(G950_DIR)/pnr/abstract/wcb.lef
+OUTLINE_COMPARE = $(PYTHON) scripts/compare_outline.py --ref-lef $(PNR_DIR)/abstract/wcb.lef --def $(G950_DIR)/pnr/final.def \
+  --ref-def $(PNR_DIR)/final.def
+
+outline-check: fixed-floorplan-check abstract-lef
+	@$(G950_MAKE) route $(if $(filter $(G950_DIR)/pnr/abstract/%,$(OUTLINE_LEF)),abstract-lef)
+	@echo "outline-check: $(OUTLINE_LEF) against release 2.0's abstract"
+	@$(OUTLINE_COMPARE) --lef $(OUTLINE_LEF)
+
+# Show that the comparison refuses an abstract with host_wr_valid moved by
+# one M4 track
+outline-check-negative: abstract-lef
+	@$(G950_MAKE) route abstract-lef
+	@mkdir -p $(G950_DIR)/negative
+	@perl -0pe 's/(PIN host_wr_valid\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/$${1} . sprintf("%.3f %s %.3f %s", $$2 + 0.144, $$3, $$4 + 0.144, $$5)/se' \
+	  $(G950_DIR)/pnr/abstract/wcb.lef > $(G950_DIR)/negative/wcb.lef
+	@if cmp -s $(G950_DIR)/pnr/abstract/wcb.lef $(G950_DIR)/negative/wcb.lef; then \
+	  echo "outline-check-negative: FAIL (host_wr_valid was not moved)"; exit 1; fi
+	@if $(OUTLINE_COMPARE) --lef $(G950_DIR)/negative/wcb.lef; then \
+	  echo "outline-check-negative: FAIL (the moved pin passed)"; exit 1; fi
+	@echo "outline-check-negative: PASS (the moved pin was refused)"

@@ -66,6 +66,15 @@ set quadrant_width [expr {2 * $bank_width + $bank_channel}]
 set array_width [expr {2 * $quadrant_width}]
 set array_height [expr {4 * $bank_height + 2 * $bank_stack_gap}]
 
+# A grade of the design takes its outline, macro placement and pins from a
+# released layout: FIXED_FLOORPLAN names a table of them, written from that
+# layout's DEF by scripts/fixed_floorplan.py.
+set fixed_floorplan [expr {[info exists ::env(FIXED_FLOORPLAN)] ? $::env(FIXED_FLOORPLAN) : ""}]
+if {$fixed_floorplan ne ""} {
+  source $fixed_floorplan
+  puts "floorplan: outline, macros and pins from $fixed_floorplan ($fixed_source)"
+}
+
 # Size the core for the starting utilization in a 3:2 outline
 # Both sides are whole steps of 2.16 um, which is a common multiple of the
 # row height, the site width and the M4 pitch, so that the macros flush with
@@ -85,6 +94,14 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_margin}]
 set die_y1 [expr {$core_y1 + $core_margin}]
+if {$fixed_floorplan ne ""} {
+  lassign $fixed_core core_x0 core_y0 core_x1 core_y1
+  lassign $fixed_die - - die_x1 die_y1
+  set core_width [expr {$core_x1 - $core_x0}]
+  set core_height [expr {$core_y1 - $core_y0}]
+  puts [format "floorplan: the synthesized cells would size a core of %.2f x %.2f um" \
+    [expr {round($core_aspect * $steps) * $outline_step}] [expr {$steps * $outline_step}]]
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -110,7 +127,9 @@ foreach entry $banks {
     set y [expr {$core_y1 - (2 - $slot % 2) * $bank_height - (1 - $slot % 2) * $bank_stack_gap}]
   }
   set orient [expr {$column == 0 ? "MY" : "R0"}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  if {$fixed_floorplan eq ""} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  }
 }
 
 # Place the tag macros in the middle of the west strip
@@ -128,7 +147,9 @@ foreach entry $tags {
   set x [expr {$tags_x0 + $column * ($tag_width + $strip_channel)}]
   set y [expr {$tags_y0 + ($way % 2) * $tag_height}]
   set orient [expr {$column == 0 ? "MY" : "R0"}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  if {$fixed_floorplan eq ""} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  }
 }
 
 # Place the FIFO macros side by side on the south edge of the strip
@@ -141,7 +162,29 @@ foreach entry $fifos {
   set side [expr {$part % 2}]
   set x [expr {$fifos_x0 + $pair * (2 * $fifo_width + $strip_channel) + $side * ($fifo_width + $strip_channel)}]
   set orient [expr {$side == 0 ? "MY" : "R0"}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orient
+  if {$fixed_floorplan eq ""} {
+    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orient
+  }
+}
+
+# Take every macro's place from the released layout, for a grade
+if {$fixed_floorplan ne ""} {
+  set placed {}
+  foreach entry $fixed_macros {
+    lassign $entry name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      utl::error FLW 7 "$fixed_floorplan places $name as $master, which the netlist doesn't hold"
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    lappend placed $name
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [lsearch -exact $placed [$inst getName]] < 0} {
+      utl::error FLW 8 "$fixed_floorplan doesn't place the macro [$inst getName]"
+    }
+  }
+  puts "floorplan: [llength $placed] macros placed as in $fixed_source"
 }
 
 # Check that every macro is fixed on the grid inside the core
@@ -203,6 +246,7 @@ if {$untapped > 0} {
 # Host ports go north over the west strip, media ports south beside the FIFO,
 # the register port west, scan on the west edge's south part, and clocks and
 # resets at the southwest corner, below which the clock generator sits.
+# A grade takes each pin's layer, shape and place from the released layout.
 set corner_end [expr {$core_x0 + $corner_pins_length}]
 set scan_end [expr {$core_y0 + $scan_pins_length}]
 set_io_pin_constraint -pin_names [get_ports {clk_* rst_*}] -region bottom:$core_x0-$corner_end
@@ -210,7 +254,26 @@ set_io_pin_constraint -pin_names [get_ports media_*] -region bottom:[expr {$corn
 set_io_pin_constraint -pin_names [get_ports host_*] -region top:$core_x0-$strip_x1
 set_io_pin_constraint -pin_names [get_ports scan_*] -region left:$core_y0-$scan_end
 set_io_pin_constraint -pin_names [get_ports cfg_*] -region left:[expr {$scan_end + 2}]-[expr {$core_y1 - 10}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 0
+if {$fixed_floorplan eq ""} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 0
+} else {
+  set placed {}
+  foreach entry $fixed_pins {
+    lassign $entry name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      utl::error FLW 9 "$fixed_floorplan places the pin $name, which the netlist doesn't hold"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend placed $name
+  }
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[lsearch -exact $placed [$bterm getName]] < 0} {
+      utl::error FLW 10 "$fixed_floorplan doesn't place the pin [$bterm getName]"
+    }
+  }
+  puts "floorplan: [llength $placed] pins placed as in $fixed_source"
+}
 
 # Save the floorplan
 write_db $results/1_floorplan.odb

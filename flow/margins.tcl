@@ -28,7 +28,7 @@ read_spef $spef
 # The port budgets count from the mean clock arrival, which needs the
 # extracted clock nets.
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? "constraints/func.sdc" : "constraints/shift.sdc"}]
+read_sdc [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC_FILE)}]
 set_propagated_clock [all_clocks]
 
 # Name the groups: each clock inside itself, the crossings, and each port group

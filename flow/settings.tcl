@@ -156,3 +156,10 @@ foreach vt {R L SL} {
 
 # Final views
 set gds_allow_empty {fakeram7_.*|fakeregfile_.*}
+
+# Settings of a grade
+# A grade of the design, closed at other clock periods, may give layout
+# settings of its own in a file named by FLOW_GRADE_SETTINGS, read last.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}
