@@ -9,7 +9,7 @@ SIGNOFF_NAME ?= wcb_128
 # Release 2.0's layout as the main sources build it
 LAYOUT_NAME ?= the layout of release 2.0
 
-.PHONY: all ci ci-signoff ci-equiv ci-early ci-layout ci-eco signoff layout-picture final-figures final-figures-negative clean
+.PHONY: all ci ci-signoff ci-signoff-2.0 ci-equiv ci-early ci-layout ci-eco signoff layout-picture final-figures final-figures-negative clean
 
 all: place
 
@@ -33,6 +33,11 @@ ci:
 
 ci-signoff:
 	signoff run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/signoff
+
+# Release 2.0 in CI: its RTL's mutants and coverage run in the grade's
+# step at 950 MHz, and its DEF is compared with the release's
+ci-signoff-2.0:
+	signoff run signoff/wcb_128.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/signoff-2.0
 
 # The placed netlist against the RTL: the synthesized netlist is proved
 # equal to the RTL, and the placed one to the synthesized one register by
