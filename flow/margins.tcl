@@ -51,6 +51,17 @@ foreach prefix {host media cfg scan} {
 }
 lappend groups [list "reset inputs" -from [get_ports {rst_core_n rst_cfg_n rst_media_n}]]
 
+# Name the classes of path that bound a faster core clock: the half-cycle
+# stage into the quadrants' falling-edge write registers, the data macros'
+# inputs behind them, the scheduler's enables into the quadrant gates, and
+# the egress side's ready flags
+if {$mode eq "func"} {
+  lappend groups [list "write stage to fall" -from [get_cells u_quadrant_*.write_stage*] -to [get_cells u_quadrant_*.write_data_fall*]]
+  lappend groups [list "data macro inputs" -to [get_cells u_quadrant_*.u_ram_*.u_macro]]
+  lappend groups [list "quadrant gate enables" -to [get_pins u_gate_quadrant_*.u_cell/ENA]]
+  lappend groups [list "egress ready flags" -to [get_cells u_egress_core.*ready*]]
+}
+
 # Report the worst path of each group
 set out [open $report_file w]
 puts $out "# worst $side paths at [string toupper $corner] in mode $mode, parasitics $spef"

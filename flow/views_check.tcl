@@ -16,6 +16,24 @@ file mkdir $checks
 # wire or a lost derate, each of which moves a figure by 20 ps or more.
 set tolerance 3.0
 
+# Time the port figures without clock reconvergence credit
+# The constraints count each port budget from a register near the mean clock
+# arrival, and the flat timing credits a path with the clock path that its
+# launch or capture register shares with that register. A model has no
+# registers inside, so it gets no such credit, and with the credit the path
+# of worst slack need not be the one of earliest or latest arrival: in the
+# 950 MHz grade the worst early path to host_wr_ready left the reset
+# synchronizer at 496.9 ps with 12.9 ps of credit, and the earliest left
+# u_ingress.ready_q at 483.1 ps with 28.7 ps; the model gives 483.0 ps. Both
+# sides of the comparison therefore time the figures without the credit.
+proc figures_without_credit {sample} {
+  set enabled [sta::crpr_enabled]
+  sta::set_crpr_enabled 0
+  set figures [sample_figures $sample]
+  sta::set_crpr_enabled $enabled
+  return $figures
+}
+
 # List the warnings in captured log text
 proc warnings_in {text} {
   set found {}
@@ -393,7 +411,7 @@ if {$part eq "abstract"} {
     lassign $entry port direction clock
     set_${direction}_delay 0 -clock [get_clocks $clock] [get_ports $port]
   }
-  set figures [sample_figures $sample]
+  set figures [figures_without_credit $sample]
   set out [open $checks/model_$corner.txt w]
   foreach figure $figures {
     puts $out $figure
@@ -467,7 +485,7 @@ if {$part eq "abstract"} {
       dict set model [list $port $kind] [list $clock $value]
     }
     set sample [port_sample [port_clocks $handoff/${design_name}_func.sdc]]
-    set figures [sample_figures $sample]
+    set figures [figures_without_credit $sample]
     set differences 0
     set compared 0
     set exceptions 0
