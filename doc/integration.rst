@@ -10,7 +10,10 @@ clock generator and the PHY. The bank array of 16 data macros fills the east par
 of the block, and the east edge has no pins. Signals inside the block route on M2
 to M7, and its supply reaches you as M9 straps.
 
-These notes describe release 2.0, the current hand-off. It holds 128 entries (32
+These notes describe release 2.0 and its 950 MHz grade, release 2.1. Release 2.1
+is release 2.0 closed for a faster core clock, in 2.0's outline and with 2.0's
+pins, so that it takes 2.0's place at integration; section "Release 2.1, the
+950 MHz grade" gives what differs. Release 2.0 holds 128 entries (32
 sets of four ways, with every row of the four tag macros and the 16 data macros
 in use) and the function of revision 2 (ID 0x5743_4202, "Corncockle-WCB
 interface", section Register map). Its ports, registers, clocks, modes and port
@@ -398,10 +401,12 @@ at every corner. These figures rest on them and are estimates:
 Hand-off files
 ==============
 
-``make handoff`` builds the files below for release 2.0 into ``build/handoff``,
-from the final layout in ``build/pnr`` and the parasitics of its sign-off in
-``build/signoff/wcb_128``, so the sign-off must have run first. ``make
-signoff`` runs it after the sign-off. The manifest lists every file with its
+``make handoff-2.0`` builds the files below for release 2.0 into
+``build/handoff``, from the final layout in ``build/pnr`` and the parasitics of
+its sign-off in ``build/signoff/wcb_128``, so the sign-off must have run first.
+``make signoff-2.0`` runs it after the sign-off. ``make handoff`` builds the
+same files for release 2.1 into ``build/g950/handoff`` (see Release 2.1, the
+950 MHz grade). The manifest lists every file with its
 size and checksum, the commit it was built from, the layout and the layout run.
 The views of release 1.1 come from ``make handoff-1x`` (see Changes from
 release 1.x).
@@ -413,11 +418,13 @@ a timing session with that corner alone, and the abstract, netlist and
 constraints in a session with both, so that the constraints count the port
 budgets from a register near the mean clock arrival at either corner.
 
-``make handoff-check`` reads the files back as you would, each corner and mode
+``make handoff-check-2.0`` (``make handoff-check`` for release 2.1) reads the
+files back as you would, each corner and mode
 in a timing session of its own. It loads the LEF with each corner's Liberty and
 the netlist with its SPEF and each mode's SDC, and fails on any warning. It
 compares every LEF pin with the final DEF, and sets the model's setup, hold and
-clock-to-output figures beside the flat timing of the same ports.
+clock-to-output figures beside the flat timing of the same ports, both timed
+without clock reconvergence credit, which a model cannot carry.
 
 The Liberty models carry the 5% derate on their check arcs, but not on their
 delay arcs. Apply the same derate in your timing, or every clock-to-output
@@ -507,6 +514,83 @@ command, and they held in every sign-off of release 1.x and in so-14:
 * The crossing check is structural. Gray coding and data stability across
   clk_media are left to the testbench.
 * The block is timed alone. Timing of the block inside your level is yours.
+
+
+Release 2.1, the 950 MHz grade
+==============================
+
+Release 2.1 is release 2.0 closed with clk_core at 950 MHz (1.0526 ns) and
+clk_cfg at 475 MHz (2.1052 ns), still derived from one source, phase-aligned at
+2:1 and timed together. clk_media stays at 1.000 ns and asynchronous, and scan
+shift runs at 100 MHz on all three clock pins, as in release 2.0. The RTL,
+function, ports, registers, ID (0x5743_4202), modes and the 24 macros are
+release 2.0's. Every port budget, uncertainty and derate of Port budgets holds
+unchanged in picoseconds, so an input budget leaves the block 58.4 ps less of
+the core cycle than at 900 MHz.
+
+The floorplan stage of release 2.1 takes the outline, the SRAM places and the
+pins from release 2.0's final DEF (``flow/fixed_floorplan_2.0.tcl``, written by
+``scripts/fixed_floorplan.py``) instead of sizing the core from its own
+synthesis, and the power grid script is the same. You can put release 2.1 in
+the place of release 2.0 without a change to your floorplan or to your routes
+to the block.
+
+.. list-table:: Release 2.1 against release 2.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release 2.1
+   * - outline
+     - equal, 308.88 x 207.36 um
+   * - pins
+     - equal in names, directions, layers, shapes and places (1,091 pins with
+       1,145 shapes, 56 of them on the supply pins)
+   * - supply pins and straps
+     - equal (VDD and VSS on M9, grid of release 2.0)
+   * - SRAM places and orientations
+     - equal (24 macros)
+   * - periods in the constraints
+     - clk_core 1,052.6 ps, clk_cfg 2,105.2 ps in ``wcb_func.sdc``;
+       ``wcb_shift.sdc`` as release 2.0
+   * - netlist
+     - same registers and function, other sizing and buffering: 58,254 cells
+       against 57,822, SLVT 3.3% against 3.1%
+   * - timing views and SPEF
+     - written from release 2.1's layout and sign-off (so-19)
+   * - power on the workload (TT)
+     - 121.8 mW against 117.9 mW
+   * - static IR drop
+     - 0.97% on VDD and 0.80% on VSS against 0.92% and 0.76%
+   * - clock figures
+     - table below
+
+``make outline-check`` compares release 2.1's abstract and SRAM placement with
+those of release 2.0, after release 2.0's rebuilt DEF has been compared with the
+release's, and it held in so-19. Take the views of the release that you
+integrate, because the netlists differ.
+
+Sign-off run so-19 of release 2.1 ended SIGNOFF PASS with setup +86.1 ps at SS
+(host_wr_addr[31] to the ingress slot registers) and hold +12.1 ps at FF. The
+region table of release 2.1, on the sign-off's parasitics of so-19, follows.
+Its clk_core skew with clk_cfg is 59.1 ps at SS and 69.7 ps at FF, so the skew
+between your clk_cfg and clk_core pins may use at most 20.9 ps at SS and 10.3 ps
+at FF of the 80 ps that the specification allows, against 22.5 and 18.9 ps for
+release 2.0. The latest sinks are those of quadrant 3 at 323.2 ps at SS.
+
+.. include:: region_table_950.rst
+
+``make handoff`` builds the hand-off of release 2.1 into ``build/g950/handoff``
+from ``build/g950/pnr`` and the sign-off in
+``build/g950/signoff/wcb_950``, and its manifest names the grade. Its read-back (``make
+handoff-check``) reads every file back without a warning and finds the pins of
+the LEF equal to the final DEF. One model figure lies outside the read-back's 3
+ps: the hold constraint of cfg_arvalid, which the model gives 6.3 ps above the
+flat timing at SS (179.3 against 172.9 ps) and 3.1 ps above at FF. The model
+writer lets two inputs of the AO32 gate behind that pin switch together, which
+the timer refuses, because one of them arrives about 100 ps after the other.
+The model is pessimistic there, and you fix hold against a requirement that is
+up to 6.3 ps too high.
 
 
 Changes from release 1.x

@@ -12,7 +12,8 @@ sent and the channel has returned its credits. The registers sit on AXI4-Lite at
 clk_cfg. The design is one flat level, ``wcb``, in ASAP7 at 900 MHz.
 
 This specification describes release 2.0, which holds 128 entries and the
-function of revision 2. Releases 1.0 and 1.1 hold 96 entries and keep their own
+function of revision 2, and its 950 MHz grade, release 2.1 (see Clock grade of
+release 2.1). Releases 1.0 and 1.1 hold 96 entries and keep their own
 specification in their commits (a6a3520 and 28e8174).
 
 The ports, the protocols, the register map and the outcome wherever two requests
@@ -1142,6 +1143,55 @@ synthesis at 96 entries had 165 SLVT cells (0.4%). SLVT cells must stay under 28
 of instances.
 
 
+Clock grade of release 2.1
+==========================
+
+Release 2.1 is release 2.0 closed for clk_core at 950 MHz (1.0526 ns) and
+clk_cfg at 475 MHz (2.1052 ns), from one source, phase-aligned at 2:1 and timed
+together. clk_media stays at 1.000 ns and asynchronous, and scan shift stays at
+100 MHz. At 1 GHz the host's line rate would equal the channel's block rate and
+leave nothing for credit return; at 950 MHz the core offers 118.75 M blocks per
+second against the channel's 125 M, a reserve of 5%. Every other target holds
+in picoseconds, as for release 2.0. A cycle count of the interface keeps its
+number and shrinks in time: P is held from three core cycles (3.16 ns) before
+the fence request rises, which still spans the 1 ns bound of the crossing and
+the two media flops behind it.
+
+The grade builds the main RTL unchanged, so its function, ports, registers and
+ID are release 2.0's. It has its own functional constraints, design
+description, sign-off configuration and build folder, and nothing that
+releases 2.0, 1.1 or 1.0 read is changed. Its outline, SRAM places, pins and
+power grid are release 2.0's, taken from 2.0's final DEF, because the core of
+94 placement steps that 2.0 derived from its synthesis holds only for 6,795.7
+to 7,506.1 um2 of synthesized cells. The grade's synthesis gave 6,821.7 um2,
+so its starting utilization in that core is 53.5%.
+
+.. list-table:: Budgets at 950 MHz (at SS)
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - path
+     - arithmetic
+     - release 2.1 (so-19)
+   * - full-cycle core paths
+     - 1,052.6 ps, 58.5 ps less than at 900 MHz
+     - host inputs +87.7 ps, egress ready flag +88.9 ps
+   * - rising-edge stage into a falling-edge register at a macro
+     - 526.3 ps less the same terms as at 900 MHz, about 340 ps for under 50 um
+     - +251.9 ps
+   * - scheduler flop to a quadrant gate
+     - 58 ps less than at 900 MHz, about 590 ps for up to 260 um
+     - +524.1 ps
+   * - clk_cfg to clk_core
+     - 1,052.6 ps, clk_cfg launching on a shared edge
+     - +171.3 ps
+
+The trunk, the six regional gates, the quadrant channels and the tree settings
+are those of release 2.0, with the same aim of 330 ps and 70 ps at SS. On the
+sign-off's parasitics of so-19 the latest region (quadrant 3) reads 323.2 ps at
+SS and the clk_core skew 42.5 ps (doc/region_table_950.rst).
+
+
 Revisions
 =========
 
@@ -1166,12 +1216,18 @@ Revisions
      - 0x5743_4202
      - 2.0
      - the function of 1.1 in the main sources, at 128 entries
+   * - 2
+     - 0x5743_4202
+     - 2.1
+     - release 2.0 at clk_core 950 MHz and clk_cfg 475 MHz, in 2.0's outline
+       and pins, with its own netlist
 
 Revision 2 adds four flops and their logic. Release 1.1 added them as an ECO on
 the 96-entry layout of 1.0, and release 2.0 holds them in its own sources. The
 fence protocol, the pipelines and the protocol models are the same in both
 revisions. The ports, registers, clocks, modes and targets are the same in every
-release, except that STATUS.ENTRIES_USED counts up to ENTRIES.
+release, except that STATUS.ENTRIES_USED counts up to ENTRIES and that release
+2.1 runs clk_core and clk_cfg faster.
 
 
 Departures from the plan
