@@ -239,6 +239,45 @@ mode unless the row says otherwise. DRC is the router's count of violations.
      - 0
      - 0
      - 57,822 cells
+   * - pnr-21
+     - release 2.0 rebuilt from the main sources after the make include,
+       floorplan, settings and margin scripts took the grade's variables
+       (`so-19 <so-19.rst>`_)
+     - route
+     - +82.0 (so-14, same DEF)
+     - 0 (so-14)
+     - 11.8 (so-14)
+     - 0
+     - 0
+     - 57,822 cells; DEF the release's byte for byte
+   * - pnr-22
+     - 950 MHz grade: release 2.0's RTL at 1,052.6 ps in 2.0's outline, SRAM
+       places and pins (`so-19 <so-19.rst>`_)
+     - route, so-18, so-19
+     - +86.1 (so-19)
+     - 0 (so-19)
+     - 12.1 (so-19)
+     - 0
+     - 0
+     - 58,254 cells
+   * - pnr-23
+     - probe at 975 MHz, not signed off (`gl-1 <gl-1.rst>`_)
+     - route
+     - +22.6 / +424.6 / not read (router's)
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+   * - pnr-24
+     - probe at 1 GHz, not signed off (`gl-1 <gl-1.rst>`_)
+     - route
+     - +54.4 / +382.4 / +132.8 (router's)
+     - not read
+     - not read
+     - 0
+     - 0
+     - 57,980 cells
 
 The WNS and TNS of pnr-9 and later rows are the sign-off's, read from its
 setup report by path group and from its list of endpoint slacks at SS in the
@@ -454,3 +493,16 @@ Verification runs
        30 checks; pnr-20 and eco-3 are the DEFs of releases 1.0 and 1.1
        byte for byte; every own check and the hand-off read-back pass;
        release 2.0
+   * - so-18
+     - ``make signoff`` on 96d3c98, the 950 MHz grade's layout pnr-22
+       (`so-19 <so-19.rst>`_)
+     - SIGNOFF FAIL on ``record`` alone (no row for wcb_950 yet), 28 checks
+       passed; the hand-off read-back missed host_wr_ready (check fixed in
+       358ee6c) and cfg_arvalid hold (model's own, listed)
+   * - so-19
+     - ``make signoff SIGNOFF_FLAGS=--record`` on 358ee6c, pnr-22
+       (`so-19 <so-19.rst>`_)
+     - SIGNOFF PASS wcb_950, 28 checks; setup +86.1 ps, hold +12.1 ps, IR
+       0.97%, 121.8 mW, mutants 28/30 and 19/20; every own check passed but
+       the read-back's cfg_arvalid hold figure (6.3 ps at SS, 3.1 ps at FF
+       beyond 3 ps); outline, pins and SRAMs equal to release 2.0's
