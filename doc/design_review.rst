@@ -363,7 +363,7 @@ named as in runs/, and a cover marked not yet run has no run on record.
        files. signoff/wcb.toml reads that tree's design description and bench,
        and ``make r1-eco`` applies the patch of 1.1 to the sources of 1.0.
      - pnr-14, a clean clone of 28e8174: the final DEF of 1.0 has the SHA-256
-       recorded in runs/r1.sha256, which ``make r1-layout-check`` compares.
+       recorded in runs/releases.sha256, which ``make r1-layout-check`` compares.
        so-10, 1.0 signed off from the main checkout: SIGNOFF PASS, 29 checks.
        so-11, 1.1 signed off: SIGNOFF PASS, 30 checks, and its DEF is eco-2's
        but for the path in its first line (r1-1). so-12, 2.0 signed off with
@@ -404,3 +404,53 @@ named as in runs/, and a cover marked not yet run has no run on record.
        (pnr-16), and ``scripts/check_floorplan.py`` in CI. ``make margins`` in
        so-12: the host inputs stay the worst setup path, host_wr_addr[40] to
        u_ingress.slot_set at +84.1 ps at SS.
+   * - G1
+     - The periods sit in the functional constraints that synthesis, layout,
+       margins and the sign-off modes of 2.0, 1.1 and 1.0 read, and a grade in
+       the same build folder could sign off 2.0's netlist, or 2.0 the grade's
+       DEF. No target compared 2.0's DEF.
+     - high
+     - The grade has its own functional constraints
+       (``constraints/func_950.sdc``), design description, sign-off
+       configuration with its own mode entries (``signoff/wcb_950.toml``), and
+       build folder (``build/g950``). The files that 2.0 and 1.x read keep
+       their content. 2.0's full DEF SHA-256 is in ``runs/releases.sha256``.
+     - ``make r2-def-check`` in CI: the rebuilt DEF was the release's byte for
+       byte (pnr-21), and failed on a changed copy (``make
+       r2-def-check-negative``). Not yet run: the release run of 2.1 with 2.0
+       signed off from the same clone.
+   * - G2
+     - Sign-off adds the period of the design description's first clock to
+       every bench run, so the grade's bench, gate simulation, mutants,
+       coverage and power would run at 900 MHz.
+     - high
+     - The grade's design description ``designs/wcb_950.json`` gives 1.0526,
+       2.1052 and 1.0 ns. It is written with the grade's shared sign-off
+       settings by ``scripts/grade_inputs.py`` from 2.0's files, and ``make
+       grade-inputs-check`` compares them.
+     - so-19: the bench group's clock items read "the runs applied 1.053 ns"
+       and "2.106 ns", and the power check's workload ran clk_core at 1.053
+       ns. The own benches' logs open with "clk_core 1.053 ns".
+   * - G3
+     - A change that only the grade needs, made in the main RTL, changes 2.0's
+       netlist while the ID stays.
+     - medium
+     - The main RTL stays 2.0's. A change for the grade alone would be a patch
+       on a copy for the grade's build, with its own review row. None was
+       needed: every class of path closed by sizing and buffering (runs
+       gl-1).
+     - ``make r2-def-check``; the grade's netlists proved equal to the RTL in
+       sign-off's equiv and rtl checks (so-19), and in CI's two steps (ci-12).
+   * - G4
+     - The floorplan derived the core from the synthesized area, and a 0.4%
+       smaller synthesis would move the outline by a step, with the macros and
+       pins. Nothing compared pins.
+     - high
+     - The outline, SRAM places and orientations, and pins are read from 2.0's
+       final DEF into ``flow/fixed_floorplan_2.0.tcl`` by
+       ``scripts/fixed_floorplan.py``, and the power grid script is 2.0's.
+       ``make outline-check`` compares the grade's abstract and SRAM
+       placement with 2.0's.
+     - ``make outline-check`` in CI and in so-19: 1,091 pins with 1,145
+       shapes and 24 SRAMs equal; ``make outline-check-negative`` refused a
+       pin moved by one M4 track. Starting utilization 53.5% against 54%.

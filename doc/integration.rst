@@ -627,7 +627,7 @@ Take the views of the release that you integrate, because the netlists differ.
 and builds and reads back the hand-off of 1.1 in ``build/r1/out/eco/handoff``.
 ``make signoff-1x`` signs off both releases with ``signoff/wcb.toml`` and
 ``signoff/wcb_eco.toml``. A rebuild of release 1.0 from that commit (pnr-14)
-gave the final DEF of the release (SHA-256 in runs/r1.sha256), and its sign-off
+gave the final DEF of the release (SHA-256 in runs/releases.sha256), and its sign-off
 from this checkout (so-10) ended SIGNOFF PASS. The pins, static drop, scan
 chains and sign-off figures of release 1.x are those of pnr-10 and of so-4, so-8
 and so-9, as the integration notes of release 1.1 (commit cfa8400) give them.
