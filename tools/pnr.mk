@@ -174,10 +174,11 @@ pnr-check: place
 	  --placed $(PNR_DIR)/4_place.def --settings $(PNR_SETTINGS) --pdn flow/pdn.tcl \
 	  --lef-dir $(PNR_PLATFORM)/lef
 
-# Show that the check refuses a placement with one host pin moved to the west edge
+# Show that the check refuses a placement with one host pin moved to the west
+# edge; a grade's pins from a fixed floorplan are FIXED, 2.0's PLACED
 pnr-check-negative: place
 	@mkdir -p $(PNR_DIR)/negative
-	@perl -0pe 's/(- host_wr_valid \+ NET .*?\+ PLACED \( )\d+ (\d+)/$${1}0 $$2/s' \
+	@perl -0pe 's/(- host_wr_valid \+ NET .*?\+ (?:PLACED|FIXED) \( )\d+ (\d+)/$${1}0 $$2/s' \
 	  $(PNR_DIR)/4_place.def > $(PNR_DIR)/negative/4_place.def
 	@if cmp -s $(PNR_DIR)/4_place.def $(PNR_DIR)/negative/4_place.def; then \
 	  echo "pnr-check-negative: FAIL (host_wr_valid was not moved)"; exit 1; fi
