@@ -23,6 +23,7 @@ include model/model.mk
 include tools/netlist_sim.mk
 include tests/age_bench.mk
 include tests/refill_bench.mk
+include tests/restart_bench.mk
 
 # The layout starts from the synthesized netlist
 $(PNR_DIR)/1_floorplan.stamp: $(SYNTH_NET)
@@ -51,7 +52,7 @@ ci-early: place
 
 # The routed layout against the clock targets, with its scan chains shifted,
 # its control outputs known after reset, the routed netlist proved equal to
-# the synthesized one, and the age bound and refill tests of its RTL
+# the synthesized one, and the age bound, refill and restart tests of its RTL
 ci-layout: route
 	$(MAKE) --no-print-directory clock-table
 	$(MAKE) --no-print-directory scan-sim
@@ -61,6 +62,7 @@ ci-layout: route
 	$(MAKE) --no-print-directory final-figures
 	$(MAKE) --no-print-directory bench-age
 	$(MAKE) --no-print-directory bench-refill
+	$(MAKE) --no-print-directory bench-restart
 
 # The ECO of release 1.1 on release 1.0's layout, rebuilt from the release
 # tree: its stage, the equivalence of its netlist in the two steps of
@@ -78,7 +80,7 @@ ci-eco: r1-eco
 # make signoff-1x rebuilds and signs off releases 1.0 and 1.1.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := layout-handoff scan-sim reset-sim clock-table-final route-check final-figures layout-handoff-check margins layout-picture \
-  bench-age bench-refill eco eco-unchanged
+  bench-age bench-refill bench-restart eco eco-unchanged
 
 # make signoff-design signs off the design that the make variables name:
 # release 2.0 by default, the grade under $(G950_MAKE)

@@ -40,3 +40,11 @@ plusargs = ["+test=age_last_set", "+test=fence_in_age_pass"]
 top = "wcb_refill_tb"
 files = ["tests/refill_tb.sv"]
 plusargs = ["+test=refill"]
+
+# Core resets released at every phase of the restart handshake
+# The sweep ends resets as the media side's acknowledge falls, which the
+# locked bench meets at 1.111 ns but not at the grade's 1.0526 ns.
+[[extra_bench]]
+top = "wcb_restart_tb"
+files = ["tests/restart_tb.sv"]
+plusargs = ["+test=restart_sweep"]
