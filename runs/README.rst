@@ -506,3 +506,8 @@ Verification runs
        0.97%, 121.8 mW, mutants 28/30 and 19/20; every own check passed but
        the read-back's cfg_arvalid hold figure (6.3 ps at SS, 3.1 ps at FF
        beyond 3 ps); outline, pins and SRAMs equal to release 2.0's
+   * - mut-5
+     - ``signoff run signoff/wcb_950.toml --only mutants`` with the restart
+       bench ``tests/restart_tb.sv`` as an extra bench (`mut-5 <mut-5.rst>`_)
+     - mutant 28, which survived so-19, caught by the restart sweep; 29 of 30
+       and 19 of 20 (28 and 18 by the locked bench alone)

@@ -65,7 +65,7 @@ both DEFs were the releases' byte for byte and both sign-offs passed
 | skew | at most 80 ps (aim 70 in 2.0) | clk_core 42.5 ps (SS), 51.8 ps (FF); with clk_cfg 59.1 and 69.7 ps | clk_core 52.4 ps (SS), 54.0 ps (FF); with clk_cfg 57.5 and 61.1 ps | 47.3, 57.6 ps; 47.3 and 59.7 ps | same | same |
 | gated share of clk_core sinks | at least 40% | 59.8% | 59.8% | 59.5% | 59.5% | so-19, so-14, ms-3 |
 | line and branch coverage | at least 90% | 99.7% of lines, 98.3% of branches | 99.7% of lines, 98.3% of branches | 99.7%, 98.3% | 99.7%, 98.3% | so-19, so-14, so-9, so-8 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (mutant 28 survives at 950 MHz) | 29 of 30, 19 of 20 (18 of 20 on the locked bench alone) | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | so-19, so-14, so-9, so-8 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with the restart bench (mut-5); 28 of 30 in so-19; 28 and 18 of 20 on the locked bench alone | 29 of 30, 19 of 20 (18 of 20 on the locked bench alone) | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | mut-5, so-19, so-14, so-9, so-8 |
 | age bound at 32 sets | the interface's exact window | latest 64 and earliest 2 cycles at 1.053 ns | latest 64 and earliest 2 cycles at LIMIT 1, PRESCALE 32, set 31; fence delay -1 to 31 cycles | | | so-19, so-14 (`make bench-age`) |
 | power on the workload | reported | 121.8 mW (TT) | 117.9 mW (TT) | 117.2 mW | 117.2 mW | so-19, so-14, so-9, so-8 |
 
@@ -89,9 +89,12 @@ timing at SS and 3.1 ps at FF, against the read-back's 3 ps, because the model
 writer credits an AO32 gate with two of its inputs switching together where
 the timer does not; the model is pessimistic there, and the miss stays listed
 ([runs/so-19.rst](runs/so-19.rst)). Mutant 28 (the core reset's restart state
-inverted), which the locked bench caught at 900 MHz, survives at 950 MHz,
-since no run meets the phase of the restart acknowledge that shows it; it
-still needs a test of its own.
+inverted), which the locked bench caught at 900 MHz, survives the locked
+bench at 950 MHz, since no run meets the phase of the restart acknowledge that
+shows it; the restart bench (`make bench-restart`, an extra bench of the
+grade) sweeps core resets across that handshake and catches it
+([runs/mut-5.rst](runs/mut-5.rst)), but at a release only the locked bench
+counts (28 of 30 and 18 of 20).
 
 Open items, none of which fails a sign-off: mutant 101 of the 2.0 draw (one
 entry kept EVICTING where it should become ISSUED) survives the sign-off's
@@ -132,7 +135,7 @@ The test command is `make ci`; `.ci/run` calls it. It runs, in order:
   by region, the scan shift simulation of every chain, the four-state reset
   simulation, the floorplan check on the routed DEF, the routed netlist proved
   equal to the synthesized one, the SLVT share and snoop latency, and the age
-  bound and refill benches at the grade's period,
+  bound, refill and restart benches at the grade's period,
 - release 2.0 rebuilt from the main sources to GDS, with its final DEF
   compared with the release's (`make r2-def-check`),
 - the grade's fixed floorplan held to release 2.0's DEF, and its abstract and
@@ -155,7 +158,7 @@ scan shift and reset simulations, the region clock table on the sign-off's
 parasitics, the routed floorplan check (which includes the starting
 utilization), `scripts/final_figures.py` (SLVT share and snoop hit latency),
 the read-back of the hand-off, the margin report (`make margins`), the routed
-picture, the age bound and refill benches, the ECO stage with the empty change
+picture, the age bound, refill and restart benches, the ECO stage with the empty change
 of `eco/` on the routed database (`make eco eco-unchanged`), the grade's inputs
 and the outline check, which builds release 2.0 to GDS. `make signoff-2.0`
 signs off release 2.0 with `signoff/wcb_128.toml` and the same own checks,
@@ -191,6 +194,6 @@ that names a particular tool stands in `tools/`.
 | designs/ | the 950 MHz grade's design description, written by `scripts/grade_inputs.py` |
 | doc/ | specification, interface, design review, integration notes |
 | eco/ | the ECO's patch and database edits, empty for release 2.0 (1.1's are in its commit) |
-| tests/ | the age bound bench, and test inputs that the project writes, such as planted faults |
+| tests/ | the age bound, refill and restart benches, and test inputs that the project writes, such as planted faults |
 | runs/ | the table of runs and a record of each |
 | tools/ | tool-specific make rules, hooks, the synthesis script, tool versions |
