@@ -511,3 +511,10 @@ Verification runs
        bench ``tests/restart_tb.sv`` as an extra bench (`mut-5 <mut-5.rst>`_)
      - mutant 28, which survived so-19, caught by the restart sweep; 29 of 30
        and 19 of 20 (28 and 18 by the locked bench alone)
+   * - ci-12
+     - ``.ci/run`` with an empty HOME on commit f0cd7e3, in a fresh clone
+       with an empty build folder
+     - 13 of 14 steps passed in 2,158 s (grade's sign-off step 494 s, its
+       routed layout 412 s); the grade's floorplan check negative failed,
+       because its pins are FIXED where the case looked for PLACED, mended
+       in afbb1c5 (the target then passed)
