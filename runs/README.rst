@@ -518,3 +518,11 @@ Verification runs
        routed layout 412 s); the grade's floorplan check negative failed,
        because its pins are FIXED where the case looked for PLACED, mended
        in afbb1c5 (the target then passed)
+   * - so-20
+     - ``make signoff-2.0 SIGNOFF_FLAGS=--release`` on d2667a2 in the main
+       checkout (not a fresh clone), release 2.0 rebuilt from the main
+       sources (`so-19 <so-19.rst>`_)
+     - SIGNOFF PASS wcb_128 with the release bars, 29 checks (record 19/19),
+       setup +82.0 ps, hold +11.8 ps, 118.0 mW; every own check passed,
+       the read-back within 1.9 and 1.5 ps with the figures timed without
+       reconvergence credit, and the DEF the release's byte for byte

@@ -134,4 +134,16 @@ and at the grade's period no run of the locked bench meets that phase.
 Mutants 2 and 101 survive as in so-14. The bars hold (28 of 30, 19 of 20),
 and mutant 28 is listed until a bench of its own catches it.
 
+Release 2.0 after the changes
+-----------------------------
+
+so-20 ran ``make signoff-2.0 SIGNOFF_FLAGS=--release`` on d2667a2 in the main
+checkout, with the make include, floorplan, settings, margin and read-back
+scripts as the grade left them. It ended SIGNOFF PASS for wcb_128 with the
+release bars (29 checks, the record 19 of 19) and the figures of so-14
+(setup +82.0 ps, hold +11.8 ps), and every own check passed, the restart bench
+at 1.111 ns among them. The read-back, now timed without reconvergence
+credit, gave 1.9 ps at SS and 1.5 ps at FF as in release 2.0's run, and
+``make r2-def-check`` found the DEF the release's.
+
 Not run here: a sign-off of the grade with the release bars.
