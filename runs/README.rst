@@ -526,3 +526,8 @@ Verification runs
        setup +82.0 ps, hold +11.8 ps, 118.0 mW; every own check passed,
        the read-back within 1.9 and 1.5 ps with the figures timed without
        reconvergence credit, and the DEF the release's byte for byte
+   * - so-21
+     - ``make signoff-1x SIGNOFF_FLAGS=--release`` on 5e98b7e in the main
+       checkout, after the locked pending list's text changed
+     - wcb (1.0) and wcb_eco (1.1) SIGNOFF PASS with the release bars, 29 and
+       30 checks; both DEFs the releases' byte for byte; every step passed

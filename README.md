@@ -83,7 +83,9 @@ would need, is in [runs/gl-1.rst](runs/gl-1.rst).
 
 Open in release 2.1: it has not had its release run (a clean clone with the
 release bars, its hand-off, and releases 2.0, 1.1 and 1.0 rebuilt and signed
-off from the same clone). Its hand-off read-back fails on one model figure:
+off from the same clone). From the main checkout after the grade's changes,
+release 2.0 (so-20) and releases 1.0 and 1.1 (so-21) still signed off with
+the release bars, each with its released DEF byte for byte. Its hand-off read-back fails on one model figure:
 the timing model gives the hold constraint of cfg_arvalid 6.3 ps above flat
 timing at SS and 3.1 ps at FF, against the read-back's 3 ps, because the model
 writer credits an AO32 gate with two of its inputs switching together where
