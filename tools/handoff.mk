@@ -16,6 +16,8 @@ HANDOFF_FILES := wcb.gds $(HANDOFF_VIEWS) region_clock_table.txt region_table.rs
 # manifest. Each corner's model has a laypnr session of its own, and a third
 # session with both corners writes the abstract, netlist and constraints.
 # LAYOUT_DIR names the layout: the frozen one by default, or the ECO's.
+# Without LAYOUT_RUN the manifest names the final DEF by its checksum, as
+# make signoff does, where it was left empty before.
 layout-handoff: $(LAYOUT_STAMP) $(MARGIN_DIR)/final_arrivals.txt
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_VIEW_DIR)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_VIEW_DIR)
@@ -30,9 +32,11 @@ layout-handoff: $(LAYOUT_STAMP) $(MARGIN_DIR)/final_arrivals.txt
 	@echo "handoff: copying the GDS of $(LAYOUT_DIR) and the views to $(HANDOFF_DIR)"
 	@cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/wcb.gds
 	@cp $(addprefix $(HANDOFF_VIEW_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
-	@$(PYTHON) scripts/clock_table.py --run "$(LAYOUT_RUN)" --table $(HANDOFF_DIR)/region_clock_table.txt \
-	  --rst $(HANDOFF_DIR)/region_table.rst $(MARGIN_DIR)/final_arrivals.txt
-	@$(PYTHON) scripts/handoff_manifest.py --run "$(LAYOUT_RUN)" --layout "$(LAYOUT_NAME)" --output $(HANDOFF_DIR)/MANIFEST.txt \
+	@run="$(LAYOUT_RUN)"; \
+	[ -n "$$run" ] || run="make handoff on final.def $$(sha256sum $(LAYOUT_DIR)/final.def | cut -c1-12)"; \
+	$(PYTHON) scripts/clock_table.py --run "$$run" --table $(HANDOFF_DIR)/region_clock_table.txt \
+	  --rst $(HANDOFF_DIR)/region_table.rst $(MARGIN_DIR)/final_arrivals.txt && \
+	$(PYTHON) scripts/handoff_manifest.py --run "$$run" --layout "$(LAYOUT_NAME)" --output $(HANDOFF_DIR)/MANIFEST.txt \
 	  $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 
 # Each read-back is a laypnr session of its own: the abstract with the model
