@@ -567,9 +567,12 @@ to the block.
 
 ``make outline-check`` compares release 2.1's abstract and SRAM placement with
 those of release 2.0, after release 2.0's rebuilt DEF has been compared with the
-release's, and it held in so-19. Take the views of the release that you
+release's, and it held in so-19 and in the release run (so-22), where the
+hand-off's LEF was release 2.0's byte for byte. Take the views of the release that you
 integrate, because the netlists differ.
 
+Release 2.1 is commit 0236383. Its release run from a clean clone (so-22)
+rebuilt the layout of so-19 byte for byte and gave the same figures as so-19.
 Sign-off run so-19 of release 2.1 ended SIGNOFF PASS with setup +86.1 ps at SS
 (host_wr_addr[31] to the ingress slot registers) and hold +12.1 ps at FF. The
 region table of release 2.1, on the sign-off's parasitics of so-19, follows.

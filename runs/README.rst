@@ -531,3 +531,19 @@ Verification runs
        checkout, after the locked pending list's text changed
      - wcb (1.0) and wcb_eco (1.1) SIGNOFF PASS with the release bars, 29 and
        30 checks; both DEFs the releases' byte for byte; every step passed
+   * - release-2.1
+     - ``make signoff SIGNOFF_FLAGS=--release LAYOUT_RUN=pnr-25``, ``make
+       signoff-2.0 SIGNOFF_FLAGS=--release LAYOUT_RUN=pnr-26``, ``make
+       signoff-1x SIGNOFF_FLAGS=--release`` and ``make handoff
+       handoff-check`` (again with ``LAYOUT_RUN=pnr-25``, for the
+       manifest) on commit 0236383 from a fresh clone and an empty
+       build folder (`release-2.1 <release-2.1.rst>`_)
+     - pnr-25 is pnr-22's DEF byte for byte; so-22 (wcb_950) SIGNOFF PASS
+       with the release bars, 29 checks, the figures of so-19; every own
+       check of the grade passed but the read-back's listed cfg_arvalid
+       hold figure; outline check equal, the hand-off LEF release 2.0's
+       byte for byte; pnr-26, pnr-27 and eco-4 are the DEFs of releases
+       2.0, 1.0 and 1.1 byte for byte; so-23 (wcb_128), so-24 (wcb) and
+       so-25 (wcb_eco) SIGNOFF PASS with the release bars, 29, 29
+       and 30 checks, every own check of 2.0, 1.0 and 1.1 passed;
+       release 2.1

@@ -16,9 +16,15 @@ entries in 32 sets of four ways, so that every row of the tag and data macros
 is used, with the function of revision 2 and the same ports, registers,
 clocks, modes and targets. **Release 2.0 is commit 2d34046.** The same sources
 also build release 2.1, the 950 MHz grade of release 2.0 (clk_core 950 MHz,
-clk_cfg 475 MHz, clk_media 1 GHz), in 2.0's outline and with 2.0's pins, which
-is signed off (so-19) but not yet released. From a fresh
-clone of it with an empty build folder, `signoff run signoff/wcb_128.toml
+clk_cfg 475 MHz, clk_media 1 GHz), in 2.0's outline and with 2.0's pins.
+**Release 2.1 is commit 0236383.** From a fresh clone of it with an empty
+build folder, `signoff run signoff/wcb_950.toml --release` ended **SIGNOFF
+PASS** with 29 checks (run so-22), the grade's hand-off abstract was release
+2.0's in outline, pins and SRAM places, and release 2.0 (so-23), 1.0 (so-24)
+and 1.1 (so-25) rebuilt with their released DEFs and signed off with the
+release bars; the grade's hand-off read-back failed on one listed model
+figure (below, [runs/release-2.1.rst](runs/release-2.1.rst)). From a fresh
+clone of release 2.0 with an empty build folder, `signoff run signoff/wcb_128.toml
 --release` ended **SIGNOFF PASS** with 29 checks (run so-15), every own check
 and the hand-off read-back passed, and releases 1.0 and 1.1 rebuilt with
 their released DEFs and signed off with the release bars
@@ -34,7 +40,7 @@ commit in the repository's history.
 | 1.0 | a6a3520 | the frozen design, 96 entries, revision 1 (ID 0x5743_4201) | SIGNOFF PASS with the release bars, 29 checks ([runs/release-1.0.rst](runs/release-1.0.rst)); again so-6 and so-8 from clean clones of 170da51 and 28e8174, and so-10 from this checkout's history tree ([runs/r1-1.rst](runs/r1-1.rst)) |
 | 1.1 | 28e8174 | revision 2 (ID 0x5743_4202): ERR_STATUS.FENCE_ERROR and its interrupt enable, made as an ECO on the routed database of 1.0 with 4 flops and 14 gates added and nothing removed, resized or moved ([runs/eco-2.rst](runs/eco-2.rst)) | SIGNOFF PASS with the release bars for `signoff/wcb_eco.toml`, 30 checks (so-9), inside `make signoff`, which passed every step (ms-3); hand-off of 11 files read back ([runs/release-1.1.rst](runs/release-1.1.rst)); again so-11 from this checkout's history tree, with eco-2's DEF |
 | 2.0 | 2d34046 | 128 entries, revision 2, in its own outline (308.88 x 207.36 um) | SIGNOFF PASS with the release bars for `signoff/wcb_128.toml`, 29 checks (so-15), inside `make signoff`, which passed every step; hand-off of 11 files read back; 1.0 and 1.1 rebuilt from the same clone with their DEFs and signed off with the release bars (so-16, so-17) ([runs/release-2.0.rst](runs/release-2.0.rst)) |
-| 2.1 | not yet released | the 950 MHz grade of 2.0: the same RTL and ID at clk_core 950 MHz and clk_cfg 475 MHz, in 2.0's outline, pins and SRAM places, with its own netlist, tree and routes | SIGNOFF PASS for `signoff/wcb_950.toml` without the release bars, 28 checks (so-19, [runs/so-19.rst](runs/so-19.rst)); the release run is still to come |
+| 2.1 | 0236383 | the 950 MHz grade of 2.0: the same RTL and ID at clk_core 950 MHz and clk_cfg 475 MHz, in 2.0's outline, pins and SRAM places, with its own netlist, tree and routes | SIGNOFF PASS with the release bars for `signoff/wcb_950.toml`, 29 checks (so-22); hand-off of 11 files with 2.0's LEF byte for byte, read back but for one listed model figure (cfg_arvalid hold, 6.3 ps SS and 3.1 ps FF beyond the 3 ps tolerance, pessimistic); 2.0, 1.0 and 1.1 rebuilt from the same clone with their DEFs and signed off with the release bars (so-23, so-24, so-25) ([runs/release-2.1.rst](runs/release-2.1.rst)) |
 
 Releases 1.0 and 1.1 are kept as they were released: `make signoff-1x`
 checks out commit 28e8174 under `build/r1/tree` (its RTL, model, bench,
@@ -48,7 +54,7 @@ both DEFs were the releases' byte for byte and both sign-offs passed
 
 ## Targets and results
 
-| target | limit | release 2.1, 950 MHz (so-19) | release 2.0 (so-14) | release 1.1 (ECO) | release 1.0 | run |
+| target | limit | release 2.1, 950 MHz (so-19; so-22 the same) | release 2.0 (so-14) | release 1.1 (ECO) | release 1.0 | run |
 |---|---|---|---|---|---|---|
 | setup, routed, both modes, SS/TT/FF | slack >= 0 | +86.1 ps worst (func, SS); TNS 0 | +82.0 ps worst (func, SS); TNS 0 | +60.9 ps; clk_cfg +502.0, clk_media +187.4 ps; TNS 0 | +61.0 ps; +501.5, +187.4 ps | so-19, so-14, so-9, so-8 |
 | hold, both modes, SS/TT/FF | slack >= 0 | +12.1 ps worst (FF) | +11.8 ps worst (FF) | +10.3 ps | +10.3 ps | so-19, so-14, so-9, so-8 |
@@ -75,17 +81,14 @@ region tables with both corners are in
 [doc/region_table_950.rst](doc/region_table_950.rst) (2.1), and
 [doc/integration.rst](doc/integration.rst) describes the hand-off and what
 differs between 2.0 and 2.1. The figures of 2.1 come from commit 358ee6c
-(so-19, layout pnr-22, picture [runs/so-19.png](runs/so-19.png)); those of
+(so-19, layout pnr-22, picture [runs/so-19.png](runs/so-19.png)), which the
+release run on 0236383 (so-22, layout pnr-25) repeated exactly; those of
 2.0 from commit 6e4bea7 (so-14), which the release run on 2d34046 (so-15)
 repeated exactly, and those of 1.0 and 1.1 from their release runs, rebuilt
 again in r1-1. What limits the 950 MHz grade, and what 975 MHz and 1 GHz
 would need, is in [runs/gl-1.rst](runs/gl-1.rst).
 
-Open in release 2.1: it has not had its release run (a clean clone with the
-release bars, its hand-off, and releases 2.0, 1.1 and 1.0 rebuilt and signed
-off from the same clone). From the main checkout after the grade's changes,
-release 2.0 (so-20) and releases 1.0 and 1.1 (so-21) still signed off with
-the release bars, each with its released DEF byte for byte. Its hand-off read-back fails on one model figure:
+Open in release 2.1: its hand-off read-back (`make handoff-check`) fails on one model figure, in so-19 and in the release run alike:
 the timing model gives the hold constraint of cfg_arvalid 6.3 ps above flat
 timing at SS and 3.1 ps at FF, against the read-back's 3 ps, because the model
 writer credits an AO32 gate with two of its inputs switching together where
@@ -96,7 +99,7 @@ bench at 950 MHz, since no run meets the phase of the restart acknowledge that
 shows it; the restart bench (`make bench-restart`, an extra bench of the
 grade) sweeps core resets across that handshake and catches it
 ([runs/mut-5.rst](runs/mut-5.rst)), but at a release only the locked bench
-counts (28 of 30 and 18 of 20).
+counts (28 of 30 and 18 of 20 in so-22).
 
 Open items, none of which fails a sign-off: mutant 101 of the 2.0 draw (one
 entry kept EVICTING where it should become ISSUED) survives the sign-off's
@@ -111,7 +114,11 @@ signoff` and CI. The routing and shift-hold stages now time on the router's
 extraction read back, and the shift-hold repair keeps off the functional
 paths within 150 ps of setup ([runs/pnr-17.rst](runs/pnr-17.rst)).
 At the release only the locked bench counts for mutants, which catches 29 of
-30 and 18 of 20 (so-15). `tb/pending` holds only its locked row, with no item
+30 and 18 of 20 (so-15). The hand-off manifests that release 1.1's make
+files write (`make signoff-1x`, `make handoff-1x`) name no layout run, since
+those files take it only from the command line; the main make include now
+names the final DEF by its checksum when no run is given
+([runs/release-2.1.rst](runs/release-2.1.rst)). `tb/pending` holds only its locked row, with no item
 listed under it, and `signoff/pending` has no rows.
 
 ## Using the repository
