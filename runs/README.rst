@@ -547,3 +547,8 @@ Verification runs
        so-25 (wcb_eco) SIGNOFF PASS with the release bars, 29, 29
        and 30 checks, every own check of 2.0, 1.0 and 1.1 passed;
        release 2.1
+   * - ci-13
+     - ``.ci/run`` with an empty HOME on commit 7752190, in a fresh clone
+       with an empty build folder
+     - all 14 steps passed, 1,648 s summed over the steps (the grade's
+       sign-off step 413 s, its routed layout 293 s, 1.1's ECO step 280 s)
