@@ -12,6 +12,8 @@ PNR_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 # floorplan, the outline, macros and pins of a released layout
 FLOW_GRADE_SETTINGS ?=
 FIXED_FLOORPLAN     ?=
+# and the placement scripts that its settings name
+FLOW_GRADE_SCRIPTS  ?=
 PNR_SETTINGS := flow/settings.tcl $(FLOW_GRADE_SETTINGS)
 PNR_THREADS  := 4
 PNR_ROUTE_THREADS := 8
@@ -51,7 +53,7 @@ endef
 PNR_FLOORPLAN_IN := $(PNR_SETTINGS) flow/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC) constraints/common.tcl $(FIXED_FLOORPLAN)
 PNR_SCAN_IN      := $(PNR_SETTINGS) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.stamp
 PNR_PDN_IN       := $(PNR_SETTINGS) flow/pdn.tcl $(PNR_DIR)/2_scan.stamp
-PNR_PLACE_IN     := $(PNR_SETTINGS) flow/place.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/3_pdn.stamp
+PNR_PLACE_IN     := $(PNR_SETTINGS) flow/place.tcl $(FLOW_GRADE_SCRIPTS) $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/3_pdn.stamp
 PNR_STITCH_IN    := $(PNR_SETTINGS) flow/scan_stitch.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/4_place.stamp
 PNR_CTS_IN       := $(PNR_SETTINGS) flow/cts.tcl flow/clock_report.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/5_stitch.stamp tools/hooks/trunk_layers.tcl
 PNR_ROUTE_IN     := $(PNR_SETTINGS) flow/route.tcl flow/clock_report.tcl $(PNR_SDC) constraints/common.tcl $(PNR_DIR)/6_cts.stamp tools/hooks/global_route.tcl tools/hooks/finish_route.tcl tools/hooks/check_wiring.tcl
