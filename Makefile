@@ -389,3 +389,18 @@ outline-check-negative: abstract-lef
 	@if $(OUTLINE_COMPARE) --lef $(G950_DIR)/negative/wcb.lef; then \
 	  echo "outline-check-negative: FAIL (the moved pin passed)"; exit 1; fi
 	@echo "outline-check-negative: PASS (the moved pin was refused)"
+
+# Release 2.2, the 950 MHz grade with spare cells
+# The grade's RTL, constraints, design description and fixed floorplan,
+# with islands of spare cells added after legal placement, into a build
+# folder of its own. $(SPARE_MAKE) runs a target of these make files there,
+# and make spare-TARGET does the same from the command line.
+SPARE_DIR  := $(BUILD)/spare
+SPARE_VARS := BUILD=$(SPARE_DIR) SIGNOFF_NAME=wcb_spare SYNTH_FUNC_SDC=constraints/func_950.sdc PNR_SDC=constraints/func_950.sdc \
+  BENCH_DESIGN=designs/wcb_950.json PERIOD_NS=1.0526 FIXED_FLOORPLAN=flow/fixed_floorplan_2.0.tcl \
+  FLOW_GRADE_SETTINGS=flow/spare_settings.tcl FLOW_GRADE_SCRIPTS=flow/spare_islands.tcl \
+  LAYOUT_NAME='the layout of release 2.2, the 950 MHz grade of release 2.0 with spare cells'
+SPARE_MAKE := $(MAKE) --no-print-directory $(SPARE_VARS)
+
+spare-%:
+	$(SPARE_MAKE) $*

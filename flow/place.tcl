@@ -207,6 +207,11 @@ foreach region $held_regions {
   odb::dbRegion_destroy $region
 }
 
+# Add the spare-cell islands of a grade that has them
+if {[info exists spare_islands_script]} {
+  source $spare_islands_script
+}
+
 # Join new cells to the supplies and check the grid
 global_connect
 foreach net {VDD VSS} {

@@ -58,6 +58,8 @@ proc clock_root {iterm} {
 }
 
 # Sort the scan flops by clock domain
+# Spare flops stay out of the chains, so that a later fix in the metal
+# layers can take them without breaking a chain.
 # A synchronizer's first stage (meta, stage) travels with its second stage
 # (q, rst) as one unit, first stage ahead, so that no chain ends on it.
 set units_of [dict create clk_core {} clk_cfg {} clk_media {}]
@@ -67,6 +69,7 @@ set second_stage_of {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} continue
+  if {[info exists spare_prefix] && [string match ${spare_prefix}* $name]} continue
   incr flops
   if {[regexp {^(.*u_sync[^.]*)\.meta(.*)$} $name -> prefix rest]} {
     dict set second_stage_of $name "$prefix.q$rest"
@@ -87,6 +90,7 @@ foreach first $first_stages {
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} continue
+  if {[info exists spare_prefix] && [string match ${spare_prefix}* $name]} continue
   if {[dict exists $paired $name]} continue
   set clock [clock_root [$inst findITerm CLK]]
   if {![dict exists $units_of $clock]} {

@@ -275,11 +275,14 @@ def check_layers(layout, settings, pdn_path):
     report("signal pins", not high, f"{len(high)} signal pins on M8 or M9")
 
 
-def check_scan(layout):
+def check_scan(layout, spare_prefix):
     plain = [name for name, (master, _) in layout["components"].items() if re.match(r"DFF[HL]QN", master)]
-    scan = {name for name, (master, _) in layout["components"].items() if master.startswith("SDF")}
+    flops = {name for name, (master, _) in layout["components"].items() if master.startswith("SDF")}
+    spares = {name for name in flops if spare_prefix and name.startswith(spare_prefix)}
+    scan = flops - spares
     report("scan flops", not plain and bool(scan),
-           f"{len(scan)} scan flops, {len(plain)} flops without scan" + (f", such as {plain[0]}" if plain else ""))
+           f"{len(scan)} scan flops, {len(plain)} flops without scan" + (f", such as {plain[0]}" if plain else "")
+           + (f", {len(spares)} spare flops apart" if spare_prefix else ""))
     pins_of = {}
     for net, pins in layout["nets"].items():
         for instance, pin in pins:
@@ -297,6 +300,13 @@ def check_scan(layout):
                 return source(pins_of[instance].get("A"), depth + 1)
         return None
 
+    # Keep every spare flop out of the chains
+    if spare_prefix:
+        chained = [flop for flop in sorted(spares) if source(pins_of.get(flop, {}).get("SI")) is not None
+                   or any(instance in scan for instance, _ in layout["nets"].get(pins_of.get(flop, {}).get("QN"), []))]
+        report("spare flops", bool(spares) and not chained,
+               f"{len(spares)} spare flops, {len(chained)} in a chain" + (f", such as {chained[0]}" if chained else ""))
+
     sources = {flop: source(pins_of.get(flop, {}).get("SI")) for flop in scan}
     looped = sum(1 for flop, start in sources.items() if start == flop)
     if looped == len(scan):
@@ -311,16 +321,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--pdn", required=True)
     parser.add_argument("--lef-dir", required=True)
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     for key in ("core_utilization", "core_aspect", "core_margin", "macro_halo", "bank_channel", "strip_channel",
                 "pin_layer_horizontal", "pin_layer_vertical", "max_routing_layer", "supply_layers", "top_pin_layer"):
         if key not in settings:
-            sys.exit(f"check_floorplan: {arguments.settings} does not set {key}")
+            sys.exit(f"check_floorplan: {' '.join(arguments.settings)} does not set {key}")
     sizes = read_lef_sizes(arguments.lef_dir)
     print(f"check_floorplan: reading {arguments.floorplan} and {arguments.placed}")
     floorplan = read_def(arguments.floorplan)
@@ -331,7 +343,7 @@ def main():
     check_keepouts(placed, macros, settings)
     check_pins(placed, settings, macros)
     check_layers(placed, settings, arguments.pdn)
-    check_scan(placed)
+    check_scan(placed, settings.get("spare_prefix"))
 
     if failures:
         print(f"check_floorplan: FAIL on {len(failures)} checks: {', '.join(failures)}")
