@@ -90,6 +90,9 @@ equiv-negative: $(SYNTH_NET)
 # function, and the stitched scan outputs are taken off both sides.
 LAYOUT_NETLIST ?= $(BUILD)/pnr/4_place.v
 LAYOUT_EQUIV   ?= $(BUILD)/pnr/equiv-layout
+# A layout with spare cells names spare here: eqcheck then lets off the
+# registers that no output shows, which the spare check counts afterwards
+LAYOUT_UNREAD  ?=
 
 equiv-layout: $(SYNTH_NET)
 	@rm -rf $(LAYOUT_EQUIV)
@@ -107,6 +110,7 @@ equiv-layout: $(SYNTH_NET)
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0}"; \
 	   echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"; \
+	   $(if $(LAYOUT_UNREAD),echo "unread: $(LAYOUT_UNREAD)";) \
 	   echo "budget_wall_s: $(EQUIV_WALL)"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "report_json: 'report.json'"; \
