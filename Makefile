@@ -398,7 +398,7 @@ outline-check-negative: abstract-lef
 SPARE_DIR  := $(BUILD)/spare
 SPARE_VARS := BUILD=$(SPARE_DIR) SIGNOFF_NAME=wcb_spare SYNTH_FUNC_SDC=constraints/func_950.sdc PNR_SDC=constraints/func_950.sdc \
   BENCH_DESIGN=designs/wcb_950.json PERIOD_NS=1.0526 FIXED_FLOORPLAN=flow/fixed_floorplan_2.0.tcl \
-  FLOW_GRADE_SETTINGS=flow/spare_settings.tcl FLOW_GRADE_SCRIPTS=flow/spare_islands.tcl \
+  FLOW_GRADE_SETTINGS=flow/spare_settings.tcl FLOW_GRADE_SCRIPTS=flow/spare_islands.tcl LAYOUT_UNREAD=spare \
   LAYOUT_NAME='the layout of release 2.2, the 950 MHz grade of release 2.0 with spare cells'
 SPARE_MAKE := $(MAKE) --no-print-directory $(SPARE_VARS)
 
