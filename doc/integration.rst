@@ -13,9 +13,11 @@ to M7, and its supply reaches you as M9 straps.
 These notes describe release 2.0 and its 950 MHz grade, release 2.1. Release 2.1
 is release 2.0 closed for a faster core clock, in 2.0's outline and with 2.0's
 pins, so that it takes 2.0's place at integration; section "Release 2.1, the
-950 MHz grade" gives what differs. Release 2.0 holds 128 entries (32
-sets of four ways, with every row of the four tag macros and the 16 data macros
-in use) and the function of revision 2 (ID 0x5743_4202, "Corncockle-WCB
+950 MHz grade" gives what differs. Release 2.2, which is being built, is
+release 2.1 with islands of spare cells for later fixes in the metal layers, in
+the same abstract, and section "Release 2.2" describes it. Release 2.0 holds 128
+entries (32 sets of four ways, with every row of the four tag macros and the 16
+data macros in use) and the function of revision 2 (ID 0x5743_4202, "Corncockle-WCB
 interface", section Register map). Its ports, registers, clocks, modes and port
 budgets are those of releases 1.0 and 1.1. The outline, pins and supply straps
 below are those of the routed layout of run pnr-16, and its clock figures come
@@ -594,6 +596,115 @@ writer lets two inputs of the AO32 gate behind that pin switch together, which
 the timer refuses, because one of them arrives about 100 ps after the other.
 The model is pessimistic there, and you fix hold against a requirement that is
 up to 6.3 ps too high.
+
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with islands of spare cells in its base layers, so
+that a later fix can be made in the metal and via layers alone, on the same masks
+below them. The RTL (release 2.0's), the ID (0x5743_4202), the clocks (clk_core
+950 MHz, clk_cfg 475 MHz, clk_media 1,000 MHz), the modes, the 24 macros and every
+port budget are those of release 2.1. Its configuration,
+``signoff/wcb_spare.toml``, holds the bars of release 2.1 with the same outline
+goal, reads the grade's functional constraints and design description as they
+are, and builds in ``build/spare``. Release 2.2 is not yet signed off.
+
+The abstract of release 2.2 is that of release 2.1, which is release 2.0's, and
+its hand-off LEF must be release 2.1's byte for byte. You can put release 2.2 in
+the place of release 2.1 or 2.0 without a change to your floorplan or to your
+routes to the block. Take the views of release 2.2 itself, because its netlist,
+GDS and parasitics differ.
+
+.. list-table:: Release 2.2 against release 2.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release 2.2
+   * - outline
+     - equal, 308.88 x 207.36 um
+   * - pins
+     - equal in names, directions, layers, shapes and places
+   * - supply pins and straps
+     - equal (VDD and VSS on M9, grid of release 2.0)
+   * - SRAM places and orientations
+     - equal, release 2.0's (24 macros)
+   * - periods in the constraints
+     - equal (clk_core 1,052.6 ps, clk_cfg 2,105.2 ps in ``wcb_func.sdc``;
+       ``wcb_shift.sdc`` as release 2.0)
+   * - function and scan chains
+     - equal (16 chains, with no spare cell in any of them)
+   * - registers
+     - those of release 2.1 and the two spare flops of every island, which
+       hold a constant and feed nothing
+   * - netlist and GDS
+     - the logic of release 2.1, placed and routed again with the spare islands,
+       which your LVS of the chip sees as ordinary cells of the block
+   * - timing views, SPEF and clock figures
+     - written from release 2.2's layout and sign-off
+
+Spare islands
+-------------
+
+Every island holds the same 13 cells in the kit's regular threshold voltage.
+Every spare instance is named ``spare_<k>_<role>``, where k is the island's
+number.
+
+.. list-table:: Cells of one island
+   :header-rows: 1
+   :widths: 40 60
+
+   * - role
+     - master
+   * - flop_0, flop_1
+     - SDFHx1_ASAP7_75t_R
+   * - inv_0, inv_1
+     - INVx2_ASAP7_75t_R
+   * - nand_0, nand_1
+     - NAND2x1_ASAP7_75t_R
+   * - nor_0, nor_1
+     - NOR2x1_ASAP7_75t_R
+   * - aoi
+     - AOI22x1_ASAP7_75t_R
+   * - oai
+     - OAI22x1_ASAP7_75t_R
+   * - xor
+     - XOR2x2_ASAP7_75t_R
+   * - buf
+     - BUFx4_ASAP7_75t_R
+   * - tie
+     - TIELOx1_ASAP7_75t_R
+
+The tie cell drives the net ``spare_<k>_low``, which holds every data input of
+the island's spares low, the flops' data, scan input and scan enable included.
+Every spare output is left open, so a spare drives nothing. The spare flops are
+clocked by the clock of the logic around their island: a quadrant's gated clock
+in that quadrant's channel, the age scanner's or the egress gate's clock beside
+those units, the ungated clk_core trunk in the west strip, and clk_media beside
+the media side of the FIFOs. A spare flop is clocked rather than tied, because
+a tied clock would leave an unclocked register for timing. The clock tree balances the spare flops as
+sinks of their region, and the region table and the gated share count them. They
+are in no scan chain, and the block keeps the 16 chains of release 2.1.
+
+Every standard-cell site lies within 27 um (Manhattan distance) of the centre of
+an island, so a fix finds spares near any logic that it changes. The island count
+and places are in the spare check's report of the sign-off run (run so-NN).
+
+Metal-only fixes
+----------------
+
+A later fix of release 2.2 uses the spares without a change to the base layers.
+It disconnects the inputs of the spares that it needs from their island's tie
+net, connects those inputs and the spare outputs into the logic, and routes only
+the nets that it touches. Every cell, tap and fill cell stays in its place. The
+fix is signed off with the configuration ``wcb_metal``, under the same limits,
+whose [frozen] table names the final database of release 2.2 as its start and
+keeps base_layers, pins and outline. Its pins and outline are therefore those of
+release 2.2, and you take the fix's netlist, GDS, timing views and SPEF in place
+of release 2.2's. A metal-only trial on the routed database of release 2.2, which
+is not released, shows the procedure with an inverter pair of one island spliced
+into one net.
 
 
 Changes from release 1.x

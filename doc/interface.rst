@@ -983,6 +983,24 @@ sequence starts one edge later.
        starts until the resynchronization with the core has ended, and the first
        block sent is one that the core wrote after that.
 
+After a core reset the first block and the first fence wait for the media side to
+acknowledge the core-reset request. The request and the acknowledge are the levels
+of a four-phase handshake, and each passes a two-flop synchronizer. The core
+raises the request at edge 3 after rst_core_n falls, or, if the acknowledge of an
+earlier request is still high then, once that acknowledge has fallen. Number the
+clk_media edges from the first one at which the media side acts on the request,
+the edge after the request has passed its synchronizer, as edge 0. With the media
+link running, the media side raises the acknowledge at edge 11 when it is sending
+no block and the FIFO holds no unsent block. Each unsent block that it skips adds
+one cycle, and a block that it is still sending adds up to five, so the
+acknowledge rises at edge 11 to 23.
+
+The phase between clk_core and clk_media moves only edge 0. The acknowledge falls
+at the first clk_media edge at which the media side sees the request low. The
+restart bench (``make bench-restart``) measured edge 11 at clk_core periods of
+1.111 and 1.0526 ns (run mut-5), with the media side idle at every reset. No bench
+measures the longer answers, which follow from the design of the media side.
+
 What each reset does to the block, alone and together, is given in
 "Corncockle-WCB write combiner" (section Resets). Seen at the ports:
 
