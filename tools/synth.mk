@@ -90,15 +90,19 @@ equiv-negative: $(SYNTH_NET)
 # function, and the stitched scan outputs are taken off both sides.
 LAYOUT_NETLIST ?= $(BUILD)/pnr/4_place.v
 LAYOUT_EQUIV   ?= $(BUILD)/pnr/equiv-layout
-# A layout with spare cells names spare here: eqcheck then lets off the
-# registers that no output shows, which the spare check counts afterwards
-LAYOUT_UNREAD  ?=
+# A layout with spare cells names their prefix here. eqcheck's unread:
+# spare asks for a reset on every register, which most of this design's
+# data registers lack, so the spare instances are taken out of the copy
+# instead, and the spare check holds the list to the islands.
+LAYOUT_SPARES  ?=
 
 equiv-layout: $(SYNTH_NET)
 	@rm -rf $(LAYOUT_EQUIV)
 	@mkdir -p $(LAYOUT_EQUIV)/in
 	@cp $(SYNTH_NET) $(LAYOUT_EQUIV)/in/golden.v
 	@cp $(LAYOUT_NETLIST) $(LAYOUT_EQUIV)/in/net.v
+	@$(if $(LAYOUT_SPARES),$(PYTHON) scripts/strip_spares.py $(LAYOUT_EQUIV)/in/net.v $(LAYOUT_EQUIV)/in/net.v \
+	  --prefix $(LAYOUT_SPARES) --list $(LAYOUT_EQUIV)/spares.txt,true)
 	@perl -0pi -e 's/,\s*scan_out\b(?=[\s,)])//; s/\boutput\s+(\[15:0\]\s+)?scan_out\s*;/wire $$1scan_out;/' \
 	  $(LAYOUT_EQUIV)/in/golden.v $(LAYOUT_EQUIV)/in/net.v
 	@{ echo "input_paths: ['in/golden.v', 'in/net.v']"; \
@@ -110,7 +114,6 @@ equiv-layout: $(SYNTH_NET)
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0}"; \
 	   echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"; \
-	   $(if $(LAYOUT_UNREAD),echo "unread: $(LAYOUT_UNREAD)";) \
 	   echo "budget_wall_s: $(EQUIV_WALL)"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "report_json: 'report.json'"; \
@@ -118,8 +121,20 @@ equiv-layout: $(SYNTH_NET)
 	@echo "equiv-layout: eqcheck on $(LAYOUT_NETLIST) against $(SYNTH_NET), log in $(LAYOUT_EQUIV)/eqcheck.log"
 	@cd $$(readlink -f $(LAYOUT_EQUIV)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -E 'Verdict|diagnosis' eqcheck.out; \
+	  $(PYTHON) -c "$$EQUIV_SUMMARY" report.json proof.txt || status=1; \
 	  if [ $$status -ne 0 ]; then echo "equiv-layout: FAIL (eqcheck exit $$status)"; exit 1; fi; \
 	  echo "equiv-layout: PASS"
+
+# The verdict and the unpaired registers of each side, from eqcheck's report,
+# for the spare check
+define EQUIV_SUMMARY
+import json, sys
+report = json.load(open(sys.argv[1]))
+unpaired = report["registers"]["unpaired"]
+with open(sys.argv[2], "w") as out:
+    out.write(f"verdict {report['verdict'].lower()}\nunpaired {unpaired[0]} {unpaired[1]}\n")
+endef
+export EQUIV_SUMMARY
 
 # Show that equiv-layout fails on a layout netlist with one gate changed
 equiv-layout-negative: $(SYNTH_NET)
