@@ -272,28 +272,28 @@ G950_VARS := BUILD=$(G950_DIR) SIGNOFF_NAME=wcb_950 SYNTH_FUNC_SDC=constraints/f
   LAYOUT_NAME='the layout of release 2.1, the 950 MHz grade of release 2.0'
 G950_MAKE := $(MAKE) --no-print-directory $(G950_VARS)
 
-.PHONY: signoff signoff-2.0 handoff handoff-check grade-inputs-check grade-inputs-check-negative \
+.PHONY: signoff-2.1 signoff-2.0 handoff-2.1 handoff-check-2.1 grade-inputs-check grade-inputs-check-negative \
   r2-def-check r2-def-check-negative fixed-floorplan fixed-floorplan-check fixed-floorplan-check-negative \
   outline-check outline-check-negative
 
 g950-%:
 	$(G950_MAKE) $*
 
-# Sign-off of release 2.1: every check of the sign-off command in both modes
+# Sign-off of release 2.1 (make signoff-2.1): every check of the sign-off command in both modes
 # and the project's own checks on the grade's layout, as make signoff-design
 # runs them for release 2.0, then the grade's inputs against the 900 MHz
 # design's, and its hand-off abstract and SRAM placement against release
 # 2.0's, which builds release 2.0 to GDS and compares its DEF with the
 # release's. Every step runs even when one before it fails.
-signoff:
+signoff-2.1:
 	@status=0; \
 	$(G950_MAKE) signoff-design || status=1; \
-	for target in grade-inputs-check outline-check; do \
-	  echo "signoff: make $$target"; \
-	  $(MAKE) --no-print-directory $$target OUTLINE_LEF=$(G950_DIR)/handoff/wcb.lef || { echo "signoff: $$target FAILED"; status=1; }; \
+	for target in grade-inputs-check outline-check r21-def-check; do \
+	  echo "signoff-2.1: make $$target"; \
+	  $(MAKE) --no-print-directory $$target OUTLINE_LEF=$(G950_DIR)/handoff/wcb.lef || { echo "signoff-2.1: $$target FAILED"; status=1; }; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "signoff: release 2.1 FAIL"; exit 1; fi; \
-	echo "signoff: every step of release 2.1 passed"
+	if [ $$status -ne 0 ]; then echo "signoff-2.1: release 2.1 FAIL"; exit 1; fi; \
+	echo "signoff-2.1: every step of release 2.1 passed"
 
 # Sign-off of release 2.0 from the main sources, with its DEF compared with
 # the release's
@@ -306,11 +306,12 @@ signoff-2.0:
 	echo "signoff-2.0: every step passed"
 
 # The grade's hand-off and its read-back; make handoff-2.0 and
-# handoff-check-2.0 give release 2.0's
-handoff:
+# handoff-check-2.0 give release 2.0's, make handoff and handoff-check
+# release 2.2's
+handoff-2.1:
 	$(G950_MAKE) layout-handoff
 
-handoff-check:
+handoff-check-2.1:
 	$(G950_MAKE) layout-handoff-check
 
 # The grade's design description and shared sign-off settings, written from
@@ -334,6 +335,24 @@ R2_DEF_SHA256 := $(shell sed -n 's/^release-2.0 //p' runs/releases.sha256)
 
 r2-def-check: route
 	@python3 scripts/same_file.py --sha256 $(R2_DEF_SHA256) $(PNR_DIR)/final.def --what "2.0's final DEF"
+
+# Release 2.1's final DEF, rebuilt in the grade's build folder, against the
+# release's
+R21_DEF_SHA256 := $(shell sed -n 's/^release-2.1 //p' runs/releases.sha256)
+
+.PHONY: r21-def-check r21-def-check-negative
+
+r21-def-check:
+	@$(G950_MAKE) route
+	@python3 scripts/same_file.py --sha256 $(R21_DEF_SHA256) $(G950_DIR)/pnr/final.def --what "2.1's final DEF"
+
+r21-def-check-negative:
+	@$(G950_MAKE) route
+	@mkdir -p $(G950_DIR)/negative
+	@sed '0,/^DESIGN /s/^DESIGN .*/DESIGN wcb_changed ;/' $(G950_DIR)/pnr/final.def > $(G950_DIR)/negative/final.def
+	@if python3 scripts/same_file.py --sha256 $(R21_DEF_SHA256) $(G950_DIR)/negative/final.def --what "a changed DEF"; then \
+	  echo "r21-def-check-negative: FAIL (a changed DEF passed)"; exit 1; fi
+	@echo "r21-def-check-negative: PASS (the changed DEF was refused)"
 
 r2-def-check-negative: route
 	@mkdir -p $(PNR_DIR)/negative
@@ -398,9 +417,108 @@ outline-check-negative: abstract-lef
 SPARE_DIR  := $(BUILD)/spare
 SPARE_VARS := BUILD=$(SPARE_DIR) SIGNOFF_NAME=wcb_spare SYNTH_FUNC_SDC=constraints/func_950.sdc PNR_SDC=constraints/func_950.sdc \
   BENCH_DESIGN=designs/wcb_950.json PERIOD_NS=1.0526 FIXED_FLOORPLAN=flow/fixed_floorplan_2.0.tcl \
-  FLOW_GRADE_SETTINGS=flow/spare_settings.tcl FLOW_GRADE_SCRIPTS=flow/spare_islands.tcl LAYOUT_UNREAD=spare \
+  FLOW_GRADE_SETTINGS=flow/spare_settings.tcl FLOW_GRADE_SCRIPTS=flow/spare_islands.tcl LAYOUT_SPARES=spare_ \
   LAYOUT_NAME='the layout of release 2.2, the 950 MHz grade of release 2.0 with spare cells'
 SPARE_MAKE := $(MAKE) --no-print-directory $(SPARE_VARS)
 
 spare-%:
 	$(SPARE_MAKE) $*
+
+# Spare check
+# The islands on the placed or the final DEF, with the proof of the layout
+# netlist that took their cells out. The proof of a netlist is run again
+# when the netlist is newer than it.
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef-dir $(PNR_PLATFORM)/lef
+
+.PHONY: spare-check spare-check-final spare-check-negative spare-outline-check spare-outline-check-negative \
+  pnr-check-scan-negative signoff handoff handoff-check
+
+spare-check: place
+	@if [ ! -f $(PNR_DIR)/equiv-layout/proof.txt ] || [ $(PNR_DIR)/4_place.v -nt $(PNR_DIR)/equiv-layout/proof.txt ]; then \
+	  $(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(PNR_DIR)/4_place.v LAYOUT_EQUIV=$(PNR_DIR)/equiv-layout; fi
+	@$(SPARE_CHECK) --def $(PNR_DIR)/4_place.def --proof $(PNR_DIR)/equiv-layout
+
+spare-check-final: route
+	@if [ ! -f $(BUILD)/equiv-final/proof.txt ] || [ $(PNR_DIR)/final.v -nt $(BUILD)/equiv-final/proof.txt ]; then \
+	  $(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(PNR_DIR)/final.v LAYOUT_EQUIV=$(BUILD)/equiv-final; fi
+	@$(SPARE_CHECK) --def $(PNR_DIR)/final.def --proof $(BUILD)/equiv-final
+
+# Show that the spare check refuses a placement without the tag channel's
+# islands, on coverage alone
+spare-check-negative: place
+	@mkdir -p $(PNR_DIR)/negative
+	@$(SPARE_CHECK) --def $(PNR_DIR)/4_place.def --remove-island-at-tag-channel $(PNR_DIR)/negative/4_place.def
+	@$(SPARE_CHECK) --def $(PNR_DIR)/negative/4_place.def > $(PNR_DIR)/negative/check_spares.log; status=$$?; \
+	  cat $(PNR_DIR)/negative/check_spares.log; \
+	  if [ $$status -eq 0 ]; then echo "spare-check-negative: FAIL (the DEF without the island passed)"; exit 1; fi; \
+	  if ! grep -qx 'check_spares: FAIL on 1 checks: coverage' $(PNR_DIR)/negative/check_spares.log; then \
+	    echo "spare-check-negative: FAIL (the check did not fail on coverage alone)"; exit 1; fi
+	@echo "spare-check-negative: PASS (coverage refused the DEF without the tag channel's islands)"
+
+# Show that the scan check refuses a placement with one flop left without
+# scan
+pnr-check-scan-negative: place
+	@mkdir -p $(PNR_DIR)/negative
+	@perl -0pe 's/(- (?!spare_)\S+ )SDFHx1_ASAP7_75t_([LR]) /$${1}DFFHQNx1_ASAP7_75t_$$2 /' \
+	  $(PNR_DIR)/4_place.def > $(PNR_DIR)/negative/4_place_scan.def
+	@if cmp -s $(PNR_DIR)/4_place.def $(PNR_DIR)/negative/4_place_scan.def; then \
+	  echo "pnr-check-scan-negative: FAIL (no flop was changed)"; exit 1; fi
+	@if $(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def \
+	  --placed $(PNR_DIR)/negative/4_place_scan.def --settings $(PNR_SETTINGS) --pdn flow/pdn.tcl \
+	  --lef-dir $(PNR_PLATFORM)/lef; then \
+	  echo "pnr-check-scan-negative: FAIL (a flop without scan passed)"; exit 1; fi
+	@echo "pnr-check-scan-negative: PASS (the flop without scan was refused)"
+
+# Release 2.2's abstract and SRAM placement against release 2.1's, which are
+# release 2.0's, after 2.1 is rebuilt with the release's DEF. The hand-off
+# LEF must equal 2.1's abstract byte for byte.
+SPARE_OUTLINE_LEF ?= $(SPARE_DIR)/handoff/wcb.lef
+SPARE_OUTLINE_COMPARE = $(PYTHON) scripts/compare_outline.py --ref-lef $(G950_DIR)/pnr/abstract/wcb.lef \
+  --def $(SPARE_DIR)/pnr/final.def --ref-def $(G950_DIR)/pnr/final.def
+
+spare-outline-check: r21-def-check
+	@$(G950_MAKE) abstract-lef
+	@$(SPARE_MAKE) route $(if $(filter $(SPARE_DIR)/pnr/abstract/%,$(SPARE_OUTLINE_LEF)),abstract-lef)
+	@echo "spare-outline-check: $(SPARE_OUTLINE_LEF) against release 2.1's abstract"
+	@$(SPARE_OUTLINE_COMPARE) --lef $(SPARE_OUTLINE_LEF)
+	@if cmp -s $(SPARE_OUTLINE_LEF) $(G950_DIR)/pnr/abstract/wcb.lef; then \
+	  echo "spare-outline-check: the LEF is release 2.1's byte for byte"; \
+	else echo "spare-outline-check: FAIL (the LEF differs from release 2.1's)"; exit 1; fi
+
+# Show that the comparison refuses an abstract with host_wr_valid moved by
+# one M4 track
+spare-outline-check-negative:
+	@$(G950_MAKE) route abstract-lef
+	@$(SPARE_MAKE) route abstract-lef
+	@mkdir -p $(SPARE_DIR)/negative
+	@perl -0pe 's/(PIN host_wr_valid\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/$${1} . sprintf("%.3f %s %.3f %s", $$2 + 0.144, $$3, $$4 + 0.144, $$5)/se' \
+	  $(SPARE_DIR)/pnr/abstract/wcb.lef > $(SPARE_DIR)/negative/wcb.lef
+	@if cmp -s $(SPARE_DIR)/pnr/abstract/wcb.lef $(SPARE_DIR)/negative/wcb.lef; then \
+	  echo "spare-outline-check-negative: FAIL (host_wr_valid was not moved)"; exit 1; fi
+	@if $(SPARE_OUTLINE_COMPARE) --lef $(SPARE_DIR)/negative/wcb.lef; then \
+	  echo "spare-outline-check-negative: FAIL (the moved pin passed)"; exit 1; fi
+	@echo "spare-outline-check-negative: PASS (the moved pin was refused)"
+
+# Sign-off of release 2.2: every check of the sign-off command in both modes
+# and the project's own checks on its layout, then the spare check on the
+# final DEF, the grade's inputs, and the abstract and SRAM placement against
+# release 2.1's, which rebuilds release 2.1 and compares its DEF with the
+# release's. Every step runs even when one before it fails.
+signoff:
+	@status=0; \
+	$(SPARE_MAKE) signoff-design || status=1; \
+	echo "signoff: make spare-check-final"; \
+	$(SPARE_MAKE) spare-check-final || { echo "signoff: spare-check-final FAILED"; status=1; }; \
+	for target in grade-inputs-check spare-outline-check; do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: release 2.2 FAIL"; exit 1; fi; \
+	echo "signoff: every step of release 2.2 passed"
+
+# Release 2.2's hand-off and its read-back
+handoff:
+	$(SPARE_MAKE) layout-handoff
+
+handoff-check:
+	$(SPARE_MAKE) layout-handoff-check
