@@ -177,6 +177,19 @@ def check_mix(layout, cells, islands, stray):
                f"and with the {macros} macros apart")
     report("mix", not bad, f"{listed(bad)}; {summary}" if bad else summary)
 
+    # Report the placed utilization with and without the spares
+    # The core is the extent of the rows, and the cells are those counted
+    # above, with the macros.
+    x0 = min(row[0] for row in layout["rows"]) / layout["dbu"]
+    y0 = min(row[1] for row in layout["rows"]) / layout["dbu"]
+    x1 = max(row[0] + row[2] * row[3] for row in layout["rows"]) / layout["dbu"]
+    y1 = max(row[1] for row in layout["rows"]) / layout["dbu"] + SITE_HEIGHT
+    core = (x1 - x0) * (y1 - y0)
+    used = sum(math.prod(cells[kind]["size"]) for kind, _ in layout["components"].values()
+               if cells.get(kind, {}).get("size"))
+    print(f"check_spares: placed utilization {100 * used / core:.2f}% with the spares, "
+          f"{100 * (used - area) / core:.2f}% without, of a {x1 - x0:.2f} x {y1 - y0:.2f} um core")
+
 
 def check_ties(layout, islands, pins_of):
     bad = []

@@ -33,6 +33,7 @@ MACRO_EDGE = 0x7d8aa3
 TRUNK_COLOUR = 0xffc21a
 GATE_COLOUR = 0x3ee6ff
 MARK_COLOUR = 0xff4fd8
+ISLAND_COLOUR = 0x9dff3d
 LABEL_COLOUR = 0xffffff
 EDGE_COLOUR = 0xc8d2e0
 
@@ -46,6 +47,7 @@ TRUNK_WIDTH = 1.2
 GATE_RADIUS = 2.6
 GATE_RING = 1.0
 MARK_SIZE = 2.4
+ISLAND_SIZE = 3.6
 BAR = 0.9
 TEXT_STEPS = {"large": 5, "small": 3}
 TEXT_HALO = 2
@@ -103,7 +105,7 @@ class Overlay:
         self.top = top
         self.layers = {}
         for name in ("macro", "macro_edge", "halo", "trunk", "gate", "mark", "edge", "text_large", "text_small",
-                     "text_gate", "text_edge"):
+                     "text_gate", "text_edge", "island"):
             self.layers[name] = layout.layer(db.LayerInfo(1000 + len(self.layers), 0, name))
 
     def region(self, layer, region):
@@ -119,6 +121,12 @@ class Overlay:
         ring = db.Region(db.DPolygon.ellipse(outer, 48).to_itype(self.dbu))
         ring -= db.Region(db.DPolygon.ellipse(inner, 48).to_itype(self.dbu))
         self.region(layer, ring)
+
+    def diamond(self, centre, layer="island"):
+        half = ISLAND_SIZE / 2
+        corners = [db.DPoint(centre.x, centre.y - half), db.DPoint(centre.x + half, centre.y),
+                   db.DPoint(centre.x, centre.y + half), db.DPoint(centre.x - half, centre.y)]
+        self.region(layer, db.Region(db.DPolygon(corners).to_itype(self.dbu)))
 
     def text(self, string, layer, anchor, horizontal="centre", vertical="centre"):
         text = db.DText(string, db.DTrans(db.DVector(anchor.x, anchor.y)))
@@ -166,8 +174,8 @@ def dilate(mask, radius):
     return grown
 
 
-def text_width(view, count, width, height, area, resolution):
-    """Measure the width of a text of count characters in microns"""
+def text_size(view, count, width, height, area, resolution):
+    """Measure the width and height of a text of count characters in microns"""
     layout = view.cellview(0).layout()
     layer = layout.layer(db.LayerInfo("probe"))
     probe = db.DText("0" * count, db.DTrans(db.DVector(area.center().x, area.center().y)))
@@ -175,9 +183,10 @@ def text_width(view, count, width, height, area, resolution):
     pixels = render(view, [(layer, 0xffffff, 0xffffff, 1)], width, height, area, resolution)
     layout.delete_layer(layer)
     columns = numpy.nonzero(pixels.max(axis=(0, 2)) > 64)[0]
+    rows = numpy.nonzero(pixels.max(axis=(1, 2)) > 64)[0]
     if len(columns) == 0:
         fail("the probe text did not render")
-    return (columns[-1] - columns[0] + 1) * area.width() / width
+    return (columns[-1] - columns[0] + 1) * area.width() / width, (rows[-1] - rows[0] + 1) * area.height() / height
 
 
 def write_png(path, image):
@@ -203,6 +212,8 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--mark", help="pattern of the cells to mark, such as those that an ECO adds")
     parser.add_argument("--mark-label", default="marked cells", help="legend of the marked cells")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="name prefix of the spare cells, drawn as one mark per island; empty to leave them out")
     args = parser.parse_args()
     start = time.time()
 
@@ -219,6 +230,8 @@ def main():
     unit_pattern = re.compile(r"^(u_[a-z_]+?)(?:_\d+)?\.")
     mark_pattern = re.compile(args.mark) if args.mark else None
     marked = []
+    spare_pattern = re.compile(rf"^{re.escape(args.spare_prefix)}(\d+)_") if args.spare_prefix else None
+    islands = {}
     for instance in top.each_inst():
         name = instance.property("inst")
         if name is None:
@@ -226,6 +239,10 @@ def main():
         master = instance.cell.name
         if mark_pattern and mark_pattern.match(name):
             marked.append(instance.dbbox().center())
+        spare = spare_pattern.match(name) if spare_pattern else None
+        if spare:
+            islands.setdefault(int(spare.group(1)), []).append(instance.dbbox())
+            continue
         if master.startswith("fake"):
             macros[name] = instance.dbbox()
         elif master.startswith("ICG"):
@@ -239,6 +256,14 @@ def main():
         report(f"marking {len(marked)} cells that match {args.mark}")
         if not marked:
             fail(f"no cell matches {args.mark}")
+    island_centres = []
+    for boxes in islands.values():
+        centres = [box.center() for box in boxes]
+        island_centres.append(db.DPoint(statistics.fmean(p.x for p in centres), statistics.fmean(p.y for p in centres)))
+    if islands:
+        cells = sum(len(boxes) for boxes in islands.values())
+        spread = max(max(bounding_box(boxes).width(), bounding_box(boxes).height()) for boxes in islands.values())
+        report(f"found {len(islands)} spare-cell islands of {cells} cells, each within {spread:.1f} um")
     if len(macros) != 24:
         fail(f"{len(macros)} macros, not 24")
     if len(gates) != 6:
@@ -315,6 +340,31 @@ def main():
 
     overlay = Overlay(layout, top)
 
+    # Measure the small font
+    characters, line = text_size(view, 20, width, height, area, 1.0 / TEXT_STEPS["small"])
+    character = characters / 20
+
+    # A unit's label lies on its cells, where islands are placed too. A label that
+    # would cover an island's centre is moved up or down until it clears the mark.
+    def clear_of_islands(string, anchor, horizontal="centre", vertical="centre"):
+        label_width = len(string) * character
+        left = {"left": 0.0, "centre": -label_width / 2, "right": -label_width}[horizontal]
+        bottom = {"bottom": 0.0, "centre": -line / 2, "top": -line}[vertical]
+        reach = ISLAND_SIZE / 2 + HALO
+        for _ in range(4):
+            box = db.DBox(anchor.x + left, anchor.y + bottom, anchor.x + left + label_width, anchor.y + bottom + line)
+            hidden = [point for point in island_centres if box.contains(point)]
+            if not hidden:
+                return anchor
+            island = hidden[0]
+            if box.center().y >= island.y:
+                shift = island.y + reach + 0.2 - box.bottom
+            else:
+                shift = island.y - reach - 0.2 - box.top
+            anchor = db.DPoint(anchor.x, anchor.y + shift)
+            report(f"label {string} moved by {shift:+.1f} um off the island at {island.x:.1f} {island.y:.1f} um")
+        fail(f"no place for the label {string} clear of the islands")
+
     # Draw the macros, filled below the routing and outlined above it
     for box in macros.values():
         overlay.top.shapes(overlay.layers["macro"]).insert(box)
@@ -332,12 +382,16 @@ def main():
     # Label the units of the west strip
     # The directory's name goes above its tag macros, since the trunk runs between them.
     tag_box = bounding_box(tags)
-    overlay.text("directory", "text_small", db.DPoint(tag_box.center().x, tag_box.top + 1.5), "centre", "bottom")
-    overlay.text("egress FIFO", "text_small", bounding_box(fifos).center())
-    overlay.text("ingress", "text_small", median_point(unit_points["u_ingress"]))
-    overlay.text("snoop", "text_small", median_point(unit_points["u_snoop"]))
-    registers = median_point(unit_points["u_regs"])
-    overlay.text("registers", "text_small", db.DPoint(die.left + 2.0, registers.y), "left")
+    unit_labels = [
+        ("directory", db.DPoint(tag_box.center().x, tag_box.top + 1.5), "centre", "bottom"),
+        ("egress FIFO", bounding_box(fifos).center(), "centre", "centre"),
+        ("ingress", median_point(unit_points["u_ingress"]), "centre", "centre"),
+        ("snoop", median_point(unit_points["u_snoop"]), "centre", "centre"),
+        ("registers", db.DPoint(die.left + 2.0, median_point(unit_points["u_regs"]).y), "left", "centre"),
+    ]
+    for string, anchor, horizontal, vertical in unit_labels:
+        anchor = clear_of_islands(string, anchor, horizontal, vertical)
+        overlay.text(string, "text_small", anchor, horizontal, vertical)
 
     # Mark each gate, labelled on the side of the region that it clocks
     # The region names are those of the clock table.
@@ -360,6 +414,10 @@ def main():
         half = MARK_SIZE / 2
         overlay.bar(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half), "mark")
 
+    # Mark each spare-cell island at the mean of its cells' centres
+    for centre in island_centres:
+        overlay.diamond(centre)
+
     # Name the ports at the die edges
     host = pins_of(r"^host_")
     overlay.bar(db.DBox(host.left, die.top + 0.3, host.right, die.top + 0.3 + BAR))
@@ -375,10 +433,11 @@ def main():
     overlay.text("AXI4-Lite", "text_edge", db.DPoint(die.left + 2.0, registers_port.top - 2.0), "left", "top")
 
     # Explain the marks below the east end of the die, right to left
-    character = text_width(view, 20, width, height, area, 1.0 / TEXT_STEPS["small"]) / 20
     legend_y = die.bottom - 1.0 - BAR - 2.5
     right = die.right
     legend = [("regional clock gate", "gate"), ("clk_core trunk", "trunk")]
+    if islands:
+        legend.insert(0, (f"spare-cell island ({len(islands)})", "island"))
     if marked:
         legend.insert(0, (args.mark_label, "mark"))
     for string, mark in legend:
@@ -390,6 +449,9 @@ def main():
         elif mark == "gate":
             overlay.ring(db.DPoint(right - GATE_RADIUS, legend_y))
             right -= 2 * GATE_RADIUS + 8.0
+        elif mark == "island":
+            overlay.diamond(db.DPoint(right - ISLAND_SIZE / 2, legend_y))
+            right -= ISLAND_SIZE + 8.0
         else:
             overlay.bar(db.DBox(right - 10.0, legend_y - TRUNK_WIDTH / 2, right, legend_y + TRUNK_WIDTH / 2), "trunk")
 
@@ -402,6 +464,7 @@ def main():
         (marks["halo"], BACKGROUND, BACKGROUND, 1),
         (marks["trunk"], TRUNK_COLOUR, TRUNK_COLOUR, 1),
         (marks["gate"], GATE_COLOUR, GATE_COLOUR, 1),
+        (marks["island"], ISLAND_COLOUR, ISLAND_COLOUR, 1),
         (marks["mark"], MARK_COLOUR, MARK_COLOUR, 1),
         (marks["edge"], EDGE_COLOUR, EDGE_COLOUR, 1),
     ]
