@@ -424,6 +424,9 @@ SPARE_MAKE := $(MAKE) --no-print-directory $(SPARE_VARS)
 spare-%:
 	$(SPARE_MAKE) $*
 
+# The metal-only trial on release 2.2's routed layout, in build/metal
+include tools/metal.mk
+
 # Spare check
 # The islands on the placed or the final DEF, with the proof of the layout
 # netlist that took their cells out. The proof of a netlist is run again
