@@ -46,7 +46,7 @@ endef
 $(NETSIM_DIR)/chains.txt $(NETSIM_DIR)/cells.v &: $(NETSIM_NETLIST) scripts/netlist_sim.py
 	@mkdir -p $(NETSIM_DIR)
 	$(NETSIM_PREPARE) prepare $(NETSIM_NETLIST) --models $(NETSIM_CELLS) $(NETSIM_MACROS) \
-	  --chains $(NETSIM_CHAINS) --out $(NETSIM_DIR)
+	  --chains $(NETSIM_CHAINS) $(if $(LAYOUT_SPARES),--spare-prefix $(LAYOUT_SPARES)) --out $(NETSIM_DIR)
 
 netsim-prepare: $(NETSIM_DIR)/chains.txt
 
