@@ -106,7 +106,7 @@ def cell_kind(cell):
     return "other"
 
 
-def trace_chains(instances, assigns, models, count):
+def trace_chains(instances, assigns, models, count, spare_prefix=""):
     """Walk each chain back from scan_out to scan_in through buffers and inverters."""
     drivers = {}
     for cell, name, pins in instances:
@@ -150,6 +150,14 @@ def trace_chains(instances, assigns, models, count):
         on_chain.update(name for name, _ in flops)
         chains.append((flops, inverters % 2))
     scan_flops = {name for cell, name, _ in instances if cell_kind(cell) in ("rise", "fall")}
+
+    # Keep the spare flops off the chains
+    if spare_prefix:
+        spares = {name for name in scan_flops if name.startswith(spare_prefix)}
+        print(f"netlist sim: {len(spares)} spare flops, {len(spares & on_chain)} of them on a chain")
+        if not spares or spares & on_chain:
+            fail(f"the spare flops named {spare_prefix}* are missing or on a chain")
+        scan_flops -= spares
     left = scan_flops - on_chain
     print(f"netlist sim: {len(on_chain)} of {len(scan_flops)} scan flops on {count} chains")
     if left:
@@ -163,7 +171,7 @@ def prepare(arguments):
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     write_cell_file(instances, models, out / "cells.v")
-    chains = trace_chains(instances, assigns, models, arguments.chains)
+    chains = trace_chains(instances, assigns, models, arguments.chains, arguments.spare_prefix)
 
     # One line a chain for the testbench: index, length, falling-edge head, inverting
     with open(out / "chains.txt", "w") as table, open(out / "chains.rpt", "w") as report:
@@ -194,7 +202,7 @@ def replace_pin(text, instance, pin, value):
 def cut_chain(arguments):
     text, instances, assigns = read_netlist(arguments.netlist)
     models = read_models(arguments.models)
-    chains = trace_chains(instances, assigns, models, arguments.chains)
+    chains = trace_chains(instances, assigns, models, arguments.chains, arguments.spare_prefix)
     flops, _ = chains[arguments.chain]
     victim = flops[len(flops) // 2][0]
     Path(arguments.out).write_text(replace_pin(text, victim, "SI", "1'b0"))
@@ -221,6 +229,7 @@ def main():
         command.add_argument("netlist")
         command.add_argument("--models", nargs="+", default=[])
         command.add_argument("--chains", type=int, default=16)
+        command.add_argument("--spare-prefix", default="", help="name prefix of spare flops, which no chain holds")
         command.add_argument("--out", required=True)
         if name == "cut-chain":
             command.add_argument("--chain", type=int, required=True)
