@@ -59,8 +59,8 @@ releases 2.0, 2.1 and 2.2.
 Release 2.2 is under way (`signoff/wcb_spare.toml`, built in `build/spare`) and
 is not yet signed off.
 
-In release 2.1 the hand-off read-back (`make handoff-check`) fails on one model
-figure, so `make signoff` ends in FAIL although the sign-off command passed. The
+In release 2.1 the hand-off read-back (`make handoff-check-2.1`) fails on one model
+figure, so `make signoff-2.1` ends in FAIL although the sign-off command passed. The
 timing model gives the hold constraint of cfg_arvalid 6.3 ps (SS) and 3.1 ps (FF)
 above flat timing, against a tolerance of 3 ps. The model is pessimistic there,
 and the miss stays listed ([so-19](runs/so-19.rst)). Mutant 28 (the core reset's
@@ -71,16 +71,25 @@ counts (28 of 30 and 18 of 20 in so-22).
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. CI runs the steps listed
-in `scripts/ci.py`. `make signoff` signs off release 2.1. It rebuilds the grade
-in `build/g950` from a clean checkout to GDS, runs the sign-off command on it,
-builds the hand-off and runs the project's own checks. `make signoff-2.0` and
-`make signoff-1x` rebuild and sign off the earlier releases, and
-`SIGNOFF_FLAGS=--release` applies the release bars. Each whole sign-off needs up
-to 36 GB.
+in `scripts/ci.py`: release 2.2 through global placement with its spare
+islands, the sign-off command's lock, design, bench, mutant and coverage
+checks, the equivalence of the placed netlist in two steps, the early sign-off,
+and the floorplan, scan and spare checks, each with its negative case.
+
+`make signoff` signs off release 2.2. It rebuilds it in `build/spare` from a
+clean checkout to GDS, runs the sign-off command on it, builds the hand-off and
+runs the project's own checks, the spare check on the final layout and the
+outline check against release 2.1, which rebuilds 2.1 and compares its DEF with
+the release's. `make signoff-2.1`, `make signoff-2.0` and `make signoff-1x`
+rebuild and sign off the earlier releases, `make r21-def-check`, `make
+r2-def-check` and `make r1-def-check` rebuild them and compare their DEFs, and
+`SIGNOFF_FLAGS=--release` applies the release bars. `make metal-trial` and `make
+signoff-metal` repeat the metal-only trial on release 2.2's routed layout in
+`build/metal`. Each whole sign-off needs up to 36 GB.
 
 Other targets: `make synth`, `make floorplan scan pdn place stitch cts route`,
 `make bench` and `make bench-sim` (the four-state simulator), `make handoff`
-and `make handoff-check`, and `make model` (the protocol models, outside CI,
+and `make handoff-check` (release 2.2's hand-off and its read-back), and `make model` (the protocol models, outside CI,
 which need the Debian package rumur). `make g950-TARGET` and `make
 spare-TARGET` run a target in the build folder of release 2.1 or 2.2. Each check
 that the project writes has a `-negative` target that shows it failing on a bad
