@@ -278,6 +278,35 @@ mode unless the row says otherwise. DRC is the router's count of violations.
      - 0
      - 0
      - 57,980 cells
+   * - pnr-28
+     - release 2.2: the 950 MHz grade with 66 spare-cell islands added after
+       legal placement (`so-26 <so-26.rst>`_)
+     - route, so-26
+     - +55.5 (so-26)
+     - 0 (so-26)
+     - 8.7 (so-26)
+     - 0
+     - 0
+     - 59,080 cells, 858 of them spares
+   * - pnr-29
+     - release 2.1 rebuilt after the placement and scan stitch scripts
+       learned the spare cells (`so-26 <so-26.rst>`_)
+     - route
+     - +86.1 (so-19, same DEF)
+     - 0 (so-19)
+     - 12.1 (so-19)
+     - 0
+     - 0
+     - 58,254 cells; DEF the release's byte for byte
+   * - pnr-30
+     - release 2.0 rebuilt after the same changes (`so-26 <so-26.rst>`_)
+     - route
+     - +82.0 (so-14, same DEF)
+     - 0 (so-14)
+     - 11.8 (so-14)
+     - 0
+     - 0
+     - 57,822 cells; DEF the release's byte for byte
 
 The WNS and TNS of pnr-9 and later rows are the sign-off's, read from its
 setup report by path group and from its list of endpoint slacks at SS in the
@@ -552,3 +581,12 @@ Verification runs
        with an empty build folder
      - all 14 steps passed, 1,648 s summed over the steps (the grade's
        sign-off step 413 s, its routed layout 293 s, 1.1's ECO step 280 s)
+   * - so-26
+     - ``make spare-signoff-design SIGNOFF_FLAGS=--record LAYOUT_RUN=pnr-28``
+       on 64af0c9, release 2.2's layout (`so-26 <so-26.rst>`_)
+     - SIGNOFF PASS wcb_spare, 28 checks, record row written; setup +55.5 ps,
+       hold +8.7 ps, IR 0.92%, 122.4 mW, mutants 29/30 and 19/20; scan shift
+       and reset simulations stopped on the spare flops (mended in 69be44a,
+       then passed on the same layout); the read-back's listed cfg_arvalid
+       hold figure; every other own check, the spare check and the outline
+       check against 2.1 passed

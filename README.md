@@ -6,36 +6,39 @@ host controller. It gathers 64-byte writeback lines from the host into aligned
 lines it holds, and sends each block to the channel as one credit group, with
 fences that complete once every older block is on the media side. It is one flat
 block in ASAP7 with 24 SRAM macros and three clocks (clk_core 950 MHz, clk_cfg
-475 MHz, clk_media 1 GHz in release 2.1), in a functional and a scan shift mode.
-Release 2.2, now being built, adds islands of spare cells in the base layers of
-release 2.1, so that a later fix can be made in the metal and via layers alone.
+475 MHz, clk_media 1 GHz), in a functional and a scan shift mode. Release 2.2
+is release 2.1, the 950 MHz grade of release 2.0, with 66 islands of spare
+cells in its base layers, so that a later fix can be made in the metal and via
+layers alone. Its abstract is 2.1's byte for byte.
 
-![Routed layout of release 2.0 (run pnr-18, signed off in so-14, drawn by scripts/layout_picture.py): the clk_core trunk from the southwest corner, the six regional gates, the bank quadrants with their registers held in the channels, and the west strip's units](runs/so-14.png)
+![Routed layout of release 2.2 (run pnr-28, signed off in so-26, drawn by scripts/layout_picture.py): the clk_core trunk from the southwest corner, the six regional gates, the bank quadrants and the 66 spare-cell islands](runs/so-26.png)
 
 ## Targets and results
 
-| target | limit | release 2.2 | release 2.1 (so-19; so-22 the same) | run |
+| target | limit | release 2.2 (so-26) | release 2.1 (so-19; so-22 the same) | run |
 |---|---|---|---|---|
-| setup, routed, both modes, SS/TT/FF | slack >= 0 | not yet signed off | +86.1 ps worst (func, SS); TNS 0 | so-19 |
-| hold, both modes, SS/TT/FF | slack >= 0 | not yet signed off | +12.1 ps worst (FF) | so-19 |
-| static IR drop | at most 2% per rail | not yet signed off | 0.97% VDD, 0.80% VSS | so-19 |
-| routing, DRC, LVS | clean | not yet signed off | clean; DRC and LVS pass; antenna N/A | so-19 |
-| die area | release 2.0's outline, 64,049 to 64,050 um2 | not yet signed off | 64,049.4 um2, release 2.0's outline (goal met) | so-19 |
-| starting utilization | 54% in a 3:2 core | not yet signed off | 53.5% in 2.0's core | so-19 |
-| placed instances | about 50,000 | not yet signed off | 58,254 cells, 24 macros | so-19 |
-| SLVT share | at most 28% | not yet signed off | 3.3% | so-19 |
-| core cycles per line | at most 2.0 | not yet signed off | 2.000 at 1.053 ns | so-19 |
-| media cycles per block | at most 8.0 | not yet signed off | 8.000 | so-19 |
-| snoop hit latency | first beat within 6 core cycles without contention | not yet signed off | 5 cycles | so-19 |
-| insertion delay | at most 350 ps | not yet signed off | 323.2 ps (SS), 219.1 ps (FF) | on so-19's parasitics |
-| skew | at most 80 ps | not yet signed off | clk_core 42.5 ps (SS), 51.8 ps (FF); with clk_cfg 59.1 and 69.7 ps | on so-19's parasitics |
-| gated share of clk_core sinks | at least 40% | not yet signed off | 59.8% | so-19 |
-| line and branch coverage | at least 90% | not yet signed off | 99.7% of lines, 98.3% of branches | so-19 |
-| mutants caught | 85% of 30, 70% of 20 in control | not yet signed off | 29 of 30, 19 of 20 with the restart bench (mut-5); 28 of 30 in so-19; 28 and 18 of 20 on the locked bench alone | mut-5, so-19 |
-| age bound at 32 sets | the interface's exact window | not yet signed off | latest 64 and earliest 2 cycles at 1.053 ns | so-19 (`make bench-age`) |
-| power on the workload | reported | not yet signed off | 121.8 mW (TT) | so-19 |
+| setup, routed, both modes, SS/TT/FF | slack >= 0 | +55.5 ps worst (func, SS); TNS 0 | +86.1 ps worst (func, SS); TNS 0 | so-26, so-19 |
+| hold, both modes, SS/TT/FF | slack >= 0 | +8.7 ps worst (FF) | +12.1 ps worst (FF) | so-26, so-19 |
+| static IR drop | at most 2% per rail | 0.92% VDD, 0.87% VSS | 0.97% VDD, 0.80% VSS | so-26, so-19 |
+| routing, DRC, LVS | clean | clean; DRC and LVS pass; antenna N/A | clean; DRC and LVS pass; antenna N/A | so-26, so-19 |
+| die area | release 2.0's outline, 64,049 to 64,050 um2 | 64,049.4 um2, release 2.1's outline and LEF (goal met) | 64,049.4 um2, release 2.0's outline (goal met) | so-26, so-19 |
+| starting utilization | 54% in a 3:2 core | 53.5% in 2.1's core; placed 56.6% with the spares, 56.4% without | 53.5% in 2.0's core | so-26, so-19 |
+| placed instances | about 50,000 | 59,080 cells (858 spares in 66 islands), 24 macros | 58,254 cells, 24 macros | so-26, so-19 |
+| SLVT share | at most 28% | 3.8% | 3.3% | so-26, so-19 |
+| core cycles per line | at most 2.0 | 2.000 at 1.053 ns | 2.000 at 1.053 ns | so-26, so-19 |
+| media cycles per block | at most 8.0 | 8.000 | 8.000 | so-26, so-19 |
+| snoop hit latency | first beat within 6 core cycles without contention | 5 cycles | 5 cycles | so-26, so-19 |
+| insertion delay | at most 350 ps | 313.5 ps (SS), 212.4 ps (FF) | 323.2 ps (SS), 219.1 ps (FF) | on so-26's and so-19's parasitics |
+| skew | at most 80 ps | clk_core 52.9 ps (SS), 56.8 ps (FF); with clk_cfg 52.9 and 63.3 ps | clk_core 42.5 ps (SS), 51.8 ps (FF); with clk_cfg 59.1 and 69.7 ps | on so-26's and so-19's parasitics |
+| gated share of clk_core sinks | at least 40% | 59.9% | 59.8% | so-26, so-19 |
+| line and branch coverage | at least 90% | 99.7% of lines, 98.3% of branches | 99.7% of lines, 98.3% of branches | so-26, so-19 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with the extra benches | 29 of 30, 19 of 20 with the restart bench (mut-5); 28 of 30 in so-19; 28 and 18 of 20 on the locked bench alone | so-26, mut-5, so-19 |
+| age bound at 32 sets | the interface's exact window | latest 64 and earliest 2 cycles at 1.053 ns | latest 64 and earliest 2 cycles at 1.053 ns | so-26, so-19 (`make bench-age`) |
+| power on the workload | reported | 122.4 mW (TT) | 121.8 mW (TT) | so-26, so-19 |
 
 Every figure names the run in [runs/](runs/README.rst) that produced it. The
+figures of 2.2 are those of so-26 (commit 64af0c9, layout pnr-28), with its
+region table in [doc/region_table_spare.rst](doc/region_table_spare.rst). The
 figures of 2.1 are those of so-19 (commit 358ee6c, layout pnr-22), which the
 release run so-22 on 0236383 repeated exactly. Its region table is in
 [doc/region_table_950.rst](doc/region_table_950.rst).
@@ -56,17 +59,23 @@ releases 2.0, 2.1 and 2.2.
 
 ## What is open
 
-Release 2.2 is under way (`signoff/wcb_spare.toml`, built in `build/spare`) and
-is not yet signed off.
+Release 2.2 passed the sign-off command in so-26 (SIGNOFF PASS wcb_spare, 28
+checks), every own check of 2.1 on its layout, the spare check and the outline
+check against 2.1; its release run from a clean clone is under way. Its setup
+slack reads 30.6 ps below 2.1's, on the same class of path, a host input into
+an ingress slot register ([so-26](runs/so-26.rst)). The metal-only trial
+(so-27) keeps the base layers, pins, outline and logic.
 
-In release 2.1 the hand-off read-back (`make handoff-check-2.1`) fails on one model
-figure, so `make signoff-2.1` ends in FAIL although the sign-off command passed. The
-timing model gives the hold constraint of cfg_arvalid 6.3 ps (SS) and 3.1 ps (FF)
+In releases 2.1 and 2.2 the hand-off read-back (`make handoff-check-2.1`, `make
+handoff-check`) fails on one model figure, so `make signoff-2.1` and `make
+signoff` end in FAIL although the sign-off command passed. The timing model
+gives the hold constraint of cfg_arvalid 6.3 ps (SS) and 3.1 to 3.2 ps (FF)
 above flat timing, against a tolerance of 3 ps. The model is pessimistic there,
-and the miss stays listed ([so-19](runs/so-19.rst)). Mutant 28 (the core reset's
-restart state inverted) survives the locked bench at 950 MHz. The restart bench
-catches it ([mut-5](runs/mut-5.rst)), but at a release only the locked bench
-counts (28 of 30 and 18 of 20 in so-22).
+and the miss stays listed in `tb/pending` ([so-19](runs/so-19.rst),
+[so-26](runs/so-26.rst)). Mutant 28 (the core reset's restart state inverted)
+survives the locked bench at 950 MHz. The restart bench catches it
+([mut-5](runs/mut-5.rst)), but at a release only the locked bench counts (28 of
+30 and 18 of 20 in so-22).
 
 ## Using the repository
 
