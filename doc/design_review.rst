@@ -454,3 +454,71 @@ named as in runs/, and a cover marked not yet run has no run on record.
      - ``make outline-check`` in CI and in so-19: 1,091 pins with 1,145
        shapes and 24 SRAMs equal; ``make outline-check-negative`` refused a
        pin moved by one M4 track. Starting utilization 53.5% against 54%.
+
+Review of the spare-cell plan (release 2.2)
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The scan stitch takes every scan flop and walks its clock to a port. A
+       spare flop on a tie cell stops it, and the clock report asks the tie
+       cell for an input that it lacks.
+     - high
+     - Every spare has the prefix ``spare_``. The stitch and the floorplan and
+       scan check leave spares out of the chains by name, and the clock
+       report, region table and gated share read spare flops as sinks of their
+       region's clock.
+     - pnr-28: 16 chains of 11,755 flops; the scan shift simulation of every
+       chain passed on so-26's layout once the netlist simulation kept spares
+       apart (69be44a); the region table of so-26 counts 11,919 sinks; the
+       spare check's chains item.
+   * - S2
+     - The quadrant regions are in force when the placer legalizes, and
+       islands inserted before legalization land on region sites where the
+       detailed placer refuses them.
+     - high
+     - The islands are inserted on free sites after the regions are released
+       and the placement is legal, and are fixed after detailed placement.
+     - the placement log of pnr-28 (0 cells moved by legalization) and the
+       spare check's fixed item on the placed DEF in CI.
+   * - S3
+     - A flop whose clock pin is tied is an unclocked register for the
+       constraint check, so the early check and the whole run fail on every
+       spare flop.
+     - high
+     - Each spare flop's clock joins its region's clock before the tree is
+       built, and its data, scan input and scan enable are tied low.
+     - ``make spare-ci-early`` (SIGNOFF PARTIAL with lock, sdc, constrained,
+       exceptions and taps passed) and so-26's constrained check (19 of 19).
+   * - S4
+     - The layout equivalence pairs registers one to one and refuses the
+       spare flops that the synthesized netlist lacks.
+     - high
+     - The proof is told which registers are spares. Its own way of letting
+       off unread registers asks for a reset on every register, which most
+       data registers here lack, so the spare instances are taken out of the
+       proof's copy by name, and the spare check holds that list to exactly the
+       islands.
+     - ``make spare-ci-equiv`` in CI and the proof of the routed netlist after
+       so-26: EQUIVALENT, every register paired, 132 spare flops let off; the
+       spare check's proof item.
+   * - S5
+     - A 30 um grid leaves sites 31 to 45 um from an island and none in the
+       tag channel, and a grid that covers exactly 30 um leaves no room for
+       the island's width.
+     - medium
+     - A coverage pass to 27 um (25.8 um on its sample points), seeded in the
+       tag channel and beside every FIFO; the check's failing case removes
+       the tag channel's islands.
+     - the spare check's coverage item on pnr-28 (every site within 25.86 um)
+       and ``make spare-spare-check-negative`` (35,312 sites beyond 27 um
+       without the tag channel's two islands).
+

@@ -688,8 +688,12 @@ sinks of their region, and the region table and the gated share count them. They
 are in no scan chain, and the block keeps the 16 chains of release 2.1.
 
 Every standard-cell site lies within 27 um (Manhattan distance) of the centre of
-an island, so a fix finds spares near any logic that it changes. The island count
-and places are in the spare check's report of the sign-off run (run so-NN).
+an island, so a fix finds spares near any logic that it changes. The layout of
+so-26 holds 66 islands (858 cells, 118.4 um2, 1.45% of the placed instances):
+18 on the trunk, 10 on the age scanner's clock, 9 on the egress gate's, 7 on
+clk_media, and 4 to 7 in or beside each quadrant's channel. The farthest site
+is 25.86 um from an island. ``make spare-spare-check-final`` lists every island
+with its region.
 
 Metal-only fixes
 ----------------

@@ -1192,6 +1192,38 @@ sign-off's parasitics of so-19 the latest region (quadrant 3) reads 323.2 ps at
 SS and the clk_core skew 42.5 ps (doc/region_table_950.rst).
 
 
+Spare cells of release 2.2
+==========================
+
+Release 2.2 is release 2.1 with islands of spare cells in its base layers, so
+that a fix found after the masks are made can be made in the metal and via
+layers alone. Its RTL, ID, clocks, outline, pins, SRAM places, power grid and
+bars are 2.1's.
+
+Each island holds two scan flops (SDFHx1), two inverters (INVx2), two NAND2,
+two NOR2, one AOI22, one OAI22, one XOR2, one buffer (BUFx4) for a longer
+repaired net, and a tie-low cell that holds every spare data input low, all in
+the regular threshold voltage: 13 cells and 1.8 um2. A fix within reach of any
+logic needs every standard-cell site within 27 um (Manhattan) of an island's
+centre, which leaves 3 um of a 30 um reach for the island's own extent. The
+islands are placed after legal placement by a coverage pass over sample
+points of the free rows, one row in four and 1.08 um apart. A site lies within
+1.08 um of a sample point, so the pass covers every sample point to 25.8 um,
+and the spare check then measures every site exactly. The pass seeds one
+island in the directory's channel between the tag macro columns and one on
+the pin side of each FIFO macro, then covers the rest greedily. At 25.8 um a
+cover needs more islands than the 58 that 27 um would allow: 66 in release
+2.2 (858 cells, 118.4 um2, 1.45% of the placed instances and 1.7% of the
+synthesized cell area). The starting utilization stays 53.5%, and the placed
+utilization is 56.6% with the spares and 56.4% without (so-26).
+
+Each spare flop is clocked from the region of its island, the most common
+among its 20 nearest functional flops, so that no register is left unclocked
+for timing and the tree balances the spares with their region. clk_cfg counts
+as the ungated trunk for this choice, because the plan puts the trunk's clock
+on the islands of the west strip. The spares are in no scan chain, are fixed
+in place, and the spare gates keep dont_touch through every repair.
+
 Revisions
 =========
 
@@ -1221,6 +1253,11 @@ Revisions
      - 2.1
      - release 2.0 at clk_core 950 MHz and clk_cfg 475 MHz, in 2.0's outline
        and pins, with its own netlist
+   * - 2
+     - 0x5743_4202
+     - 2.2
+     - release 2.1 with 66 spare-cell islands in its base layers, in 2.1's
+       outline, pins and abstract
 
 Revision 2 adds four flops and their logic. Release 1.1 added them as an ECO on
 the 96-entry layout of 1.0, and release 2.0 holds them in its own sources. The
