@@ -608,10 +608,11 @@ below them. The RTL (release 2.0's), the ID (0x5743_4202), the clocks (clk_core
 port budget are those of release 2.1. Its configuration,
 ``signoff/wcb_spare.toml``, holds the bars of release 2.1 with the same outline
 goal, reads the grade's functional constraints and design description as they
-are, and builds in ``build/spare``. Release 2.2 is not yet signed off.
+are, and builds in ``build/spare``. It passed the sign-off command in so-26.
 
 The abstract of release 2.2 is that of release 2.1, which is release 2.0's, and
-its hand-off LEF must be release 2.1's byte for byte. You can put release 2.2 in
+its hand-off LEF is release 2.1's byte for byte (``make spare-outline-check``
+after so-26). You can put release 2.2 in
 the place of release 2.1 or 2.0 without a change to your floorplan or to your
 routes to the block. Take the views of release 2.2 itself, because its netlist,
 GDS and parasitics differ.
@@ -643,6 +644,15 @@ GDS and parasitics differ.
        which your LVS of the chip sees as ordinary cells of the block
    * - timing views, SPEF and clock figures
      - written from release 2.2's layout and sign-off
+
+On so-26's parasitics release 2.2 reads +55.5 ps of setup at SS and +8.7 ps of
+hold at FF (release 2.1: +86.1 and +12.1 ps), with the same worst class of
+path, a host input into an ingress slot register. The latest region reads
+313.5 ps of insertion at SS and 212.4 ps at FF, the clk_core skew 52.9 and
+56.8 ps, and 63.3 ps at FF with clk_cfg (``doc/region_table_spare.rst``). The
+hand-off's timing models carry the same cfg_arvalid hold figure as release
+2.1's, 6.3 ps (SS) and 3.2 ps (FF) above flat timing, on the pessimistic
+side.
 
 Spare islands
 -------------

@@ -590,3 +590,9 @@ Verification runs
        then passed on the same layout); the read-back's listed cfg_arvalid
        hold figure; every other own check, the spare check and the outline
        check against 2.1 passed
+   * - ci-14
+     - ``.ci/run`` with an empty HOME on commit da84707, in a fresh clone
+       with an empty build folder, with release 2.2 as the current design
+     - all 10 steps passed, 669 s summed over the steps (the sign-off's
+       lock, design, bench, mutant and coverage step 459 s, the early
+       sign-off 121 s, the flow through global placement 61 s)
