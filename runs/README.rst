@@ -596,3 +596,10 @@ Verification runs
      - all 10 steps passed, 669 s summed over the steps (the sign-off's
        lock, design, bench, mutant and coverage step 459 s, the early
        sign-off 121 s, the flow through global placement 61 s)
+   * - so-27
+     - ``make signoff-metal`` on 8b72f8d, the metal-only trial metal-1 on
+       pnr-28's routed database (`metal-1 <metal-1.rst>`_)
+     - SIGNOFF FAIL wcb_metal on ``record`` alone (no row, as the run had no
+       ``--record``); 29 checks passed, frozen with 0 cells added, removed,
+       resized or moved and 4 nets routed again; setup +55.5 ps and hold
+       +8.7 ps, as so-26
