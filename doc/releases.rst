@@ -273,13 +273,14 @@ Open items
 Release 2.1
 -----------
 
-The hand-off read-back (``make handoff-check``) fails on one model figure, in
-so-19 and in the release run alike, so ``make signoff`` of release 2.1 ends in
+The hand-off read-back (``make handoff-check-2.1``, then ``make handoff-check``)
+fails on one model figure, in so-19 and in the release runs so-22 and so-29
+alike, so ``make signoff-2.1`` (then ``make signoff``) of release 2.1 ends in
 FAIL although the sign-off command passed. The timing model gives the hold
 constraint of cfg_arvalid 6.3 ps above flat timing at SS and 3.1 ps at FF,
 against the read-back's 3 ps, because the model writer credits an AO32 gate with
 two of its inputs switching together where the timer does not. The model is
-pessimistic there, and the miss stays listed (run so-19).
+pessimistic there, and the miss stays listed in ``tb/pending`` (run so-19).
 
 Mutant 28 (the core reset's restart state inverted), which the locked bench
 caught at 900 MHz, survives the locked bench at 950 MHz, because no run of it
@@ -320,10 +321,25 @@ no run is given (run release-2.1).
 Release 2.2
 ===========
 
-Release 2.2 is release 2.1 with islands of spare cells in its base layers, so
-that a later fix can be made in the metal and via layers alone. It is built with
-``signoff/wcb_spare.toml`` in ``build/spare``, where ``make spare-TARGET`` runs a
-target, and it is not yet signed off. "Corncockle-WCB integration notes" (section
-Release 2.2) gives what differs from release 2.1. A metal-only trial on 2.2's
-routed database, signed off with its own configuration ``wcb_metal``, shows the
-procedure and is not released.
+Release 2.2 is commit 25bda0b: release 2.1 with 66 islands of spare cells in
+its base layers, so that a later fix can be made in the metal and via layers
+alone. It is built with ``signoff/wcb_spare.toml`` in ``build/spare``, where
+``make spare-TARGET`` runs a target, and ``make signoff`` signs it off. From a
+fresh clone of it with an empty build folder, ``signoff run
+signoff/wcb_spare.toml --release`` ended SIGNOFF PASS with 29 checks (run
+so-28), with the figures of so-26, every item of the spare check met, and the
+hand-off LEF release 2.1's byte for byte. Release 2.1 signed off again with
+the release bars in the same clone (so-29), and releases 2.0, 1.0 and 1.1
+were rebuilt there with their released DEFs. The record is
+``runs/release-2.2.rst``. "Corncockle-WCB integration notes" (section Release
+2.2) gives what differs from release 2.1.
+
+A metal-only trial on 2.2's routed database (``make metal-trial``, signed off
+with ``make signoff-metal`` and its own configuration ``wcb_metal``) splices
+one island's inverter pair into one net and routes four nets again, with no
+cell added, removed, resized or moved (runs metal-1 and so-27, and metal-2 in
+the release run). It is not released.
+
+You rebuild release 2.1 and compare its DEF with the release's with ``make
+r21-def-check``, and sign it off with ``make signoff-2.1``; ``make
+handoff-2.1`` and ``make handoff-check-2.1`` build and read back its hand-off.

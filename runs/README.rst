@@ -603,3 +603,18 @@ Verification runs
        ``--record``); 29 checks passed, frozen with 0 cells added, removed,
        resized or moved and 4 nets routed again; setup +55.5 ps and hold
        +8.7 ps, as so-26
+   * - release-2.2
+     - ``make signoff SIGNOFF_FLAGS=--release LAYOUT_RUN=pnr-31``, ``make
+       signoff-2.1 SIGNOFF_FLAGS=--release LAYOUT_RUN=pnr-32``, ``make
+       signoff-1.0``, ``make r1-eco r1-eco-check``, ``make signoff-2.0`` and
+       ``make signoff-1.1`` with the release bars, and the metal-only trial
+       with its frozen check, on commit 25bda0b from a fresh clone and an
+       empty build folder (`release-2.2 <release-2.2.rst>`_)
+     - pnr-31 is pnr-28's DEF byte for byte; so-28 (wcb_spare) SIGNOFF PASS
+       with the release bars, 29 checks, the figures of so-26; every own
+       check passed but the read-back's listed cfg_arvalid hold figure (the
+       empty ECO stage passed when run again after the disk had filled);
+       metal-2 is metal-1's DEF and its frozen check passed; pnr-32, pnr-33,
+       pnr-34 and eco-5 are the DEFs of releases 2.1, 2.0, 1.0 and 1.1 byte
+       for byte; so-29 (wcb_950) and so-30 (wcb) SIGNOFF PASS with the
+       release bars, 29 checks each; release 2.2

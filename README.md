@@ -9,13 +9,19 @@ block in ASAP7 with 24 SRAM macros and three clocks (clk_core 950 MHz, clk_cfg
 475 MHz, clk_media 1 GHz), in a functional and a scan shift mode. Release 2.2
 is release 2.1, the 950 MHz grade of release 2.0, with 66 islands of spare
 cells in its base layers, so that a later fix can be made in the metal and via
-layers alone. Its abstract is 2.1's byte for byte.
+layers alone. Its abstract is 2.1's byte for byte. **Release 2.2 is commit
+25bda0b.** From a fresh clone of it with an empty build folder, `signoff run
+signoff/wcb_spare.toml --release` ended **SIGNOFF PASS** with 29 checks (run
+so-28), every item of the spare check was met, the hand-off LEF was 2.1's byte
+for byte, the metal-only trial passed its frozen check, release 2.1 signed off
+again with the release bars (so-29), and releases 2.0, 1.0 and 1.1 rebuilt
+with their released DEFs ([runs/release-2.2.rst](runs/release-2.2.rst)).
 
 ![Routed layout of release 2.2 (run pnr-28, signed off in so-26, drawn by scripts/layout_picture.py): the clk_core trunk from the southwest corner, the six regional gates, the bank quadrants and the 66 spare-cell islands](runs/so-26.png)
 
 ## Targets and results
 
-| target | limit | release 2.2 (so-26) | release 2.1 (so-19; so-22 the same) | run |
+| target | limit | release 2.2 (so-26; so-28 the same) | release 2.1 (so-19; so-22 the same) | run |
 |---|---|---|---|---|
 | setup, routed, both modes, SS/TT/FF | slack >= 0 | +55.5 ps worst (func, SS); TNS 0 | +86.1 ps worst (func, SS); TNS 0 | so-26, so-19 |
 | hold, both modes, SS/TT/FF | slack >= 0 | +8.7 ps worst (FF) | +12.1 ps worst (FF) | so-26, so-19 |
@@ -32,7 +38,7 @@ layers alone. Its abstract is 2.1's byte for byte.
 | skew | at most 80 ps | clk_core 52.9 ps (SS), 56.8 ps (FF); with clk_cfg 52.9 and 63.3 ps | clk_core 42.5 ps (SS), 51.8 ps (FF); with clk_cfg 59.1 and 69.7 ps | on so-26's and so-19's parasitics |
 | gated share of clk_core sinks | at least 40% | 59.9% | 59.8% | so-26, so-19 |
 | line and branch coverage | at least 90% | 99.7% of lines, 98.3% of branches | 99.7% of lines, 98.3% of branches | so-26, so-19 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with the extra benches | 29 of 30, 19 of 20 with the restart bench (mut-5); 28 of 30 in so-19; 28 and 18 of 20 on the locked bench alone | so-26, mut-5, so-19 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with the extra benches; 28 and 18 of 20 on the locked bench alone (so-28) | 29 of 30, 19 of 20 with the restart bench (mut-5); 28 of 30 in so-19; 28 and 18 of 20 on the locked bench alone | so-26, mut-5, so-19 |
 | age bound at 32 sets | the interface's exact window | latest 64 and earliest 2 cycles at 1.053 ns | latest 64 and earliest 2 cycles at 1.053 ns | so-26, so-19 (`make bench-age`) |
 | power on the workload | reported | 122.4 mW (TT) | 121.8 mW (TT) | so-26, so-19 |
 
@@ -51,6 +57,7 @@ release run so-22 on 0236383 repeated exactly. Its region table is in
 | 1.1 | 28e8174 | SIGNOFF PASS with the release bars, `signoff/wcb_eco.toml` (so-9) | [release-1.1](runs/release-1.1.rst) |
 | 2.0 | 2d34046 | SIGNOFF PASS with the release bars, `signoff/wcb_128.toml` (so-15) | [release-2.0](runs/release-2.0.rst) |
 | 2.1 | 0236383 | SIGNOFF PASS with the release bars, `signoff/wcb_950.toml` (so-22) | [release-2.1](runs/release-2.1.rst) |
+| 2.2 | 25bda0b | SIGNOFF PASS with the release bars, `signoff/wcb_spare.toml` (so-28) | [release-2.2](runs/release-2.2.rst) |
 
 [doc/releases.rst](doc/releases.rst) gives the figures of releases 2.0, 1.1 and
 1.0, how you rebuild them from this checkout and what stayed open in each, and
@@ -59,12 +66,11 @@ releases 2.0, 2.1 and 2.2.
 
 ## What is open
 
-Release 2.2 passed the sign-off command in so-26 (SIGNOFF PASS wcb_spare, 28
-checks), every own check of 2.1 on its layout, the spare check and the outline
-check against 2.1; its release run from a clean clone is under way. Its setup
-slack reads 30.6 ps below 2.1's, on the same class of path, a host input into
-an ingress slot register ([so-26](runs/so-26.rst)). The metal-only trial
-(so-27) keeps the base layers, pins, outline and logic.
+Release 2.2's setup slack reads 30.6 ps below 2.1's, on the same class of path,
+a host input into an ingress slot register; the bar is met and no further
+attempt was made ([so-26](runs/so-26.rst)). The metal-only trial's sign-off
+(so-27) passed every check but the record, which had no row because that run
+had no `--record`; the item stands in `tb/pending` ([metal-1](runs/metal-1.rst)).
 
 In releases 2.1 and 2.2 the hand-off read-back (`make handoff-check-2.1`, `make
 handoff-check`) fails on one model figure, so `make signoff-2.1` and `make
@@ -75,7 +81,7 @@ and the miss stays listed in `tb/pending` ([so-19](runs/so-19.rst),
 [so-26](runs/so-26.rst)). Mutant 28 (the core reset's restart state inverted)
 survives the locked bench at 950 MHz. The restart bench catches it
 ([mut-5](runs/mut-5.rst)), but at a release only the locked bench counts (28 of
-30 and 18 of 20 in so-22).
+30 and 18 of 20 in so-22 and so-28).
 
 ## Using the repository
 
