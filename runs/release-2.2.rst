@@ -14,7 +14,7 @@ below)::
   make spare-eco spare-eco-unchanged                            again at 18:20, after the disk had filled
   make signoff-2.1 SIGNOFF_FLAGS=--release LAYOUT_RUN=pnr-32    18:08:17 to 18:59:08 (3,051 s)
   make signoff-1.0 SIGNOFF_FLAGS=--release                      18:52:47 to 19:33:03 (2,416 s)
-  make signoff-2.0 SIGNOFF_FLAGS=--release LAYOUT_RUN=pnr-33    TIME20
+  make signoff-2.0 SIGNOFF_FLAGS=--release LAYOUT_RUN=pnr-33    19:30:38 to 20:18:11 (2,853 s)
   make r1-eco r1-eco-check                                      19:33:03 to 19:36:18 (195 s)
   make signoff-1.1 SIGNOFF_FLAGS=--release                      TIME11
 
@@ -102,5 +102,9 @@ with the release bars in the same clone.
   +61.0 ps and hold +10.3 ps as in its release, mutants 29 of 30 and 20 of 20;
   every own step of 1.0 passed, and its DEF is the release's. Its parasitics
   timed the ECO stage of eco-5, whose DEF is eco-2's byte for byte.
-- so-31, release 2.0: SO31
+- so-31, release 2.0: SIGNOFF PASS wcb_128, 29 checks, record 19 of 19,
+  setup +82.0 ps and hold +11.8 ps as in so-14, mutants 29 of 30 and 18 of 20;
+  every own step passed, the hand-off read-back included, so the changed
+  floorplan, netlist simulation and picture scripts still pass on 2.0, and
+  its DEF is the release's.
 - so-32, release 1.1: SO32
