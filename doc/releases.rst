@@ -330,7 +330,8 @@ signoff/wcb_spare.toml --release`` ended SIGNOFF PASS with 29 checks (run
 so-28), with the figures of so-26, every item of the spare check met, and the
 hand-off LEF release 2.1's byte for byte. Release 2.1 signed off again with
 the release bars in the same clone (so-29), and releases 2.0, 1.0 and 1.1
-were rebuilt there with their released DEFs. The record is
+were rebuilt there with their released DEFs and signed off again with the
+release bars (so-31, so-30 and so-32). The record is
 ``runs/release-2.2.rst``. "Corncockle-WCB integration notes" (section Release
 2.2) gives what differs from release 2.1.
 

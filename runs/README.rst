@@ -616,5 +616,6 @@ Verification runs
        empty ECO stage passed when run again after the disk had filled);
        metal-2 is metal-1's DEF and its frozen check passed; pnr-32, pnr-33,
        pnr-34 and eco-5 are the DEFs of releases 2.1, 2.0, 1.0 and 1.1 byte
-       for byte; so-29 (wcb_950) and so-30 (wcb) SIGNOFF PASS with the
-       release bars, 29 checks each; release 2.2
+       for byte; so-29 (wcb_950), so-30 (wcb), so-31 (wcb_128) and so-32
+       (wcb_eco) SIGNOFF PASS with the release bars, 29, 29, 29 and 30
+       checks, every own check of 2.0, 1.0 and 1.1 passed; release 2.2

@@ -16,7 +16,7 @@ below)::
   make signoff-1.0 SIGNOFF_FLAGS=--release                      18:52:47 to 19:33:03 (2,416 s)
   make signoff-2.0 SIGNOFF_FLAGS=--release LAYOUT_RUN=pnr-33    19:30:38 to 20:18:11 (2,853 s)
   make r1-eco r1-eco-check                                      19:33:03 to 19:36:18 (195 s)
-  make signoff-1.1 SIGNOFF_FLAGS=--release                      TIME11
+  make signoff-1.1 SIGNOFF_FLAGS=--release                      20:12:48 to 20:55:47 (2,579 s)
 
 Only one whole sign-off ran at a time. Each started once the sign-off command
 before it had printed its verdict, while that release's own checks went on.
@@ -107,4 +107,11 @@ with the release bars in the same clone.
   every own step passed, the hand-off read-back included, so the changed
   floorplan, netlist simulation and picture scripts still pass on 2.0, and
   its DEF is the release's.
-- so-32, release 1.1: SO32
+- so-32, release 1.1: SIGNOFF PASS for ``signoff/wcb_eco.toml``, 30 checks
+  (the frozen table included), record 19 of 19, setup +60.9 ps and hold
+  +10.3 ps as in its release, mutants 29 of 30 and 20 of 20; every own step of
+  the ECO passed, and its DEF is eco-2's byte for byte.
+
+Every whole sign-off of the run passed with the release bars. The own checks
+of releases 2.2 and 2.1 failed on the listed read-back figure alone, and those
+of 2.0, 1.0 and 1.1 passed every step.

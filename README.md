@@ -15,7 +15,8 @@ signoff/wcb_spare.toml --release` ended **SIGNOFF PASS** with 29 checks (run
 so-28), every item of the spare check was met, the hand-off LEF was 2.1's byte
 for byte, the metal-only trial passed its frozen check, release 2.1 signed off
 again with the release bars (so-29), and releases 2.0, 1.0 and 1.1 rebuilt
-with their released DEFs ([runs/release-2.2.rst](runs/release-2.2.rst)).
+with their released DEFs and signed off again with the release bars (so-31,
+so-30, so-32; [runs/release-2.2.rst](runs/release-2.2.rst)).
 
 ![Routed layout of release 2.2 (run pnr-28, signed off in so-26, drawn by scripts/layout_picture.py): the clk_core trunk from the southwest corner, the six regional gates, the bank quadrants and the 66 spare-cell islands](runs/so-26.png)
 
