@@ -569,6 +569,7 @@ module wcb_tb;
   bit          fence_hit_by_media_reset = 1'b0;
   longint      blocks_at_clean = 0;
   longint      lines_at_clean = 0;
+  longint      lines_at_fence_accept = 0;
   bit          fatal_expected = 1'b0;
   bit          fatal_settled = 1'b0;
   bit          first_fence_wanted = 1'b0;
@@ -584,6 +585,7 @@ module wcb_tb;
       fence_pending = 1'b1;
       fence_limit = memory.last_accepted;
       fence_accept_cycle = core_cycle + 1;
+      lines_at_fence_accept = lines_accepted;
       if (first_fence_wanted) begin
         first_fence_wanted = 1'b0;
         first_fence_cycle = core_cycle + 1;
@@ -594,6 +596,7 @@ module wcb_tb;
   function automatic void monitor_fence();
     string error;
     bit    expected_error;
+    bit    younger_lines;
     if (host_fence_done === 1'b1) begin
       if (!fence_pending) begin
         fail("host_fence_done with no fence outstanding");
@@ -606,7 +609,14 @@ module wcb_tb;
       if (host_fence_error !== expected_error && !(loss_state == 2 && !expected_error)) begin
         fail($sformatf("fence done with error %b, expected %b", host_fence_error, expected_error));
       end
-      loss_state = 0;
+      // A fence that a media reset fails reports the lines accepted up to its
+      // acceptance. Lines accepted while it was pending may have been dropped
+      // with it, and then the next fence reports them. Which of them were
+      // dropped is not followed here, so that outcome is left open, and the
+      // directed phase of the media reset run checks it.
+      younger_lines = host_fence_error === 1'b1 && fence_hit_by_media_reset
+                      && lines_accepted > lines_at_fence_accept;
+      loss_state = younger_lines ? 2 : 0;
       fence_hit_by_media_reset = 1'b0;
       if (host_fence_error === 1'b1) begin
         loss_ambiguous = loss_ambiguous || egress_blocks > blocks_at_clean;
@@ -3554,6 +3564,69 @@ module wcb_tb;
     end
 
     phase("gathering blocks kept through the media resets are sent");
+    drain_and_check("gathering blocks kept through the media resets");
+    check_errors("gathering blocks kept through the media resets");
+
+    // A block written while a fence waits for credits is read out under that
+    // fence when the sweep reaches its set after its allocation. A media reset
+    // drops it with the fence, which reports only the lines accepted up to its
+    // acceptance, so the next fence must report the block.
+    phase("a block written while a fence waits, dropped by a media reset: the next fence reports it");
+    wait_egress_quiet(40, 4000, "before the fence held by credits");
+    begin
+      block_t younger;
+      younger = block_in_set(reachable_set(SETS - 4), random_block());
+      exhaust_credits(base + BLOCK_BITS'(3000));
+      push_block(base + BLOCK_BITS'(3100));
+      wait_writes(1000, "the block before the held fence");
+      core_wait(100);
+      fence_request = 1'b1;
+      while (fence_request) begin
+        @(negedge clk_core);
+      end
+      push_block(younger);
+      wait_writes(1000, "the block written while the fence waits");
+      core_wait(100);
+      read_status(status);
+      if (!fence_pending) begin
+        fail("the fence completed with the credits held");
+      end else if (status[11:8] != 2) begin
+        fail($sformatf("STATUS.FIFO_BLOCKS reads %0d, expected the blocks written before and after the fence",
+                       status[11:8]));
+      end
+      reset_media(4);
+      core_wait(80);
+      memory.allow_drop();
+      begin
+        int count;
+        count = 0;
+        while (fence_pending && count < 2000) begin
+          @(negedge clk_core);
+          count++;
+        end
+      end
+      if (fence_pending) begin
+        fail("the fence pending at the media reset did not complete");
+      end else if (fence_last_error !== 1'b1) begin
+        fail("the fence pending at the media reset completed without error");
+      end
+      registers.errors[ERR_MEDIA_RESET] = 1'b1;
+      check_errors("media reset with a block written after the pending fence");
+      clear_errors();
+      release_credits();
+      loss_state = 1;
+      fence(4000, "fence after the failed fence");
+      if (fence_last_error !== 1'b1) begin
+        fail("the fence after the failed one completed without error, though the block written while that fence was pending was dropped");
+      end
+      fence(4000, "fence after the one that reported the dropped block");
+      if (fence_last_error !== 1'b0) begin
+        fail("the second fence after the failed one completed with an error");
+      end
+      check_errors("fences after the media reset");
+      clear_errors();
+    end
+
     drain_and_check("reset_media end");
     check_errors("reset_media end");
   endtask
