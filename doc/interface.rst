@@ -471,8 +471,12 @@ A fence completes with host_fence_error high in three cases:
   fence then completes as soon as the resynchronization request reaches the core,
 * a media reset resynchronized the egress since the previous fence completed (or
   the last core reset) with blocks published in that time or a read-out in
-  progress, which the block keeps in a loss flag that every fence completion
-  and every core reset clears,
+  progress, or it failed the previous fence after a read-out had started that
+  began after a line whose last beat was accepted after that fence's acceptance
+  edge. Such a read-out fails this fence whether its block held that line or
+  only older ones, and whether that block was still held or already sent.
+  The block keeps the loss in a flag that every fence completion and every core
+  reset clears,
 * a tag parity error made the block fatal while the fence was pending, and the
   fence then completes at once.
 
@@ -922,8 +926,10 @@ both.
      - The second is not accepted until the first is done.
    * - fence and media reset
      - A pending fence completes with host_fence_error as soon as the media
-       side's resynchronization request reaches the core. With no fence pending,
-       the next fence reports the loss as described under Fence port.
+       side's resynchronization request reaches the core. The next fence fails as
+       well if a read-out had started after a line whose last beat was accepted
+       after the pending fence's acceptance edge. With no fence pending, the next
+       fence reports the loss as described under Fence port.
    * - fence and core reset
      - The fence gets no done pulse. A fence accepted after the reset waits until
        the earlier fence's handshake with the media side has ended.

@@ -738,8 +738,8 @@ The behaviour below is what each reset does alone.
        host_fence_error, drops its fence request, sets ERR_STATUS.MEDIA_RESET,
        clears its write pointer and stops writing the FIFO. A read-out in progress
        is dropped. Its beats still arrive and are discarded, no block is published
-       for it, its entry is released after its last beat, and the loss flag
-       counts it. The entries of the blocks in the FIFO are released and their
+       for it, its entry is released after its last beat, and the failed fence
+       or the loss flag reports it. The entries of the blocks in the FIFO are released and their
        data dropped. The core answers 7 core cycles after the request arrives at
        its synchronizer, whatever is in flight. The media side then loads its
        read pointer from the synchronized write pointer, so both pointers are 0
@@ -758,12 +758,19 @@ The behaviour below is what each reset does alone.
        in flight, so the first fence after power-up completes without error
        unless blocks were published before the resynchronization.
 
-The loss flag records lines that a media reset dropped when no fence was pending
-to report them. When the resynchronization request reaches the core, the flag is
-set if a block has been published since the last fence completed at the media
-side or the last core reset, or if a read-out was in progress. The next fence to
-complete then has host_fence_error. Every fence completion and every core reset
-clears the flag.
+The loss flag records lines that a media reset dropped and that no failed fence
+reports. When the resynchronization request reaches the core with no fence
+pending, the flag is set if a block has been published since the last fence
+completed at the media side or the last core reset, or if a read-out was in
+progress, and a flag already set stays set. A fence pending at that point fails
+and reports every line accepted up to its acceptance. It leaves the flag set if a
+read-out had started after a line whose last beat was accepted after the fence's
+acceptance edge, whether or not that read-out held the line and whether its block
+was in flight, in the FIFO or already sent, and clears it otherwise. The ingress
+marks such a line at its last beat, and the egress follows the read-outs that
+start after the mark until the fence completes. The next fence to complete then
+has host_fence_error. Every fence completion and every core reset clears the
+flag.
 
 Four rules keep these resets safe. A published header never changes, so the media
 side never samples a mask that a core reset is clearing. The media read pointer is
@@ -1322,5 +1329,7 @@ forced by a failing case of the protocol models or by timing, as given.
    * - fence after a media reset
      - the pending fence fails
      - the pending fence, or else the next one, fails through the loss flag, so
-       lines dropped with no fence pending are still reported. The reset at
+       lines dropped with no fence pending are still reported. The next fence
+       fails as well when a read-out that began after a line younger than the
+       failed fence was dropped. The reset at
        power-up fails no fence unless blocks were already published.

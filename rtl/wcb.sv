@@ -183,17 +183,21 @@ module wcb
   logic [1:0]               ing_done_id;
   logic [INGRESS_LINES-1:0] ing_pending;
   logic [LINE_BITS-1:0]     ing_pending_line [INGRESS_LINES];
+  logic                     ing_younger;
+  logic                     fence_pending;
 
   wcb_ingress u_ingress (
     .clk               (clk_core),
     .rst               (rst_core),
     .fatal             (fatal),
+    .fence_pending     (fence_pending),
     .host_wr_valid     (host_wr_valid),
     .host_wr_ready     (host_wr_ready),
     .host_wr_addr      (host_wr_addr),
     .host_wr_data      (host_wr_data),
     .host_wr_last      (host_wr_last),
     .ing_framing_event (ing_framing_event),
+    .ing_younger       (ing_younger),
     .ing_req_valid     (ing_req_valid),
     .ing_req_line      (ing_req_line),
     .ing_req_set       (ing_req_set),
@@ -275,7 +279,6 @@ module wcb
   logic                    release_valid;
   logic [ENTRY_BITS-1:0]   release_entry;
   logic                    release_ready;
-  logic                    fence_pending;
   logic                    fence_drained;
   logic                    fence_complete;
 
@@ -638,6 +641,7 @@ module wcb
     .fence_pending       (fence_pending),
     .fence_drained       (fence_drained),
     .fence_complete      (fence_complete),
+    .ing_younger         (ing_younger),
     .fatal               (fatal),
     .host_fence_done     (host_fence_done),
     .host_fence_error    (host_fence_error),

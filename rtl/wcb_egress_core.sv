@@ -30,6 +30,7 @@ module wcb_egress_core
   input  logic                                   fence_pending,
   input  logic                                   fence_drained,
   output logic                                   fence_complete,
+  input  logic                                   ing_younger,
   input  logic                                   fatal,
   output logic                                   host_fence_done,
   output logic                                   host_fence_error,
@@ -170,6 +171,8 @@ module wcb_egress_core
   logic       fence_closed;
   logic       loss;
   logic       unconfirmed;
+  logic       younger_seen;
+  logic       younger_out;
   logic       event_hold;
   logic       fence_error_hold;
   logic       write_stop;
@@ -227,6 +230,16 @@ module wcb_egress_core
   assign fence_begin = (fence_state == FENCE_IDLE) && drained_seen && !fence_ack_sync && restart_done && (resync_state == RESYNC_IDLE) && !resync_request_sync;
   assign fence_send = (fence_state == FENCE_DRAIN) && !in_flight && quiet_done;
   assign fence_finish = (fence_state == FENCE_REQUEST) && fence_ack_sync;
+
+  // Follow read-outs that can hold a line younger than the pending fence:
+  // one that starts after a line was accepted after the fence's acceptance.
+  // A line enters the directory no earlier than the cycle after its marker,
+  // and a read-out holds only lines that the directory took before it.
+  logic younger_seen_next;
+  logic younger_out_next;
+
+  assign younger_seen_next = younger_seen || ing_younger;
+  assign younger_out_next = younger_out || (younger_seen_next && evict_start);
 
   // Count blocks held in slots
   logic [3:0] reserved_next;
@@ -457,6 +470,8 @@ module wcb_egress_core
       fence_closed <= 1'b0;
       loss <= 1'b0;
       unconfirmed <= 1'b0;
+      younger_seen <= 1'b0;
+      younger_out <= 1'b0;
       host_fence_done <= 1'b0;
       host_fence_error <= 1'b0;
       fence_complete <= 1'b0;
@@ -467,24 +482,34 @@ module wcb_egress_core
       if (!fence_pending) begin
         fence_closed <= 1'b0;
         drained_seen <= 1'b0;
-      end else if (fence_drained && fence_live) begin
-        drained_seen <= 1'b1;
+        younger_seen <= 1'b0;
+        younger_out <= 1'b0;
+      end else begin
+        if (fence_drained && fence_live) begin
+          drained_seen <= 1'b1;
+        end
+        younger_seen <= younger_seen_next;
+        younger_out <= younger_out_next;
       end
       // Mark a loss only where blocks went out since the last good fence,
-      // so that the resynchronization after power-up fails no fence
+      // so that the resynchronization after power-up fails no fence. The
+      // flag holds until a fence reports it.
       if (publish) begin
         unconfirmed <= 1'b1;
       end
       if (resync_start) begin
         unconfirmed <= 1'b0;
-        loss <= unconfirmed || in_flight || evict_start;
+        loss <= loss || unconfirmed || in_flight || evict_start;
       end
+      // A fence that a resynchronization fails reports every loss up to its
+      // acceptance, and leaves the flag set for the next fence if a read-out
+      // that can hold a younger line was dropped with it.
       if (fence_abort) begin
         fence_state <= FENCE_IDLE;
         fence_request <= 1'b0;
         drained_seen <= 1'b0;
         fence_closed <= 1'b1;
-        loss <= 1'b0;
+        loss <= resync_start && younger_out_next;
         host_fence_done <= 1'b1;
         host_fence_error <= 1'b1;
         fence_complete <= 1'b1;

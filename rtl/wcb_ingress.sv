@@ -6,6 +6,7 @@ module wcb_ingress
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     fatal,
+  input  logic                     fence_pending,
 
   input  logic                     host_wr_valid,
   output logic                     host_wr_ready,
@@ -14,6 +15,7 @@ module wcb_ingress
   input  logic                     host_wr_last,
 
   output logic                     ing_framing_event,
+  output logic                     ing_younger,
 
   output logic                     ing_req_valid,
   output logic [LINE_BITS-1:0]     ing_req_line,
@@ -143,6 +145,17 @@ module wcb_ingress
     else begin
       framing_error_q <= framing_error;
       ing_framing_event <= framing_error | framing_error_q;
+    end
+  end
+
+  // Mark a line whose last beat is accepted while a fence is pending, that
+  // is, at an edge after the fence's acceptance edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ing_younger <= 1'b0;
+    end
+    else begin
+      ing_younger <= accept_last & fence_pending;
     end
   end
 
