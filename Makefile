@@ -6,8 +6,11 @@ THREADS ?= 4
 # The sign-off configuration of the main sources, release 2.0
 SIGNOFF_NAME ?= wcb_128
 
-# Release 2.0's layout as the main sources build it
-LAYOUT_NAME ?= the layout of release 2.0
+# The 900 MHz design as the main sources build it, in release 2.0's
+# outline, SRAM places and pins, which its pin placement no longer gives
+# with the mended netlist
+LAYOUT_NAME ?= the layout of the 900 MHz design in release 2.0's outline
+FIXED_FLOORPLAN ?= flow/fixed_floorplan_2.0.tcl
 
 .PHONY: all ci ci-signoff ci-signoff-2.0 ci-equiv ci-early ci-layout ci-eco signoff layout-picture final-figures final-figures-negative clean
 
@@ -279,29 +282,30 @@ G950_MAKE := $(MAKE) --no-print-directory $(G950_VARS)
 g950-%:
 	$(G950_MAKE) $*
 
-# Sign-off of release 2.1 (make signoff-2.1): every check of the sign-off command in both modes
-# and the project's own checks on the grade's layout, as make signoff-design
-# runs them for release 2.0, then the grade's inputs against the 900 MHz
-# design's, and its hand-off abstract and SRAM placement against release
-# 2.0's, which builds release 2.0 to GDS and compares its DEF with the
-# release's. Every step runs even when one before it fails.
+# Sign-off of the 950 MHz grade (make signoff-2.1): every check of the
+# sign-off command in both modes and the project's own checks on the grade's
+# layout, as make signoff-design runs them for the 900 MHz design, then the
+# grade's inputs against the 900 MHz design's, and its hand-off abstract and
+# SRAM placement against release 2.0's, which rebuilds release 2.0 from its
+# commit and compares its DEF with the release's. Every step runs even when
+# one before it fails.
 signoff-2.1:
 	@status=0; \
 	$(G950_MAKE) signoff-design || status=1; \
-	for target in grade-inputs-check outline-check r21-def-check; do \
+	for target in grade-inputs-check outline-check; do \
 	  echo "signoff-2.1: make $$target"; \
 	  $(MAKE) --no-print-directory $$target OUTLINE_LEF=$(G950_DIR)/handoff/wcb.lef || { echo "signoff-2.1: $$target FAILED"; status=1; }; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "signoff-2.1: release 2.1 FAIL"; exit 1; fi; \
-	echo "signoff-2.1: every step of release 2.1 passed"
+	if [ $$status -ne 0 ]; then echo "signoff-2.1: the 950 MHz grade FAIL"; exit 1; fi; \
+	echo "signoff-2.1: every step of the 950 MHz grade passed"
 
-# Sign-off of release 2.0 from the main sources, with its DEF compared with
-# the release's
+# Sign-off of the 900 MHz design from the main sources, with its hand-off
+# abstract and SRAM placement against release 2.0's
 signoff-2.0:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-design || status=1; \
-	echo "signoff-2.0: make r2-def-check"; \
-	$(MAKE) --no-print-directory r2-def-check || { echo "signoff-2.0: r2-def-check FAILED"; status=1; }; \
+	echo "signoff-2.0: make r2-outline-check"; \
+	$(MAKE) --no-print-directory r2-outline-check || { echo "signoff-2.0: r2-outline-check FAILED"; status=1; }; \
 	if [ $$status -ne 0 ]; then echo "signoff-2.0: FAIL"; exit 1; fi; \
 	echo "signoff-2.0: every step passed"
 
@@ -330,75 +334,137 @@ grade-inputs-check-negative:
 	  echo "grade-inputs-check-negative: FAIL (a grade at 900 MHz passed)"; exit 1; fi
 	@echo "grade-inputs-check-negative: PASS (the description at the wrong period was refused)"
 
-# Release 2.0's final DEF, built from the main sources, against the release's
-R2_DEF_SHA256 := $(shell sed -n 's/^release-2.0 //p' runs/releases.sha256)
+# Releases 2.0, 2.1 and 2.2, rebuilt from release 2.2's commit
+# Release 2.2's commit builds all three: release 2.0 in its build folder,
+# 2.1 in its g950 folder and 2.2 in its spare folder. It is checked out under
+# $(R22_DIR)/tree as a clone that shares this repository's objects and built
+# there by its own make files into $(R22_OUT). The main sources hold the
+# mended fence loss flag, so their layouts are no longer the releases'.
+R22_COMMIT := 25bda0bf778dc533c6968c6178b38416ec835ad1
+R22_DIR    := $(BUILD)/r22
+R22_TREE   := $(R22_DIR)/tree
+R22_OUT    := $(R22_DIR)/out
+R22_OUT_REAL = $(shell mkdir -p $(R22_OUT) && readlink -f $(R22_OUT))
+R22_MAKE = $(MAKE) --no-print-directory -C $(R22_TREE) BUILD=$(R22_OUT_REAL) THREADS=$(THREADS)
 
-r2-def-check: route
-	@python3 scripts/same_file.py --sha256 $(R2_DEF_SHA256) $(PNR_DIR)/final.def --what "2.0's final DEF"
-
-# Release 2.1's final DEF, rebuilt in the grade's build folder, against the
-# release's
+# SHA-256 of the final DEFs of releases 2.0, 2.1 and 2.2
+R2_DEF_SHA256  := $(shell sed -n 's/^release-2.0 //p' runs/releases.sha256)
 R21_DEF_SHA256 := $(shell sed -n 's/^release-2.1 //p' runs/releases.sha256)
+R22_DEF_SHA256 := $(shell sed -n 's/^release-2.2 //p' runs/releases.sha256)
 
-.PHONY: r21-def-check r21-def-check-negative
+.PHONY: r22-tree r2-layout r21-layout r22-layout r2-def-check r21-def-check r22-def-check \
+  r2-def-check-negative r21-def-check-negative r22-def-check-negative r2-outline-check r2-outline-check-negative
 
-r21-def-check:
-	@$(G950_MAKE) route
-	@python3 scripts/same_file.py --sha256 $(R21_DEF_SHA256) $(G950_DIR)/pnr/final.def --what "2.1's final DEF"
+r22-tree: $(R22_DIR)/tree.stamp
 
-r21-def-check-negative:
-	@$(G950_MAKE) route
-	@mkdir -p $(G950_DIR)/negative
-	@sed '0,/^DESIGN /s/^DESIGN .*/DESIGN wcb_changed ;/' $(G950_DIR)/pnr/final.def > $(G950_DIR)/negative/final.def
-	@if python3 scripts/same_file.py --sha256 $(R21_DEF_SHA256) $(G950_DIR)/negative/final.def --what "a changed DEF"; then \
-	  echo "r21-def-check-negative: FAIL (a changed DEF passed)"; exit 1; fi
-	@echo "r21-def-check-negative: PASS (the changed DEF was refused)"
+$(R22_DIR)/tree.stamp: pnr-force
+	@if ! git cat-file -e $(R22_COMMIT)^{commit} 2>/dev/null; then \
+	  echo "r22: commit $(R22_COMMIT) is not in this clone's history"; exit 1; fi
+	@if [ -f $@ ] && [ "$$(cat $@)" = "$(R22_COMMIT)" ] && [ -f $(R22_TREE)/Makefile ]; then \
+	  echo "r22: tree of $(R22_COMMIT) is up to date"; exit 0; fi; \
+	rm -rf $@ $(R22_TREE); mkdir -p $(R22_TREE); \
+	echo "r22: checking out $(R22_COMMIT) into $(R22_TREE)"; \
+	git clone -q --shared --no-checkout . $(R22_TREE) && git -C $(R22_TREE) checkout -q --detach $(R22_COMMIT) || exit 1; \
+	echo $(R22_COMMIT) > $@
 
-r2-def-check-negative: route
-	@mkdir -p $(PNR_DIR)/negative
-	@sed '0,/^DESIGN /s/^DESIGN .*/DESIGN wcb_changed ;/' $(PNR_DIR)/final.def > $(PNR_DIR)/negative/final.def
-	@if python3 scripts/same_file.py --sha256 $(R2_DEF_SHA256) $(PNR_DIR)/negative/final.def --what "a changed DEF"; then \
-	  echo "r2-def-check-negative: FAIL (a changed DEF passed)"; exit 1; fi
-	@echo "r2-def-check-negative: PASS (the changed DEF was refused)"
+# Each release's layout to GDS with its abstract
+r2-layout: r22-tree
+	@$(R22_MAKE) route abstract-lef
+
+r21-layout: r22-tree
+	@$(R22_MAKE) g950-route g950-abstract-lef
+
+r22-layout: r22-tree
+	@$(R22_MAKE) spare-route
+
+r2-def-check: r2-layout
+	@python3 scripts/same_file.py --sha256 $(R2_DEF_SHA256) $(R22_OUT)/pnr/final.def --what "2.0's final DEF"
+
+r21-def-check: r21-layout
+	@python3 scripts/same_file.py --sha256 $(R21_DEF_SHA256) $(R22_OUT)/g950/pnr/final.def --what "2.1's final DEF"
+
+r22-def-check: r22-layout
+	@python3 scripts/same_file.py --sha256 $(R22_DEF_SHA256) $(R22_OUT)/spare/pnr/final.def --what "2.2's final DEF"
+
+# Show that each comparison fails on a DEF with one byte changed:
+# $(call def_negative,TARGET,DEF,SHA256)
+define def_negative
+@mkdir -p $(R22_DIR)/negative
+@sed '0,/^DESIGN /s/^DESIGN .*/DESIGN wcb_changed ;/' $(2) > $(R22_DIR)/negative/$(1).def
+@if python3 scripts/same_file.py --sha256 $(3) $(R22_DIR)/negative/$(1).def --what "a changed DEF"; then \
+  echo "$(1): FAIL (a changed DEF passed)"; exit 1; fi
+@echo "$(1): PASS (the changed DEF was refused)"
+endef
+
+r2-def-check-negative: r2-layout
+	$(call def_negative,r2-def-check-negative,$(R22_OUT)/pnr/final.def,$(R2_DEF_SHA256))
+
+r21-def-check-negative: r21-layout
+	$(call def_negative,r21-def-check-negative,$(R22_OUT)/g950/pnr/final.def,$(R21_DEF_SHA256))
+
+r22-def-check-negative: r22-layout
+	$(call def_negative,r22-def-check-negative,$(R22_OUT)/spare/pnr/final.def,$(R22_DEF_SHA256))
 
 # The grade's fixed floorplan, read from release 2.0's final DEF: make
 # fixed-floorplan writes it, make fixed-floorplan-check holds the committed
 # table to the DEF
 FIXED_FLOORPLAN_TABLE := flow/fixed_floorplan_2.0.tcl
 FIXED_FLOORPLAN_LABEL := the layout of release 2.0
+R2_DEF := $(R22_OUT)/pnr/final.def
+R2_LEF := $(R22_OUT)/pnr/abstract/wcb.lef
 
 fixed-floorplan: r2-def-check
-	$(PYTHON) scripts/fixed_floorplan.py $(PNR_DIR)/final.def --label "$(FIXED_FLOORPLAN_LABEL)" --output $(FIXED_FLOORPLAN_TABLE)
+	$(PYTHON) scripts/fixed_floorplan.py $(R2_DEF) --label "$(FIXED_FLOORPLAN_LABEL)" --output $(FIXED_FLOORPLAN_TABLE)
 
 fixed-floorplan-check: r2-def-check
-	@$(PYTHON) scripts/fixed_floorplan.py $(PNR_DIR)/final.def --label "$(FIXED_FLOORPLAN_LABEL)" --check $(FIXED_FLOORPLAN_TABLE)
+	@$(PYTHON) scripts/fixed_floorplan.py $(R2_DEF) --label "$(FIXED_FLOORPLAN_LABEL)" --check $(FIXED_FLOORPLAN_TABLE)
 
 fixed-floorplan-check-negative: r2-def-check
-	@mkdir -p $(PNR_DIR)/negative
-	@perl -pe 's/^(  \{\{host_wr_valid\} \S+ )(\S+)/$${1} . ($$2 + 2.16)/e' $(FIXED_FLOORPLAN_TABLE) > $(PNR_DIR)/negative/fixed_floorplan.tcl
-	@if cmp -s $(FIXED_FLOORPLAN_TABLE) $(PNR_DIR)/negative/fixed_floorplan.tcl; then \
+	@mkdir -p $(R22_DIR)/negative
+	@perl -pe 's/^(  \{\{host_wr_valid\} \S+ )(\S+)/$${1} . ($$2 + 2.16)/e' $(FIXED_FLOORPLAN_TABLE) > $(R22_DIR)/negative/fixed_floorplan.tcl
+	@if cmp -s $(FIXED_FLOORPLAN_TABLE) $(R22_DIR)/negative/fixed_floorplan.tcl; then \
 	  echo "fixed-floorplan-check-negative: FAIL (host_wr_valid was not moved)"; exit 1; fi
-	@if $(PYTHON) scripts/fixed_floorplan.py $(PNR_DIR)/final.def --label "$(FIXED_FLOORPLAN_LABEL)" \
-	  --check $(PNR_DIR)/negative/fixed_floorplan.tcl; then \
+	@if $(PYTHON) scripts/fixed_floorplan.py $(R2_DEF) --label "$(FIXED_FLOORPLAN_LABEL)" \
+	  --check $(R22_DIR)/negative/fixed_floorplan.tcl; then \
 	  echo "fixed-floorplan-check-negative: FAIL (a table with a moved pin passed)"; exit 1; fi
 	@echo "fixed-floorplan-check-negative: PASS (the table with a moved pin was refused)"
 
-# The grade's abstract (its hand-off LEF in make signoff, else the same
-# abstract written alone) and its SRAM placement against release 2.0's,
-# after release 2.0's DEF and the fixed floorplan table are held to the
-# release
+# The 950 MHz grade's abstract (its hand-off LEF in make signoff-2.1, else
+# the same abstract written alone) and its SRAM placement against release
+# 2.0's, after release 2.0's DEF and the fixed floorplan table are held to
+# the release
 OUTLINE_LEF ?= $(G950_DIR)/pnr/abstract/wcb.lef
-OUTLINE_COMPARE = $(PYTHON) scripts/compare_outline.py --ref-lef $(PNR_DIR)/abstract/wcb.lef --def $(G950_DIR)/pnr/final.def \
-  --ref-def $(PNR_DIR)/final.def
+OUTLINE_COMPARE = $(PYTHON) scripts/compare_outline.py --ref-lef $(R2_LEF) --def $(G950_DIR)/pnr/final.def \
+  --ref-def $(R2_DEF)
 
-outline-check: fixed-floorplan-check abstract-lef
+outline-check: fixed-floorplan-check
 	@$(G950_MAKE) route $(if $(filter $(G950_DIR)/pnr/abstract/%,$(OUTLINE_LEF)),abstract-lef)
 	@echo "outline-check: $(OUTLINE_LEF) against release 2.0's abstract"
 	@$(OUTLINE_COMPARE) --lef $(OUTLINE_LEF)
 
+# The 900 MHz design's abstract (its hand-off LEF in make signoff-2.0) and
+# its SRAM placement against release 2.0's
+R2_OUTLINE_LEF ?= $(PNR_DIR)/handoff/wcb.lef
+R2_OUTLINE_COMPARE = $(PYTHON) scripts/compare_outline.py --ref-lef $(R2_LEF) --def $(PNR_DIR)/final.def --ref-def $(R2_DEF)
+
+r2-outline-check: r2-def-check
+	@$(MAKE) --no-print-directory route $(if $(filter $(PNR_DIR)/abstract/%,$(R2_OUTLINE_LEF)),abstract-lef)
+	@echo "r2-outline-check: $(R2_OUTLINE_LEF) against release 2.0's abstract"
+	@$(R2_OUTLINE_COMPARE) --lef $(R2_OUTLINE_LEF)
+
+r2-outline-check-negative: r2-def-check abstract-lef
+	@mkdir -p $(PNR_DIR)/negative
+	@perl -0pe 's/(PIN host_wr_valid\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/$${1} . sprintf("%.3f %s %.3f %s", $$2 + 0.144, $$3, $$4 + 0.144, $$5)/se' \
+	  $(PNR_DIR)/abstract/wcb.lef > $(PNR_DIR)/negative/wcb.lef
+	@if cmp -s $(PNR_DIR)/abstract/wcb.lef $(PNR_DIR)/negative/wcb.lef; then \
+	  echo "r2-outline-check-negative: FAIL (host_wr_valid was not moved)"; exit 1; fi
+	@if $(R2_OUTLINE_COMPARE) --lef $(PNR_DIR)/negative/wcb.lef; then \
+	  echo "r2-outline-check-negative: FAIL (the moved pin passed)"; exit 1; fi
+	@echo "r2-outline-check-negative: PASS (the moved pin was refused)"
+
 # Show that the comparison refuses an abstract with host_wr_valid moved by
 # one M4 track
-outline-check-negative: abstract-lef
+outline-check-negative: r2-layout
 	@$(G950_MAKE) route abstract-lef
 	@mkdir -p $(G950_DIR)/negative
 	@perl -0pe 's/(PIN host_wr_valid\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/$${1} . sprintf("%.3f %s %.3f %s", $$2 + 0.144, $$3, $$4 + 0.144, $$5)/se' \
@@ -472,26 +538,25 @@ pnr-check-scan-negative: place
 	  echo "pnr-check-scan-negative: FAIL (a flop without scan passed)"; exit 1; fi
 	@echo "pnr-check-scan-negative: PASS (the flop without scan was refused)"
 
-# Release 2.2's abstract and SRAM placement against release 2.1's, which are
-# release 2.0's, after 2.1 is rebuilt with the release's DEF. The hand-off
-# LEF must equal 2.1's abstract byte for byte.
+# The spare-cell layout's abstract and SRAM placement against release 2.1's,
+# which are release 2.0's, after 2.1 is rebuilt from its commit with the
+# release's DEF. The hand-off LEF must equal 2.1's abstract byte for byte.
+R21_LEF := $(R22_OUT)/g950/pnr/abstract/wcb.lef
 SPARE_OUTLINE_LEF ?= $(SPARE_DIR)/handoff/wcb.lef
-SPARE_OUTLINE_COMPARE = $(PYTHON) scripts/compare_outline.py --ref-lef $(G950_DIR)/pnr/abstract/wcb.lef \
-  --def $(SPARE_DIR)/pnr/final.def --ref-def $(G950_DIR)/pnr/final.def
+SPARE_OUTLINE_COMPARE = $(PYTHON) scripts/compare_outline.py --ref-lef $(R21_LEF) \
+  --def $(SPARE_DIR)/pnr/final.def --ref-def $(R22_OUT)/g950/pnr/final.def
 
 spare-outline-check: r21-def-check
-	@$(G950_MAKE) abstract-lef
 	@$(SPARE_MAKE) route $(if $(filter $(SPARE_DIR)/pnr/abstract/%,$(SPARE_OUTLINE_LEF)),abstract-lef)
 	@echo "spare-outline-check: $(SPARE_OUTLINE_LEF) against release 2.1's abstract"
 	@$(SPARE_OUTLINE_COMPARE) --lef $(SPARE_OUTLINE_LEF)
-	@if cmp -s $(SPARE_OUTLINE_LEF) $(G950_DIR)/pnr/abstract/wcb.lef; then \
+	@if cmp -s $(SPARE_OUTLINE_LEF) $(R21_LEF); then \
 	  echo "spare-outline-check: the LEF is release 2.1's byte for byte"; \
 	else echo "spare-outline-check: FAIL (the LEF differs from release 2.1's)"; exit 1; fi
 
 # Show that the comparison refuses an abstract with host_wr_valid moved by
 # one M4 track
-spare-outline-check-negative:
-	@$(G950_MAKE) route abstract-lef
+spare-outline-check-negative: r21-layout
 	@$(SPARE_MAKE) route abstract-lef
 	@mkdir -p $(SPARE_DIR)/negative
 	@perl -0pe 's/(PIN host_wr_valid\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/$${1} . sprintf("%.3f %s %.3f %s", $$2 + 0.144, $$3, $$4 + 0.144, $$5)/se' \
