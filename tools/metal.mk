@@ -1,4 +1,4 @@
-# Metal-only trial on release 2.2's routed layout, with laypnr
+# Metal-only trial on the spare-cell grade's routed layout, with laypnr
 
 METAL_DIR     := $(BUILD)/metal
 METAL_START   := $(SPARE_DIR)/pnr/final.odb
@@ -19,7 +19,7 @@ metal-trial: $(METAL_DIR)/trial.stamp
 
 # The stamp holds a hash of the stage's scripts and of the spare-cell
 # layout's own stamp. The trial never builds that layout, because a sign-off
-# of release 2.2 may be reading it.
+# of the spare-cell grade may be reading it.
 $(METAL_DIR)/trial.stamp: pnr-force
 	@for file in $(METAL_START) $(SPARE_DIR)/pnr/final.stamp; do \
 	  [ -f $$file ] || { echo "metal: $$file is missing, so run make spare-route first"; exit 1; }; \
@@ -42,6 +42,6 @@ $(METAL_DIR)/trial.stamp: pnr-force
 	if [ $$status -ne 0 ]; then tail -5 $(METAL_DIR)/logs/metal.log; echo "metal: FAILED"; exit 1; fi; \
 	echo $$sum > $@
 
-# Sign-off of the trial against release 2.2's limits and its frozen table
+# Sign-off of the trial against the spare-cell grade's limits and its frozen table
 signoff-metal: metal-trial
 	signoff run signoff/wcb_metal.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/metal/signoff
