@@ -3,7 +3,7 @@
 BUILD   ?= build
 THREADS ?= 4
 
-# The sign-off configuration of the main sources, release 2.0
+# The sign-off configuration of the 900 MHz design
 SIGNOFF_NAME ?= wcb_128
 
 # The 900 MHz design as the main sources build it, in release 2.0's
@@ -75,7 +75,7 @@ ci-eco: r1-eco
 	$(R1_MAKE) eco-equiv eco-scan-sim
 	signoff run signoff/wcb_eco.toml --only lock,design,bench -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/ci/eco
 
-# Sign-off of release 2.0: rebuild it to GDS, run every check of the
+# Sign-off of the 900 MHz design: rebuild it to GDS, run every check of the
 # sign-off command in both modes, build the hand-off from the same layout,
 # then the project's own checks of the final layout, and the ECO stage on the
 # routed database with the empty change of eco/. SIGNOFF_FLAGS=--release
@@ -86,7 +86,7 @@ SIGNOFF_OWN := layout-handoff scan-sim reset-sim clock-table-final route-check f
   bench-age bench-refill bench-restart eco eco-unchanged
 
 # make signoff-design signs off the design that the make variables name:
-# release 2.0 by default, the grade under $(G950_MAKE)
+# the 900 MHz design by default, a grade under $(G950_MAKE) or $(SPARE_MAKE)
 signoff-design: route bench
 	@status=0; \
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) || status=1; \
@@ -99,8 +99,8 @@ signoff-design: route bench
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# The hand-off of release 2.0 and its read-back; make handoff and
-# handoff-check build the grade's
+# The 900 MHz design's hand-off and its read-back; make handoff and
+# handoff-check build the spare-cell grade's
 .PHONY: signoff-design handoff-2.0 handoff-check-2.0 eco-unchanged
 
 handoff-2.0:
@@ -262,17 +262,17 @@ signoff-1.1: r1-eco
 handoff-1x: r1-eco
 	$(R1_MAKE) handoff handoff-check
 
-# Release 2.1, the 950 MHz grade of release 2.0
+# The 950 MHz grade, release 2.1's configuration
 # The grade builds the main RTL with its own functional constraints, design
 # description and sign-off configuration, with release 2.0's outline, macros
 # and pins from flow/fixed_floorplan_2.0.tcl, into a build folder of its own.
-# Nothing that releases 2.0, 1.1 and 1.0 read changes. $(G950_MAKE) runs a
+# $(G950_MAKE) runs a
 # target of these make files there, and make g950-TARGET does the same from
 # the command line (make g950-place, make g950-bench-age).
 G950_DIR  := $(BUILD)/g950
 G950_VARS := BUILD=$(G950_DIR) SIGNOFF_NAME=wcb_950 SYNTH_FUNC_SDC=constraints/func_950.sdc PNR_SDC=constraints/func_950.sdc \
   BENCH_DESIGN=designs/wcb_950.json PERIOD_NS=1.0526 FIXED_FLOORPLAN=flow/fixed_floorplan_2.0.tcl \
-  LAYOUT_NAME='the layout of release 2.1, the 950 MHz grade of release 2.0'
+  LAYOUT_NAME='the layout of the 950 MHz grade in the outline of release 2.0'
 G950_MAKE := $(MAKE) --no-print-directory $(G950_VARS)
 
 .PHONY: signoff-2.1 signoff-2.0 handoff-2.1 handoff-check-2.1 grade-inputs-check grade-inputs-check-negative \
@@ -310,8 +310,8 @@ signoff-2.0:
 	echo "signoff-2.0: every step passed"
 
 # The grade's hand-off and its read-back; make handoff-2.0 and
-# handoff-check-2.0 give release 2.0's, make handoff and handoff-check
-# release 2.2's
+# handoff-check-2.0 give the 900 MHz design's, make handoff and
+# handoff-check the spare-cell grade's
 handoff-2.1:
 	$(G950_MAKE) layout-handoff
 
@@ -475,7 +475,7 @@ outline-check-negative: r2-layout
 	  echo "outline-check-negative: FAIL (the moved pin passed)"; exit 1; fi
 	@echo "outline-check-negative: PASS (the moved pin was refused)"
 
-# Release 2.2, the 950 MHz grade with spare cells
+# The 950 MHz grade with spare cells, release 2.2's configuration
 # The grade's RTL, constraints, design description and fixed floorplan,
 # with islands of spare cells added after legal placement, into a build
 # folder of its own. $(SPARE_MAKE) runs a target of these make files there,
@@ -484,13 +484,13 @@ SPARE_DIR  := $(BUILD)/spare
 SPARE_VARS := BUILD=$(SPARE_DIR) SIGNOFF_NAME=wcb_spare SYNTH_FUNC_SDC=constraints/func_950.sdc PNR_SDC=constraints/func_950.sdc \
   BENCH_DESIGN=designs/wcb_950.json PERIOD_NS=1.0526 FIXED_FLOORPLAN=flow/fixed_floorplan_2.0.tcl \
   FLOW_GRADE_SETTINGS=flow/spare_settings.tcl FLOW_GRADE_SCRIPTS=flow/spare_islands.tcl LAYOUT_SPARES=spare_ \
-  LAYOUT_NAME='the layout of release 2.2, the 950 MHz grade of release 2.0 with spare cells'
+  LAYOUT_NAME='the layout of the 950 MHz grade with spare cells in the outline of release 2.0'
 SPARE_MAKE := $(MAKE) --no-print-directory $(SPARE_VARS)
 
 spare-%:
 	$(SPARE_MAKE) $*
 
-# The metal-only trial on release 2.2's routed layout, in build/metal
+# The metal-only trial on the spare-cell grade's routed layout, in build/metal
 include tools/metal.mk
 
 # Spare check
@@ -567,11 +567,11 @@ spare-outline-check-negative: r21-layout
 	  echo "spare-outline-check-negative: FAIL (the moved pin passed)"; exit 1; fi
 	@echo "spare-outline-check-negative: PASS (the moved pin was refused)"
 
-# Sign-off of release 2.2: every check of the sign-off command in both modes
-# and the project's own checks on its layout, then the spare check on the
-# final DEF, the grade's inputs, and the abstract and SRAM placement against
-# release 2.1's, which rebuilds release 2.1 and compares its DEF with the
-# release's. Every step runs even when one before it fails.
+# Sign-off of the 950 MHz grade with spare cells: every check of the sign-off
+# command in both modes and the project's own checks on its layout, then the
+# spare check on the final DEF, the grade's inputs, and the abstract and SRAM
+# placement against release 2.1's, which rebuilds release 2.1 from its commit
+# and compares its DEF with the release's. Every step runs even when one before it fails.
 signoff:
 	@status=0; \
 	$(SPARE_MAKE) signoff-design || status=1; \
@@ -581,10 +581,10 @@ signoff:
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "signoff: release 2.2 FAIL"; exit 1; fi; \
-	echo "signoff: every step of release 2.2 passed"
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
+	echo "signoff: every step of the spare-cell grade passed"
 
-# Release 2.2's hand-off and its read-back
+# The spare-cell grade's hand-off and its read-back
 handoff:
 	$(SPARE_MAKE) layout-handoff
 

@@ -13,9 +13,11 @@ to M7, and its supply reaches you as M9 straps.
 These notes describe release 2.0 and its 950 MHz grade, release 2.1. Release 2.1
 is release 2.0 closed for a faster core clock, in 2.0's outline and with 2.0's
 pins, so that it takes 2.0's place at integration; section "Release 2.1, the
-950 MHz grade" gives what differs. Release 2.2, which is being built, is
-release 2.1 with islands of spare cells for later fixes in the metal layers, in
-the same abstract, and section "Release 2.2" describes it. Release 2.0 holds 128
+950 MHz grade" gives what differs. Release 2.2 is release 2.1 with islands of
+spare cells for later fixes in the metal layers, in the same abstract, and
+section "Release 2.2" describes it. The main sources hold the three with the
+fence loss flag mended, each in the same abstract, as section "Main sources"
+describes. Release 2.0 holds 128
 entries (32 sets of four ways, with every row of the four tag macros and the 16
 data macros in use) and the function of revision 2 (ID 0x5743_4202, "Corncockle-WCB
 interface", section Register map). Its ports, registers, clocks, modes and port
@@ -719,6 +721,39 @@ release 2.2, and you take the fix's netlist, GDS, timing views and SPEF in place
 of release 2.2's. A metal-only trial on the routed database of release 2.2, which
 is not released, shows the procedure with an inverter pair of one island spliced
 into one net.
+
+
+
+Main sources
+============
+
+The main sources hold the RTL of releases 2.0 to 2.2 with the fence loss flag
+mended, so that a fence that a media reset fails leaves the next fence to report
+a block read out after a younger line ("Corncockle-WCB interface", section Fence
+port). The ID stays 0x5743_4202, and the ports, registers, clocks, modes, macros
+and port budgets are those of the releases. The ingress and the egress hold
+three more flops. The main sources build the three configurations of releases
+2.0, 2.1 and 2.2 (``doc/releases.rst``), each in release 2.0's outline, SRAM
+places and pins, and each hand-off abstract is that of the release of the same
+configuration (``make r2-outline-check``, ``make outline-check``, ``make
+spare-outline-check``). You can put a build of the main sources in the place of
+that release without a change to your floorplan or to your routes to the block.
+Take its own netlist, GDS, timing views and SPEF.
+
+.. list-table:: Sign-off of the main sources' configurations
+   :header-rows: 1
+   :widths: 28 12 15 15 30
+
+   * - configuration
+     - run
+     - setup (SS)
+     - hold (FF)
+     - clock tree (latest insertion SS, clk_core skew FF, with clk_cfg FF)
+   * - 950 MHz grade with spare cells
+     - so-33
+     - +52.9 ps
+     - +11.0 ps
+     - 335.2 ps, 48.1 ps, 57.7 ps
 
 
 Changes from release 1.x

@@ -236,20 +236,19 @@ The region tables with both corners are in ``doc/region_table.rst`` (2.0) and
 Rebuilding a release
 ====================
 
-The main sources hold release 2.0's RTL, reference model, bench and design
-description. ``make signoff-2.0`` rebuilds release 2.0 from them to GDS, signs it
-off with ``signoff/wcb_128.toml`` and the project's own checks, and compares its
-final DEF with the release's (``make r2-def-check``). ``make handoff-2.0`` and
-``make handoff-check-2.0`` build and read back its hand-off.
+Releases 1.0 to 2.2 hold the fault of the fence loss flag that Open items
+describes, and the main sources hold the mended RTL, so they no longer build
+the released layouts. Each release is rebuilt from a commit of its own, with
+that commit's make files.
 
-Release 2.1 builds the same RTL with its own functional constraints
-(``constraints/func_950.sdc``), design description (``designs/wcb_950.json``)
-and configuration (``signoff/wcb_950.toml``) in ``build/g950``, where ``make
-g950-TARGET`` runs a target. Its floorplan takes the outline, SRAM places and pins
-from release 2.0's final DEF. ``make outline-check`` compares the grade's hand-off
-abstract and SRAM placement with release 2.0's, and ``make grade-inputs-check``
-holds the grade's design description and shared sign-off settings to what
-``scripts/grade_inputs.py`` writes from release 2.0's.
+Releases 2.0, 2.1 and 2.2 are rebuilt from release 2.2's commit 25bda0b, which
+``make r22-tree`` checks out under ``build/r22/tree`` and builds into
+``build/r22/out``. ``make r2-def-check``, ``make r21-def-check`` and ``make
+r22-def-check`` build each release to GDS and compare its final DEF with the
+release's, and their ``-negative`` targets show that the comparison refuses a
+DEF whose design name was changed. In runs pnr-39, pnr-40 and pnr-41 the three
+DEFs were the releases' byte for byte. The fixed floorplan table is held to
+release 2.0's rebuilt DEF (``make fixed-floorplan-check``).
 
 Releases 1.0 and 1.1 are kept as they were released. ``make signoff-1x`` checks
 out commit 28e8174 under ``build/r1/tree``, whose RTL, model, bench, design
@@ -260,9 +259,42 @@ read the tree's design description and bench, and compares both DEFs with the
 releases'. ``make r1-def-check`` runs the comparison alone (``make
 r1-layout-check`` for 1.0 and ``make r1-eco-check`` for the ECO), and ``make
 r1-def-check-negative`` shows that it refuses a DEF whose design name was changed.
-The checksums are in ``runs/releases.sha256``, which also holds release 2.0's. In
-run r1-1 both DEFs were the releases' byte for byte and both sign-offs passed.
-``make handoff-1x`` builds 1.1's hand-off.
+The checksums of all five releases are in ``runs/releases.sha256``. In run r1-1
+both DEFs were the releases' byte for byte and both sign-offs passed. ``make
+handoff-1x`` builds 1.1's hand-off.
+
+The main sources build the mended design in three configurations, each in
+release 2.0's outline, SRAM places and pins (``flow/fixed_floorplan_2.0.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 14 34
+
+   * - configuration
+     - sign-off configuration
+     - build folder
+     - sign-off and hand-off
+   * - 900 MHz design (release 2.0's grade)
+     - ``signoff/wcb_128.toml``
+     - ``build``
+     - ``make signoff-2.0``, ``make handoff-2.0``, ``make handoff-check-2.0``
+   * - 950 MHz grade (release 2.1's)
+     - ``signoff/wcb_950.toml``
+     - ``build/g950``
+     - ``make signoff-2.1``, ``make handoff-2.1``, ``make handoff-check-2.1``
+   * - 950 MHz grade with spare cells (release 2.2's)
+     - ``signoff/wcb_spare.toml``
+     - ``build/spare``
+     - ``make signoff``, ``make handoff``, ``make handoff-check``
+
+The 950 MHz grades read their own functional constraints
+(``constraints/func_950.sdc``) and design description
+(``designs/wcb_950.json``), which ``make grade-inputs-check`` holds to what
+``scripts/grade_inputs.py`` writes from the 900 MHz design's. ``make
+g950-TARGET`` and ``make spare-TARGET`` run a target in their build folders.
+``make r2-outline-check``, ``make outline-check`` and ``make
+spare-outline-check`` compare the hand-off abstracts and SRAM placement of the
+three with those of the rebuilt releases 2.0 and 2.1.
 
 ``SIGNOFF_FLAGS=--release`` applies the release bars to any of these sign-offs.
 
@@ -270,17 +302,28 @@ run r1-1 both DEFs were the releases' byte for byte and both sign-offs passed.
 Open items
 ==========
 
+Releases 1.0 to 2.2
+-------------------
+
+In every release, a media reset that fails a pending fence clears the loss
+flag. A block that holds a line accepted after that fence's acceptance, read
+out under the fence's sweep and dropped by the reset, is then reported by no
+fence, and the next fence completes without error. A second media reset before
+the next fence can clear the flag as well. The main sources mend both, as
+"Corncockle-WCB interface" (section Fence port) describes, and no release
+holds the mend.
+
 Release 2.1
 -----------
 
-The hand-off read-back (``make handoff-check-2.1``, then ``make handoff-check``)
-fails on one model figure, in so-19 and in the release runs so-22 and so-29
-alike, so ``make signoff-2.1`` (then ``make signoff``) of release 2.1 ends in
-FAIL although the sign-off command passed. The timing model gives the hold
-constraint of cfg_arvalid 6.3 ps above flat timing at SS and 3.1 ps at FF,
-against the read-back's 3 ps, because the model writer credits an AO32 gate with
-two of its inputs switching together where the timer does not. The model is
-pessimistic there, and the miss stays listed in ``tb/pending`` (run so-19).
+The hand-off read-back of releases 2.1 and 2.2 failed on one model figure, in
+so-19 and so-26 and in the release runs so-22, so-28 and so-29 alike, so their
+``make signoff-2.1`` and ``make signoff`` ended in FAIL although the sign-off
+command passed. The timing model gives the hold constraint of cfg_arvalid 6.3
+ps above flat timing at SS and 3.1 to 3.2 ps at FF, against the read-back's 3
+ps, because the model writer credits an AO32 gate with two of its inputs
+switching together where the timer does not. The model is pessimistic there.
+The main sources' spare-cell grade read back within the tolerance (so-33).
 
 Mutant 28 (the core reset's restart state inverted), which the locked bench
 caught at 900 MHz, survives the locked bench at 950 MHz, because no run of it
@@ -340,7 +383,3 @@ with ``make signoff-metal`` and its own configuration ``wcb_metal``) splices
 one island's inverter pair into one net and routes four nets again, with no
 cell added, removed, resized or moved (runs metal-1 and so-27, and metal-2 in
 the release run). It is not released.
-
-You rebuild release 2.1 and compare its DEF with the release's with ``make
-r21-def-check``, and sign it off with ``make signoff-2.1``; ``make
-handoff-2.1`` and ``make handoff-check-2.1`` build and read back its hand-off.

@@ -307,6 +307,55 @@ mode unless the row says otherwise. DRC is the router's count of violations.
      - 0
      - 0
      - 57,822 cells; DEF the release's byte for byte
+   * - pnr-35
+     - the spare-cell grade with the fence loss flag mended
+       (`so-33 <so-33.rst>`_)
+     - route, so-33
+     - +52.9 (so-33)
+     - 0 (so-33)
+     - 11.0 (so-33)
+     - 0
+     - 0
+     - 58,999 cells, 858 of them spares
+   * - pnr-36
+     - the 950 MHz grade with the mend (`so-34 <so-34.rst>`_)
+     - route, so-34
+     - see so-34
+     - see so-34
+     - see so-34
+     - 0
+     - 0
+     - see so-34
+   * - pnr-37
+     - the 900 MHz design with the mend and its own pin placement, which
+       moved the register port's pins (`so-33 <so-33.rst>`_)
+     - route
+     - +72.0 on the router's extraction
+     - not read
+     - 2.9 on the router's extraction
+     - 0
+     - 0
+     - not kept
+   * - pnr-38
+     - the 900 MHz design with the mend in release 2.0's floorplan table
+       (`so-35 <so-35.rst>`_)
+     - route, so-35
+     - see so-35
+     - see so-35
+     - see so-35
+     - 0
+     - 0
+     - see so-35
+   * - pnr-39, pnr-40, pnr-41
+     - releases 2.0, 2.1 and 2.2 rebuilt from commit 25bda0b under
+       ``build/r22`` (`so-33 <so-33.rst>`_)
+     - route
+     - +82.0, +86.1, +55.5 (so-14, so-19, so-26, same DEFs)
+     - 0
+     - 11.8, 12.1, 8.7
+     - 0
+     - 0
+     - DEFs the releases' byte for byte
 
 The WNS and TNS of pnr-9 and later rows are the sign-off's, read from its
 setup report by path group and from its list of endpoint slacks at SS in the
@@ -619,3 +668,17 @@ Verification runs
        for byte; so-29 (wcb_950), so-30 (wcb), so-31 (wcb_128) and so-32
        (wcb_eco) SIGNOFF PASS with the release bars, 29, 29, 29 and 30
        checks, every own check of 2.0, 1.0 and 1.1 passed; release 2.2
+   * - ci-15
+     - ``.ci/run`` with an empty HOME on commit cb1a8cb, in a fresh clone
+       with an empty build folder, with the mended spare-cell grade
+     - all 10 steps passed, 572 s summed over the steps (the sign-off's
+       lock, design, bench, mutant and coverage step 398 s)
+   * - so-33
+     - ``make signoff SIGNOFF_FLAGS=--record LAYOUT_RUN=pnr-35`` on cb1a8cb,
+       the spare-cell grade with the fence loss flag mended
+       (`so-33 <so-33.rst>`_)
+     - SIGNOFF PASS wcb_spare, 28 checks, record rows written; setup +52.9
+       ps, hold +11.0 ps, IR 1.25%, 122.1 mW, mutants 29/30 and 19/20
+       (28/30 and 18/20 on the locked bench); every own step passed, the
+       hand-off read-back, the spare check and the outline check against
+       2.1 included

@@ -54,16 +54,16 @@ wcb_spare,bench_core_cycles_per_line,2
 wcb_spare,bench_media_cycles_per_block,8
 wcb_spare,bench_stream_end_ns,6074
 wcb_spare,bench_stream_start_ns,144
-wcb_spare,cell_area_um2,8764.15
+wcb_spare,cell_area_um2,8720.91
 wcb_spare,core_area_um2,61837.9
 wcb_spare,die_area_um2,64049.4
 wcb_spare,excepted_endpoints,154
 wcb_spare,exceptions,8
-wcb_spare,hold_slack_ns,0.00874
+wcb_spare,hold_slack_ns,0.010995
 wcb_spare,max_delays_ns,1
 wcb_spare,period_ns,1.0526
-wcb_spare,power_mw,122.362
-wcb_spare,setup_slack_ns,0.055492
-wcb_spare,synth_cells,47211
-wcb_spare,timed_endpoints,57848
-wcb_spare,wire_length_um,1.07577e+06
+wcb_spare,power_mw,122.129
+wcb_spare,setup_slack_ns,0.05287
+wcb_spare,synth_cells,47197
+wcb_spare,timed_endpoints,57860
+wcb_spare,wire_length_um,1.0395e+06

@@ -7,16 +7,16 @@ import time
 
 # Each step is a make target; the order follows the flow
 STEPS = [
-    ("release 2.2: grade inputs written from release 2.0's", ["make", "grade-inputs-check"]),
-    ("release 2.2: signoff lock, design, bench, mutants and coverage at 950 MHz", ["make", "spare-ci-signoff"]),
-    ("release 2.2: flow through global placement with the spare islands", ["make", "spare-ci-flow"]),
-    ("release 2.2: equivalence of the placed netlist in two steps", ["make", "spare-ci-equiv"]),
-    ("release 2.2: early sign-off on the placed layout", ["make", "spare-ci-early"]),
-    ("release 2.2: floorplan and scan targets", ["make", "spare-pnr-check"]),
-    ("release 2.2: floorplan check fails on a moved pin", ["make", "spare-pnr-check-negative"]),
-    ("release 2.2: scan check fails on a flop without scan", ["make", "spare-pnr-check-scan-negative"]),
-    ("release 2.2: spare check on the placed layout", ["make", "spare-spare-check"]),
-    ("release 2.2: spare check fails without the tag channel's islands", ["make", "spare-spare-check-negative"]),
+    ("spare-cell grade: grade inputs written from release 2.0's", ["make", "grade-inputs-check"]),
+    ("spare-cell grade: signoff lock, design, bench, mutants and coverage at 950 MHz", ["make", "spare-ci-signoff"]),
+    ("spare-cell grade: flow through global placement with the spare islands", ["make", "spare-ci-flow"]),
+    ("spare-cell grade: equivalence of the placed netlist in two steps", ["make", "spare-ci-equiv"]),
+    ("spare-cell grade: early sign-off on the placed layout", ["make", "spare-ci-early"]),
+    ("spare-cell grade: floorplan and scan targets", ["make", "spare-pnr-check"]),
+    ("spare-cell grade: floorplan check fails on a moved pin", ["make", "spare-pnr-check-negative"]),
+    ("spare-cell grade: scan check fails on a flop without scan", ["make", "spare-pnr-check-scan-negative"]),
+    ("spare-cell grade: spare check on the placed layout", ["make", "spare-spare-check"]),
+    ("spare-cell grade: spare check fails without the tag channel's islands", ["make", "spare-spare-check-negative"]),
 ]
 
 
