@@ -754,6 +754,11 @@ Take its own netlist, GDS, timing views and SPEF.
      - +52.9 ps
      - +11.0 ps
      - 335.2 ps, 48.1 ps, 57.7 ps
+   * - 950 MHz grade
+     - so-34
+     - +48.1 ps
+     - +12.7 ps
+     - 313.0 ps, 48.5 ps, 57.8 ps
 
 
 Changes from release 1.x

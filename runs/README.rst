@@ -320,12 +320,12 @@ mode unless the row says otherwise. DRC is the router's count of violations.
    * - pnr-36
      - the 950 MHz grade with the mend (`so-34 <so-34.rst>`_)
      - route, so-34
-     - see so-34
-     - see so-34
-     - see so-34
+     - +48.1 (so-34)
+     - 0 (so-34)
+     - 12.7 (so-34)
      - 0
      - 0
-     - see so-34
+     - 58,053 cells
    * - pnr-37
      - the 900 MHz design with the mend and its own pin placement, which
        moved the register port's pins (`so-33 <so-33.rst>`_)
@@ -682,3 +682,10 @@ Verification runs
        (28/30 and 18/20 on the locked bench); every own step passed, the
        hand-off read-back, the spare check and the outline check against
        2.1 included
+   * - so-34
+     - ``make signoff-2.1 SIGNOFF_FLAGS=--record LAYOUT_RUN=pnr-36`` on
+       cb1a8cb, the 950 MHz grade with the mend (`so-34 <so-34.rst>`_)
+     - SIGNOFF PASS wcb_950, 28 checks, record rows written; setup +48.1 ps,
+       hold +12.7 ps, IR 0.96%, 121.9 mW, mutants 29/30 and 19/20; every own
+       step passed, the hand-off read-back and the outline check against
+       release 2.0 included

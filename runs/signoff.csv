@@ -37,19 +37,19 @@ wcb_950,bench_core_cycles_per_line,2
 wcb_950,bench_media_cycles_per_block,8
 wcb_950,bench_stream_end_ns,6074
 wcb_950,bench_stream_start_ns,144
-wcb_950,cell_area_um2,8611.27
+wcb_950,cell_area_um2,8627.86
 wcb_950,core_area_um2,61837.9
 wcb_950,die_area_um2,64049.4
 wcb_950,excepted_endpoints,154
 wcb_950,exceptions,8
-wcb_950,hold_slack_ns,0.012068
+wcb_950,hold_slack_ns,0.01272
 wcb_950,max_delays_ns,1
 wcb_950,period_ns,1.0526
-wcb_950,power_mw,121.806
-wcb_950,setup_slack_ns,0.086072
-wcb_950,synth_cells,47211
-wcb_950,timed_endpoints,57848
-wcb_950,wire_length_um,1.03982e+06
+wcb_950,power_mw,121.914
+wcb_950,setup_slack_ns,0.048065
+wcb_950,synth_cells,47197
+wcb_950,timed_endpoints,57860
+wcb_950,wire_length_um,1.03914e+06
 wcb_spare,bench_core_cycles_per_line,2
 wcb_spare,bench_media_cycles_per_block,8
 wcb_spare,bench_stream_end_ns,6074
