@@ -444,7 +444,7 @@ outline-check: fixed-floorplan-check
 
 # The 900 MHz design's abstract (its hand-off LEF in make signoff-2.0) and
 # its SRAM placement against release 2.0's
-R2_OUTLINE_LEF ?= $(PNR_DIR)/handoff/wcb.lef
+R2_OUTLINE_LEF ?= $(BUILD)/handoff/wcb.lef
 R2_OUTLINE_COMPARE = $(PYTHON) scripts/compare_outline.py --ref-lef $(R2_LEF) --def $(PNR_DIR)/final.def --ref-def $(R2_DEF)
 
 r2-outline-check: r2-def-check

@@ -759,6 +759,16 @@ Take its own netlist, GDS, timing views and SPEF.
      - +48.1 ps
      - +12.7 ps
      - 313.0 ps, 48.5 ps, 57.8 ps
+   * - 900 MHz design
+     - so-35
+     - +90.5 ps
+     - +7.2 ps
+     - 314.4 ps, 49.9 ps, 60.7 ps
+
+The hand-offs of the two 950 MHz grades read back within the tolerance. The
+timing model of the 900 MHz design gives the hold constraint of cfg_arvalid
+4.6 ps (SS) and 4.0 ps (FF) above flat timing, on the pessimistic side, as the
+models of releases 2.1 and 2.2 did at that port.
 
 
 Changes from release 1.x

@@ -324,7 +324,8 @@ ps above flat timing at SS and 3.1 to 3.2 ps at FF, against the read-back's 3
 ps, because the model writer credits an AO32 gate with two of its inputs
 switching together where the timer does not. The model is pessimistic there.
 The main sources' spare-cell grade (so-33) and 950 MHz grade (so-34) read back
-within the tolerance.
+within the tolerance, and their 900 MHz design missed it at the same port by
+4.6 ps (SS) and 4.0 ps (FF) (so-35), which stands in ``tb/pending``.
 
 Mutant 28 (the core reset's restart state inverted), which the locked bench
 caught at 900 MHz, survives the locked bench at 950 MHz, because no run of it

@@ -340,12 +340,12 @@ mode unless the row says otherwise. DRC is the router's count of violations.
      - the 900 MHz design with the mend in release 2.0's floorplan table
        (`so-35 <so-35.rst>`_)
      - route, so-35
-     - see so-35
-     - see so-35
-     - see so-35
+     - +90.5 (so-35)
+     - 0 (so-35)
+     - 7.2 (so-35)
      - 0
      - 0
-     - see so-35
+     - 58,289 cells
    * - pnr-39, pnr-40, pnr-41
      - releases 2.0, 2.1 and 2.2 rebuilt from commit 25bda0b under
        ``build/r22`` (`so-33 <so-33.rst>`_)
@@ -689,3 +689,12 @@ Verification runs
        hold +12.7 ps, IR 0.96%, 121.9 mW, mutants 29/30 and 19/20; every own
        step passed, the hand-off read-back and the outline check against
        release 2.0 included
+   * - so-35
+     - ``make signoff-2.0 SIGNOFF_FLAGS=--record LAYOUT_RUN=pnr-38`` on
+       8e54944, the 900 MHz design with the mend (`so-35 <so-35.rst>`_)
+     - SIGNOFF PASS wcb_128, 28 checks, record rows written; setup +90.5 ps,
+       hold +7.2 ps, IR 0.89%, 117.8 mW, mutants 29/30 and 19/20; the
+       hand-off read-back missed cfg_arvalid hold by 4.6 ps (SS) and 4.0 ps
+       (FF) against 3 ps (listed), and r2-outline-check looked for the LEF
+       in the wrong folder, then passed alone with the path mended; every
+       other own step passed

@@ -20,19 +20,19 @@ wcb_128,bench_core_cycles_per_line,2
 wcb_128,bench_media_cycles_per_block,8
 wcb_128,bench_stream_end_ns,6408
 wcb_128,bench_stream_start_ns,152
-wcb_128,cell_area_um2,8563.21
+wcb_128,cell_area_um2,8599.75
 wcb_128,core_area_um2,61837.9
 wcb_128,die_area_um2,64049.4
 wcb_128,excepted_endpoints,154
 wcb_128,exceptions,8
-wcb_128,hold_slack_ns,0.011817
+wcb_128,hold_slack_ns,0.007226
 wcb_128,max_delays_ns,1
 wcb_128,period_ns,1.111
-wcb_128,power_mw,117.947
-wcb_128,setup_slack_ns,0.082037
-wcb_128,synth_cells,47206
-wcb_128,timed_endpoints,57848
-wcb_128,wire_length_um,1.03154e+06
+wcb_128,power_mw,117.797
+wcb_128,setup_slack_ns,0.090453
+wcb_128,synth_cells,47245
+wcb_128,timed_endpoints,57860
+wcb_128,wire_length_um,1.02816e+06
 wcb_950,bench_core_cycles_per_line,2
 wcb_950,bench_media_cycles_per_block,8
 wcb_950,bench_stream_end_ns,6074

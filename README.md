@@ -73,7 +73,11 @@ The mended design is not a release: no fresh clone of it was signed off with
 the release bars. Its latest clock region reads 335.2 ps of insertion at SS,
 14.8 ps inside the limit, where release 2.2's tree gave 313.5 ps
 ([so-33](runs/so-33.rst)). The metal-only trial's sign-off has no record row
-yet, which stands in `tb/pending`. Releases 1.0 to 2.2 hold the fault of the
+yet, which stands in `tb/pending`. The 900 MHz design's hand-off read-back
+(`make handoff-check-2.0`) misses one model figure, cfg_arvalid hold 4.6 ps
+(SS) and 4.0 ps (FF) above flat timing against a tolerance of 3 ps, on the
+pessimistic side, so `make signoff-2.0` ends in FAIL although the sign-off
+command passed; the item stands in `tb/pending` ([so-35](runs/so-35.rst)). Releases 1.0 to 2.2 hold the fault of the
 fence loss flag that the main sources mend, and release 2.1's and 2.2's
 hand-off read-backs missed one model figure (cfg_arvalid hold, 6.3 ps beyond
 flat timing at SS, pessimistic), as [doc/releases.rst](doc/releases.rst)
