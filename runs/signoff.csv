@@ -50,6 +50,23 @@ wcb_950,setup_slack_ns,0.048065
 wcb_950,synth_cells,47197
 wcb_950,timed_endpoints,57860
 wcb_950,wire_length_um,1.03914e+06
+wcb_metal,bench_core_cycles_per_line,2
+wcb_metal,bench_media_cycles_per_block,8
+wcb_metal,bench_stream_end_ns,6074
+wcb_metal,bench_stream_start_ns,144
+wcb_metal,cell_area_um2,8720.91
+wcb_metal,core_area_um2,61837.9
+wcb_metal,die_area_um2,64049.4
+wcb_metal,excepted_endpoints,154
+wcb_metal,exceptions,8
+wcb_metal,hold_slack_ns,0.010995
+wcb_metal,max_delays_ns,1
+wcb_metal,period_ns,1.0526
+wcb_metal,power_mw,122.129
+wcb_metal,setup_slack_ns,0.05287
+wcb_metal,synth_cells,47197
+wcb_metal,timed_endpoints,57860
+wcb_metal,wire_length_um,1.03951e+06
 wcb_spare,bench_core_cycles_per_line,2
 wcb_spare,bench_media_cycles_per_block,8
 wcb_spare,bench_stream_end_ns,6074
