@@ -718,9 +718,10 @@ fix is signed off with the configuration ``wcb_metal``, under the same limits,
 whose [frozen] table names the final database of release 2.2 as its start and
 keeps base_layers, pins and outline. Its pins and outline are therefore those of
 release 2.2, and you take the fix's netlist, GDS, timing views and SPEF in place
-of release 2.2's. A metal-only trial on the routed database of release 2.2, which
-is not released, shows the procedure with an inverter pair of one island spliced
-into one net.
+of release 2.2's. A metal-only trial, which is not released, shows the
+procedure with an inverter pair of one island spliced into one net, on the
+routed database of release 2.2 (metal-1) and on that of the main sources'
+spare-cell grade (metal-3).
 
 
 

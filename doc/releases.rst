@@ -381,7 +381,8 @@ release bars (so-31, so-30 and so-32). The record is
 2.2) gives what differs from release 2.1.
 
 A metal-only trial on 2.2's routed database (``make metal-trial``, signed off
-with ``make signoff-metal`` and its own configuration ``wcb_metal``) splices
-one island's inverter pair into one net and routes four nets again, with no
+with ``make signoff-metal`` and its own configuration ``wcb_metal``) spliced
+one island's inverter pair into one net and routed four nets again, with no
 cell added, removed, resized or moved (runs metal-1 and so-27, and metal-2 in
-the release run). It is not released.
+the release run). The same make targets now run the trial on the main
+sources' spare-cell layout (metal-3, so-36). Neither trial is released.

@@ -698,3 +698,11 @@ Verification runs
        (FF) against 3 ps (listed), and r2-outline-check looked for the LEF
        in the wrong folder, then passed alone with the path mended; every
        other own step passed
+   * - so-36
+     - ``make signoff-metal SIGNOFF_FLAGS=--record`` on dc31a0f, the
+       metal-only trial metal-3 on pnr-35's routed database
+       (`metal-3 <metal-3.rst>`_)
+     - SIGNOFF FAIL wcb_metal on ``record`` alone (the pending row
+       wcb_metal:record had nothing left under it); 29 checks passed, frozen
+       with 0 cells added, removed, resized or moved and 4 nets routed
+       again; the 17 record rows written
