@@ -706,3 +706,7 @@ Verification runs
        wcb_metal:record had nothing left under it); 29 checks passed, frozen
        with 0 cells added, removed, resized or moved and 4 nets routed
        again; the 17 record rows written
+   * - so-37
+     - ``make signoff-metal`` on 8674587, the trial metal-3 compared with
+       so-36's record rows (`metal-3 <metal-3.rst>`_)
+     - SIGNOFF PASS wcb_metal, 30 checks, record 19 of 19 and frozen 4 of 4

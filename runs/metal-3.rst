@@ -32,8 +32,12 @@ and failed on record alone::
           fail pending/*: nothing fails under the pending row wcb_metal:record: remove the row
   SIGNOFF FAIL wcb_metal (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-The row was dropped (1193e75), and so-37, ``make signoff-metal`` on 1193e75,
-compares the trial with those rows.
+The row was dropped (1193e75), and so-37, ``make signoff-metal`` on 8674587,
+compared the trial with those rows and passed::
+
+  PASS  frozen       4 of 4 items passed
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS wcb_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ========================================= ===================== =====================
 figure                                    pnr-35 (so-33)        trial (so-36)

@@ -14,7 +14,9 @@ out after a younger line, as the interface's section Fence port describes. It
 is laid out anew in release 2.2's configuration, with 66 islands of spare cells
 for later fixes in the metal layers, and its abstract is release 2.1's byte for
 byte. `make signoff` ended **SIGNOFF PASS** with every own step passed (run
-so-33, layout pnr-35). It is not a release. **Release 2.2 is commit 25bda0b**,
+so-33, layout pnr-35), and so did the metal-only trial on its routed database
+(so-37). The same sources' 950 MHz grade without spares and 900 MHz design
+signed off too (so-34, so-35). It is not a release. **Release 2.2 is commit 25bda0b**,
 which holds the fault, as every release before it does
 ([doc/releases.rst](doc/releases.rst)).
 
@@ -72,8 +74,7 @@ releases 2.0, 2.1 and 2.2.
 The mended design is not a release: no fresh clone of it was signed off with
 the release bars. Its latest clock region reads 335.2 ps of insertion at SS,
 14.8 ps inside the limit, where release 2.2's tree gave 313.5 ps
-([so-33](runs/so-33.rst)). The metal-only trial's sign-off has no record row
-yet, which stands in `tb/pending`. The 900 MHz design's hand-off read-back
+([so-33](runs/so-33.rst)). The 900 MHz design's hand-off read-back
 (`make handoff-check-2.0`) misses one model figure, cfg_arvalid hold 4.6 ps
 (SS) and 4.0 ps (FF) above flat timing against a tolerance of 3 ps, on the
 pessimistic side, so `make signoff-2.0` ends in FAIL although the sign-off
