@@ -16,8 +16,8 @@ for later fixes in the metal layers, and its abstract is release 2.1's byte for
 byte. `make signoff` ended **SIGNOFF PASS** with every own step passed (run
 so-33, layout pnr-35), and so did the metal-only trial on its routed database
 (so-37). The same sources' 950 MHz grade without spares and 900 MHz design
-signed off too (so-34, so-35). It is not a release. **Release 2.2 is commit 25bda0b**,
-which holds the fault, as every release before it does
+signed off too (so-34, so-35). It is not a release. **Release 2.2 is commit
+25bda0b**, which holds the fault, as every release before it does
 ([doc/releases.rst](doc/releases.rst)).
 
 ![Routed layout of the mended spare-cell grade (run pnr-35, signed off in so-33, drawn by scripts/layout_picture.py): the clk_core trunk from the southwest corner, the six regional gates, the bank quadrants and the 66 spare-cell islands](runs/so-33.png)
@@ -74,17 +74,21 @@ releases 2.0, 2.1 and 2.2.
 The mended design is not a release: no fresh clone of it was signed off with
 the release bars. Its latest clock region reads 335.2 ps of insertion at SS,
 14.8 ps inside the limit, where release 2.2's tree gave 313.5 ps
-([so-33](runs/so-33.rst)). The 900 MHz design's hand-off read-back
-(`make handoff-check-2.0`) misses one model figure, cfg_arvalid hold 4.6 ps
-(SS) and 4.0 ps (FF) above flat timing against a tolerance of 3 ps, on the
-pessimistic side, so `make signoff-2.0` ends in FAIL although the sign-off
-command passed; the item stands in `tb/pending` ([so-35](runs/so-35.rst)). Releases 1.0 to 2.2 hold the fault of the
-fence loss flag that the main sources mend, and release 2.1's and 2.2's
-hand-off read-backs missed one model figure (cfg_arvalid hold, 6.3 ps beyond
-flat timing at SS, pessimistic), as [doc/releases.rst](doc/releases.rst)
-lists. Mutant 28 (the core reset's restart state inverted) survives the locked
-bench at 950 MHz. The restart bench catches it ([mut-5](runs/mut-5.rst)), but at
-a release only the locked bench counts (28 of 30 and 18 of 20 in so-33).
+([so-33](runs/so-33.rst)). The 900 MHz design's hand-off read-back (`make
+handoff-check-2.0`) misses one model figure, cfg_arvalid hold 4.6 ps (SS) and
+4.0 ps (FF) above flat timing against a tolerance of 3 ps, on the pessimistic
+side, so `make signoff-2.0` ends in FAIL although the sign-off command passed
+([so-35](runs/so-35.rst)). The message model still lets a fence that a media
+reset fails report every loss, so it does not hold the mended rule, and it was
+not run ([model/README.rst](model/README.rst)). Both items stand in
+`tb/pending`.
+
+Releases 1.0 to 2.2 hold the fault of the fence loss flag that the main sources
+mend, and the hand-off read-backs of releases 2.1 and 2.2 missed the same model
+figure by up to 6.3 ps, as [doc/releases.rst](doc/releases.rst) lists. Mutant
+28 (the core reset's restart state inverted) survives the locked bench at 950
+MHz. The restart bench catches it ([mut-5](runs/mut-5.rst)), but at a release
+only the locked bench counts (28 of 30 and 18 of 20 in so-33).
 
 ## Using the repository
 
