@@ -16,6 +16,7 @@ const
   FIX_HOLD_READ_POINTER: true;
   FIX_FENCE_NOT_WITHDRAWN: true;
   FIX_ABANDON_READ_OUT: true;
+  FIX_YOUNGER_LOSS: true;
 
 type
   Addr: scalarset(ADDRS);
@@ -78,6 +79,8 @@ var
   fence_p: Pointer;
   core_fence_ack: boolean;
   loss_flag: boolean;
+  younger_seen: boolean;
+  younger_out: boolean;
   core_resync_request: boolean;
   resync_answer: boolean;
   skip_phase: SkipPhase;
@@ -113,6 +116,7 @@ var
   -- ghosts
   read_pointer_unsettled: boolean;
   unreported_loss: boolean;
+  unreported_younger_loss: boolean;
   newer_sent: array [Addr] of array [Line] of boolean;
 
 function next(p: Pointer): Pointer;
@@ -185,6 +189,11 @@ procedure lose(c: Copy);
 begin
   if (c.fresh & !c.dropped) | c.older then
     unreported_loss := true;
+  end;
+  -- a line written after the pending fence's acceptance, which that fence
+  -- does not cover
+  if (fence_phase = FENCE_DRAIN | fence_phase = FENCE_REQUEST) & c.fresh & !c.dropped & !c.older then
+    unreported_younger_loss := true;
   end;
 end;
 
@@ -297,12 +306,16 @@ end;
 procedure complete_fence(with_error: boolean);
 begin
   if with_error then
-    unreported_loss := false;
+    -- a failed fence reports the lines up to its acceptance
+    unreported_loss := unreported_younger_loss;
     set_older_everywhere(false);
   else
     assert !older_left() "fence completed before an older line was sent and its credit returned";
     assert !unreported_loss "fence completed without error after a media reset dropped accepted lines";
   end;
+  unreported_younger_loss := false;
+  younger_seen := false;
+  younger_out := false;
   fence_phase := FENCE_IDLE;
   fence_request := false;
 end;
@@ -342,6 +355,8 @@ begin
   fence_p := 0;
   core_fence_ack := false;
   loss_flag := false;
+  younger_seen := false;
+  younger_out := false;
   core_resync_request := false;
   resync_answer := false;
   skip_phase := SKIP_IDLE;
@@ -373,6 +388,7 @@ begin
   media_resets := 0;
   read_pointer_unsettled := false;
   unreported_loss := false;
+  unreported_younger_loss := false;
   for a: Addr do
     for l: Line do
       newer_sent[a][l] := false;
@@ -392,6 +408,9 @@ ruleset a: Addr; l: Line do
   var full: boolean;
   begin
     writes := writes + 1;
+    if fence_phase = FENCE_DRAIN | fence_phase = FENCE_REQUEST then
+      younger_seen := true;
+    end;
     supersede(a, l);
     if find(a) < WAYS then
       w := find(a);
@@ -470,6 +489,9 @@ ruleset w: Way do
   begin
     directory[w].state := EVICTING;
     directory[w].pending := false;
+    if younger_seen then
+      younger_out := true;
+    end;
   end;
 
   rule "read-out writes the FIFO and publishes the header"
@@ -768,6 +790,9 @@ begin
     fence_request := false;
   end;
   loss_flag := false;
+  younger_seen := false;
+  younger_out := false;
+  unreported_younger_loss := false;
   resync_answer := false;
   if FIX_KEEP_HEADERS then
     skip_phase := SKIP_WAIT_LOW;
@@ -877,6 +902,7 @@ rule "core answers the resynchronization"
   core_resync_request & !resync_answer
   & (FIX_ABANDON_READ_OUT | evicting_way() = WAYS)
 ==>
+var held: boolean;
 begin
   -- drop a read-out in progress: its block is never published
   for w: Way do
@@ -910,8 +936,10 @@ begin
     fence_request := false;
   end;
   if fence_phase != FENCE_IDLE then
+    -- keep the flag for a read-out begun after a line younger than the fence
+    held := FIX_YOUNGER_LOSS & younger_out;
     complete_fence(true);
-    loss_flag := false;
+    loss_flag := held;
   elsif FIX_LOSS_FLAG then
     loss_flag := true;
   end;

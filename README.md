@@ -78,10 +78,7 @@ the release bars. Its latest clock region reads 335.2 ps of insertion at SS,
 handoff-check-2.0`) misses one model figure, cfg_arvalid hold 4.6 ps (SS) and
 4.0 ps (FF) above flat timing against a tolerance of 3 ps, on the pessimistic
 side, so `make signoff-2.0` ends in FAIL although the sign-off command passed
-([so-35](runs/so-35.rst)). The message model still lets a fence that a media
-reset fails report every loss, so it does not hold the mended rule, and it was
-not run ([model/README.rst](model/README.rst)). Both items stand in
-`tb/pending`.
+([so-35](runs/so-35.rst)). The item stands in `tb/pending`.
 
 Releases 1.0 to 2.2 hold the fault of the fence loss flag that the main sources
 mend, and the hand-off read-backs of releases 2.1 and 2.2 missed the same model
