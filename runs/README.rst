@@ -710,3 +710,11 @@ Verification runs
      - ``make signoff-metal`` on 8674587, the trial metal-3 compared with
        so-36's record rows (`metal-3 <metal-3.rst>`_)
      - SIGNOFF PASS wcb_metal, 30 checks, record 19 of 19 and frozen 4 of 4
+   * - so-38, so-39
+     - ``make signoff-1x`` on ffc88cb: releases 1.0 and 1.1 rebuilt from
+       commit 28e8174 under ``build/r1`` and signed off with the checkout's
+       locked bench and limits in place
+     - SIGNOFF PASS wcb (1.0, 29 checks, record 19 of 19) and SIGNOFF PASS
+       for ``signoff/wcb_eco.toml`` (1.1, 30 checks); every own step of both
+       passed, and both DEFs are the releases' byte for byte; figures as
+       released (1.0: setup +61.0 ps, hold +10.3 ps; 1.1: +60.9 ps, +10.3 ps)
