@@ -724,15 +724,17 @@ it the earliest is one cycle later. Both ends of the last row are reached, and
 those of the second row are bounds only.
 
 You can see the window at the ports. A write line whose last beat is accepted at
-edge 0 and that meets no other request allocates its entry at edge 3. A block
-that is queued at clk_core edge q while the egress is idle (FIFO empty, no block
-being read out or sent, and at least as many credits as the block has lines)
-drives its first media beat from the seventh clk_media edge after clk_core edge
-q + 13. A clk_media edge at the same instant as that clk_core edge does not
-count. For example, with 128 entries, L = 1 and P = 32, a single line written to
-an idle block in set 31 is queued 2 to 64 cycles after its allocation, so its
-first beat comes from the seventh clk_media edge after a clk_core edge between
-edge 18 and edge 80 after the line's last beat.
+edge 0 and that meets no other request allocates its entry at edge 3. A block of
+n lines that is queued at clk_core edge q while the egress is idle (FIFO empty,
+no block being read out or sent, and at least as many credits as the block has
+lines) drives its first media beat from the seventh clk_media edge after
+clk_core edge q + 11 + 2n. A clk_media edge at the same instant as that clk_core
+edge does not count. A full block is queued at edge 4 after the last beat of the
+line that fills it. With the age scanner otherwise idle, its read-out starts one
+cycle later. For example, with 128 entries, L = 1 and P = 32, a single line
+written to an idle block in set 31 is queued 2 to 64 cycles after its
+allocation, so its first beat comes from the seventh clk_media edge after a
+clk_core edge between edge 18 and edge 80 after the line's last beat.
 
 STATUS (0x010)
 --------------
