@@ -689,8 +689,8 @@ AGE_PRESCALE (0x00C)
      - clk_core cycles per age tick (values below 32 act as 32)
 
 Both fields read back as written. An entry takes the tick count when it is
-allocated, and merges do not renew it. With AGE_EN set since the allocation and
-both fields unchanged, a partial block that is not evicted for another reason is
+allocated, and merges do not renew it. With AGE_EN set and both fields unchanged
+since the allocation, a partial block that is not evicted for another reason is
 queued for eviction within the window below. The window is counted in clk_core
 cycles from the edge that allocates the entry. L and P are LIMIT and PRESCALE as
 they act, s is the block's set (0 to SETS - 1, with SETS = ENTRIES / 4, as
@@ -722,6 +722,13 @@ at 96 entries and L x P + 35 at 128 entries. The earliest time of the first row
 needs other traffic that keeps the age scanner running at the tick, and without
 it the earliest is one cycle later. Both ends of the last row are reached, and
 those of the second row are bounds only.
+
+The first two rows hold while the age passes keep pace with the ticks. After a
+fence, a flush, a change of PRESCALE or a time at P of 32, they can lag, and at
+128 entries with P of 33 they stay behind. A block is then queued from
+(L - 1) x P + 1 to the later of its row's latest time and L x P + SETS
+(L x P + 24 at 96 entries and L x P + 32 at 128), within the bound over the whole
+directory above. At 128 entries with P of 33 both ends are reached.
 
 You can see the window at the ports. A write line whose last beat is accepted at
 edge 0 and that meets no other request allocates its entry at edge 3. A block of

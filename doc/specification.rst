@@ -558,10 +558,26 @@ of that pass. Relative to a fence or flush that finds the scanner idle, its own
 pass starts from one cycle sooner (gate open, no pass running) to SETS - 1 cycles
 later (the request registered at the edge at which the age pass starts), which
 is 31 cycles at 32 sets and 23 at 24. The end of its pass, the fence's request to
-the media side and FLUSH_DONE move by the same amount. A fence or flush pass
-that holds an age pass back does not widen the age window. It queues every
-block that it reaches, and a block allocated in a set after the pass has left it
-is at most SETS + 2 cycles old when the age pass behind reaches it.
+the media side and FLUSH_DONE move by the same amount.
+
+Counted against an age pass that finds the scanner idle, a fence or flush pass
+that holds an age pass back delays it and the passes behind it by up to
+SETS - 1 cycles. The delay shrinks by P - SETS - 1 cycles a tick, so at
+P = SETS + 1 it stays. Raising AGE_PRESCALE from 32 keeps the delay that the
+back-to-back passes have built up, and raising it from a value of 33 to 35
+leaves a pass that reaches the last sets after the next tick. The fence or flush
+pass itself queues every block that it reaches, so only a block allocated in a
+set after that pass has left it meets the delay.
+
+While the passes lag, they run back to back and visit every set every SETS + 1
+cycles, as at AGE_PRESCALE 32. The tick at which the age reaches L comes at most
+L x P - 1 cycles after the allocation, the set is visited at most SETS cycles
+after that tick, and the pending bit is set at the next edge, which gives a
+latest time of L x P + SETS (L x P + 32 at 32 sets). A visit can fall at the
+edge of that tick, which gives an earliest time of (L - 1) x P + 1. A block
+whose set is next visited after the passes have caught up is queued by the
+latest time of its row, so "Corncockle-WCB interface" (section AGE_PRESCALE)
+bounds it by the later of the two.
 
 The stamp and the tick count are 8 bits wide, and the age is their difference
 modulo 256. A block is queued at the first visit at which its age is at least
