@@ -704,8 +704,8 @@ read-out follows any blocks queued before it.
    * - case
      - earliest
      - latest
-   * - P of s + 5 or more (every block at 96 entries, and at 128 entries with
-       P of 36 or more)
+   * - P of s + 5 or more, except P of 32 at 128 entries (every block at 96
+       entries, and at 128 entries with P of 36 or more)
      - (L - 1) x P + s + 4
      - L x P + s + 4
    * - 128 entries, P of 33 to 35, s of P - 4 or more
