@@ -441,9 +441,9 @@ Fence port
 ==========
 
 A fence is accepted on host_fence_valid and host_fence_ready. host_fence_ready
-stays low from the acceptance until host_fence_done, so one fence is outstanding at
-a time. host_fence_done is a one-cycle pulse, and host_fence_error is valid with
-it.
+stays low from the acceptance through the edge that samples host_fence_done, so
+the next fence can be taken one edge later at the earliest. host_fence_done is a
+one-cycle pulse, and host_fence_error is valid with it.
 
 When host_fence_done is high with host_fence_error low, every write line whose last
 beat was accepted at or before the fence's acceptance edge has been sent on the
