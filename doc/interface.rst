@@ -7,7 +7,8 @@ egress port and a credit input on clk_media at the south edge, and an AXI4-Lite
 register port on clk_cfg at the west edge. Every port is sampled on the rising edge
 of its clock. A transfer takes place at an edge at which valid and ready are both
 high. In the rules below, edge 0 is the edge of the transfer named, and edge n is
-the n-th rising edge of the same clock after it.
+the n-th rising edge of the same clock after it. A signal that rises at edge n is
+driven from that edge, so edge n + 1 is the first to sample it high.
 
 This document describes revision 2, which ID reads as 0x5743_4202. Revision 2
 adds ERR_STATUS.FENCE_ERROR and its enable bit in IRQ_ENABLE. Revision 1
@@ -534,10 +535,10 @@ bits 1:0 are ignored. One write and one read can be in flight at once.
   not follow the valids. A channel that is taken first is held, and its ready
   stays low until the other channel has been taken. The write is accepted at the
   edge at which the second channel is taken, and both readies are low while its
-  response waits. cfg_bvalid rises at edge 1 and holds until cfg_bready.
-* A read is accepted on cfg_arvalid and cfg_arready. cfg_rvalid rises at edge 1
-  and holds with its data until cfg_rready. cfg_arready is high whenever no read
-  data waits, whatever cfg_arvalid is.
+  response waits. cfg_bvalid is high from edge 1 and holds until cfg_bready.
+* A read is accepted on cfg_arvalid and cfg_arready. cfg_rvalid is high from
+  edge 1 and holds with its data until cfg_rready. cfg_arready is high whenever
+  no read data waits, whatever cfg_arvalid is.
 * A new read is not accepted at the edge at which the previous data is taken,
   only from the next edge on, and the same holds for writes. Back-to-back reads
   therefore take two cycles each.
