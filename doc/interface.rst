@@ -865,7 +865,8 @@ lookup (write, snoop or eviction tag read) that finds a parity error in any way
 whose entry is not INVALID is fatal:
 
 * STATUS.FATAL rises and ERR_STATUS.TAG_PARITY is set,
-* that snoop and every later one get no response,
+* a snoop whose lookup came before the failing one is still answered, and no
+  other snoop is,
 * no block starts with that tag, and a read-out that has started is cancelled,
 * host_wr_ready, host_snp_ready and host_fence_ready fall and stay low,
 * a pending fence completes with host_fence_error.

@@ -797,9 +797,10 @@ by a reset while the other side may still see it, so P never changes under a
 raised request.
 
 A tag parity error in a way whose entry is not INVALID is fatal, because the
-directory can no longer prove that one entry holds each block. The block then stops
-answering and accepting on the host ports until a core reset, as "Corncockle-WCB
-interface" (section Tag parity) specifies.
+directory can no longer prove that one entry holds each block. Until a core
+reset, the block then stops accepting on the host ports and answers no snoop
+looked up after the error, as "Corncockle-WCB interface" (section Tag parity)
+specifies.
 
 
 Modes and scan
