@@ -520,8 +520,9 @@ resets its credit state with rst_media_n, and never returns a credit for a line
 sent before that reset. The counter never exceeds MEDIA_CREDITS. A credit that
 would take it beyond sets ERR_STATUS.CREDIT_OVERFLOW and is dropped. A credit
 counted at the edge at which a block starts is added after the block's lines are
-taken, so it never overflows. Dropped credits less than eight clk_media cycles
-apart set CREDIT_OVERFLOW once.
+taken, so it never overflows. Dropped credits at most eight clk_media cycles
+apart set CREDIT_OVERFLOW once, and credits 11 or more cycles apart set it again.
+Between those, either can occur.
 
 
 Register port

@@ -643,7 +643,7 @@ elaboration check enforces that bound.
 A dropped credit raises a level on the media side, held until eight clk_media
 cycles after the last dropped credit. The level crosses to clk_cfg through a
 two-flop synchronizer, and the registers set CREDIT_OVERFLOW at its rising edge.
-A run of dropped credits less than eight cycles apart therefore sets the bit once.
+A run of dropped credits at most eight cycles apart therefore sets the bit once.
 The level is 0 in reset, so a media reset never sets the bit.
 
 
