@@ -718,3 +718,8 @@ Verification runs
        for ``signoff/wcb_eco.toml`` (1.1, 30 checks); every own step of both
        passed, and both DEFs are the releases' byte for byte; figures as
        released (1.0: setup +61.0 ps, hold +10.3 ps; 1.1: +60.9 ps, +10.3 ps)
+   * - ci-16
+     - ``.ci/run`` with an empty HOME on commit 146e710, in a fresh clone
+       with an empty build folder
+     - all 10 steps passed, 522 s summed over the steps (the sign-off's
+       lock, design, bench, mutant and coverage step 361 s)
