@@ -31,3 +31,9 @@ plusargs = ["+test=age_last_set", "+test=fence_in_age_pass"]
 top = "wcb_refill_tb"
 files = ["tests/refill_tb.sv"]
 plusargs = ["+test=refill"]
+
+# Core resets at every cycle of a block's read-out
+[[extra_bench]]
+top = "wcb_restart_tb"
+files = ["tests/restart_tb.sv"]
+plusargs = ["+test=reset_in_readout"]

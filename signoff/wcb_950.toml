@@ -41,10 +41,13 @@ top = "wcb_refill_tb"
 files = ["tests/refill_tb.sv"]
 plusargs = ["+test=refill"]
 
-# Core resets released at every phase of the restart handshake
+# Core resets released at every phase of the restart handshake, and
+# core resets at every cycle of a block's read-out
 # The sweep ends resets as the media side's acknowledge falls, which the
-# locked bench meets at 1.111 ns but not at the grade's 1.0526 ns.
+# locked bench meets at 1.111 ns but not at the grade's 1.0526 ns. The
+# read-out run catches a block commit kept through a core reset, which every
+# run of the locked bench lets pass.
 [[extra_bench]]
 top = "wcb_restart_tb"
 files = ["tests/restart_tb.sv"]
-plusargs = ["+test=restart_sweep"]
+plusargs = ["+test=restart_sweep", "+test=reset_in_readout"]

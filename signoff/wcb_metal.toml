@@ -35,11 +35,12 @@ top = "wcb_refill_tb"
 files = ["tests/refill_tb.sv"]
 plusargs = ["+test=refill"]
 
-# Core resets released at every phase of the restart handshake
+# Core resets released at every phase of the restart handshake, and
+# core resets at every cycle of a block's read-out
 [[extra_bench]]
 top = "wcb_restart_tb"
 files = ["tests/restart_tb.sv"]
-plusargs = ["+test=restart_sweep"]
+plusargs = ["+test=restart_sweep", "+test=reset_in_readout"]
 
 # Release 2.2's routed layout as the start
 # This table belongs to the trial, which keeps the function. A later

@@ -39,8 +39,9 @@ top = "wcb_refill_tb"
 files = ["tests/refill_tb.sv"]
 plusargs = ["+test=refill"]
 
-# Core resets released at every phase of the restart handshake
+# Core resets released at every phase of the restart handshake, and
+# core resets at every cycle of a block's read-out
 [[extra_bench]]
 top = "wcb_restart_tb"
 files = ["tests/restart_tb.sv"]
-plusargs = ["+test=restart_sweep"]
+plusargs = ["+test=restart_sweep", "+test=reset_in_readout"]

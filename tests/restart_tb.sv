@@ -360,14 +360,16 @@ module wcb_restart_tb;
   endtask
 
   // Fence monitor
-  longint fence_done_count = 0;
-  longint fence_done_edge = -1;
-  bit     fence_done_error = 1'b0;
+  longint  fence_done_count = 0;
+  longint  fence_done_edge = -1;
+  realtime fence_done_time = 0.0;
+  bit      fence_done_error = 1'b0;
 
   always @(negedge clk_core) begin
     if (host_fence_done === 1'b1) begin
       fence_done_count++;
       fence_done_edge = core_edges;
+      fence_done_time = $realtime;
       fence_done_error = host_fence_error;
     end
   end
@@ -395,44 +397,68 @@ module wcb_restart_tb;
   // Media agent
   // Every line sent is given back as a credit, one a cycle from the cycle
   // after its block. Each block must be one that was written, sent once,
-  // whole and with its own data.
+  // whole and with its own data. With the stale check armed, a block written
+  // before the last core reset must not start after the pin rose. A media
+  // reset clears the credits owed, as the channel resets its credit state
+  // with it.
   logic [BLOCK_BITS-1:0] block_address;
   bit [3:0]              block_mask;
   int                    block_beat = 0;
   bit                    in_block = 1'b0;
   int                    credits_owed = 0;
   bit                    block_written[logic [BLOCK_BITS-1:0]];
+  realtime               written_time[logic [BLOCK_BITS-1:0]];
   realtime               first_beat_time[logic [BLOCK_BITS-1:0]];
   longint                blocks_sent = 0;
+  longint                media_quiet = 0;
+  string                 trial_context = "";
+  bit                    stale_armed = 1'b0;
+  realtime               stale_fall_time = 0.0;
+  realtime               stale_rise_time = 0.0;
+  int                    stale_blocks = 0;
+
+  function automatic string in_trial(string text);
+    return trial_context == "" ? text : {trial_context, ": ", text};
+  endfunction
 
   always @(negedge clk_media) begin
     media_cr_valid = 1'b0;
-    if (rst_media_n === 1'b1 && media_edges > 8) begin
+    media_quiet = media_eg_valid === 1'b0 ? media_quiet + 1 : 0;
+    if (rst_media_n !== 1'b1) begin
+      credits_owed = 0;
+      in_block = 1'b0;
+    end else if (media_edges > 8) begin
       if (media_eg_valid === 1'b1) begin
         if (!in_block) begin
           if (media_eg_first !== 1'b1) begin
-            fail("media beat outside a block without first");
+            fail(in_trial("media beat outside a block without first"));
           end
           block_address = media_eg_addr;
           block_mask = media_eg_mask;
           block_beat = 0;
           in_block = 1'b1;
           if (!block_written.exists(block_address)) begin
-            fail($sformatf("block %h sent, but not written", block_address));
+            fail(in_trial($sformatf("block %h sent, but not written", block_address)));
           end else if (first_beat_time.exists(block_address)) begin
-            fail($sformatf("block %h sent a second time", block_address));
+            fail(in_trial($sformatf("block %h sent a second time", block_address)));
+          end
+          if (stale_armed && written_time.exists(block_address) && written_time[block_address] < stale_fall_time &&
+              media_rise_time > stale_rise_time) begin
+            stale_blocks++;
+            fail(in_trial($sformatf("block %h sent after the core reset", block_address)));
           end
           first_beat_time[block_address] = media_rise_time;
           if (block_mask != 4'b1111) begin
-            fail($sformatf("block %h sent with mask %b, written whole", block_address, block_mask));
+            fail(in_trial($sformatf("block %h sent with mask %b, written whole", block_address, block_mask)));
           end
         end
         if (2 * media_eg_slot + media_eg_beat != block_beat) begin
-          fail($sformatf("block %h: beat %0d is slot %0d beat %0d", block_address, block_beat, media_eg_slot,
-                         media_eg_beat));
+          fail(in_trial($sformatf("block %h: beat %0d is slot %0d beat %0d", block_address, block_beat,
+                                  media_eg_slot, media_eg_beat)));
         end
         if (media_eg_data !== line_data({block_address, media_eg_slot}, media_eg_beat)) begin
-          fail($sformatf("block %h slot %0d beat %0d: wrong data", block_address, media_eg_slot, media_eg_beat));
+          fail(in_trial($sformatf("block %h slot %0d beat %0d: wrong data", block_address, media_eg_slot,
+                                  media_eg_beat)));
         end
         block_beat++;
         if (media_eg_last === 1'b1) begin
@@ -440,11 +466,11 @@ module wcb_restart_tb;
           blocks_sent++;
           credits_owed += $countones(block_mask);
           if (block_beat != 2 * $countones(block_mask)) begin
-            fail($sformatf("block %h: %0d beats for mask %b", block_address, block_beat, block_mask));
+            fail(in_trial($sformatf("block %h: %0d beats for mask %b", block_address, block_beat, block_mask)));
           end
         end
       end else if (in_block) begin
-        fail($sformatf("block %h: beats not on consecutive cycles", block_address));
+        fail(in_trial($sformatf("block %h: beats not on consecutive cycles", block_address)));
         in_block = 1'b0;
       end
       if (credits_owed > 0 && !in_block) begin
@@ -767,6 +793,224 @@ module wcb_restart_tb;
     end
   endtask
 
+  // Core reset across a block read-out
+  // Each trial starts from a long core reset and a settle time, so that every
+  // trial meets the same egress and age tick state. It writes a whole block
+  // of set 0, fences it and drops the core reset pin at the falling edge that
+  // follows the fence's acceptance edge by the delay. Once the media port is
+  // quiet the media side is reset, and a fence with the host idle must then
+  // complete without error, because the core reset cleared the loss flag and
+  // nothing was published after it. The age tick restarts with the core
+  // reset, and a trial lasts well under one tick at the reset prescale of
+  // 1024, so no age pass moves the fence's sweep.
+
+  // Delays and reset lengths
+  // The delays span the fence's sweep, the block's read-out and publish, its
+  // send and the fence's completion. A 64-cycle reset holds the whole restart
+  // handshake.
+  localparam int READOUT_FIRST_DELAY = 24;
+  localparam int READOUT_LAST_DELAY = 76;
+  localparam int READOUT_DELAYS = READOUT_LAST_DELAY - READOUT_FIRST_DELAY + 1;
+  localparam int READOUT_LONG_RESET = 64;
+  localparam int READOUT_SHORT_RESET = 3;
+  localparam int READOUT_SETTLE = 32;
+
+  // Quiet media port after the core reset
+  // The media side answers a core reset within 23 clk_media edges of taking
+  // the request, so every handshake has ended 64 cycles after the pin rose.
+  localparam int QUIET_AFTER_RISE = 64;
+  localparam int QUIET_MEDIA_EDGES = 16;
+  localparam int QUIET_BOUND = 300;
+
+  // Media reset and resynchronization
+  // The media side leaves reset two edges after the pin rises and its
+  // request crosses to the core, which answers seven cycles later. The
+  // answer crosses back, and the request falls six cycles after the pointer
+  // is loaded and crosses again. That is about 25 ns, so 64 cycles cover it.
+  localparam int MEDIA_RESET_LENGTH = 4;
+  localparam int RESYNC_WAIT = 64;
+
+  // A fence with nothing to wait for raises its request at edge SETS + 9,
+  // up to SETS - 1 cycles later behind an age pass, and completes after two
+  // crossings.
+  localparam int IDLE_FENCE_BOUND = (SETS + 9) + (SETS - 1) + 20;
+
+  // Longest trial that meets every bound, for the watchdog
+  localparam int READOUT_TRIAL_EDGES = READOUT_LONG_RESET + READOUT_SETTLE + 8 * 101 + 201 + READOUT_LAST_DELAY +
+                                       READOUT_LONG_RESET + QUIET_AFTER_RISE + QUIET_BOUND + 8 + RESYNC_WAIT +
+                                       2 * (201 + IDLE_FENCE_BOUND);
+
+  int    fence_errors = 0;
+  int    late_dones = 0;
+
+  // Present a fence with the host idle and require it done without error
+  task automatic idle_fence(string what, output bit failed);
+    longint accept_edge;
+    longint fences_before;
+
+    failed = 1'b1;
+    fences_before = fence_done_count;
+    present_fence(accept_edge);
+    if (accept_edge < 0) begin
+      fail(in_trial($sformatf("%s not accepted within 200 cycles", what)));
+      return;
+    end
+    while (fence_done_count == fences_before) begin
+      @(negedge clk_core);
+      if (core_edges - accept_edge > IDLE_FENCE_BOUND) begin
+        fail(in_trial($sformatf("%s not done within %0d cycles", what, IDLE_FENCE_BOUND)));
+        return;
+      end
+    end
+    if (fence_done_error) begin
+      fence_errors++;
+      fail(in_trial($sformatf("%s done with error 1, expected 0", what)));
+      return;
+    end
+    failed = 1'b0;
+  endtask
+
+  // One trial: block, fence, core reset at the delay, media reset, idle fence
+  task automatic readout_trial(logic [BLOCK_BITS-1:0] block, int delay, int length, output string outcome);
+    longint  first_edge;
+    longint  last_edge;
+    longint  accept_edge;
+    longint  fences_before;
+    longint  fall_edge;
+    longint  dones;
+    realtime fall_time;
+    int      waited;
+    bit      fence_failed;
+
+    outcome = "stopped";
+    stale_armed = 1'b0;
+    trial_context = $sformatf("reset %0d cycles after fence acceptance, %0d-cycle reset", delay, length);
+
+    // Start from a clean core
+    core_reset(READOUT_LONG_RESET);
+    core_wait(READOUT_SETTLE);
+
+    // Write the block and fence it
+    block_written[block] = 1'b1;
+    written_time[block] = $realtime;
+    write_block(block, first_edge, last_edge);
+    if (last_edge < 0) begin
+      return;
+    end
+    fences_before = fence_done_count;
+    present_fence(accept_edge);
+    if (accept_edge < 0) begin
+      return;
+    end
+
+    // Drop the pin at the delay and hold it
+    // Stale blocks are checked after long resets only, because the media
+    // side can still start a block before a short reset's request reaches it.
+    core_wait(delay);
+    fall_edge = core_edges;
+    fall_time = $realtime;
+    core_reset(length);
+    if (length >= READOUT_LONG_RESET) begin
+      stale_fall_time = fall_time;
+      stale_rise_time = $realtime;
+      stale_armed = 1'b1;
+    end
+
+    // Wait for the media port to go quiet with every credit home
+    core_wait(QUIET_AFTER_RISE);
+    waited = 0;
+    while (in_block || credits_owed > 0 || media_quiet < QUIET_MEDIA_EDGES) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > QUIET_BOUND) begin
+        fail(in_trial($sformatf("media port not quiet within %0d cycles of the pin's rise",
+                                QUIET_AFTER_RISE + QUIET_BOUND)));
+        return;
+      end
+    end
+
+    // Reset the media side from a falling clk_media edge and let it resynchronize
+    @(negedge clk_media);
+    rst_media_n = 1'b0;
+    repeat (MEDIA_RESET_LENGTH) @(negedge clk_media);
+    rst_media_n = 1'b1;
+    core_wait(RESYNC_WAIT);
+    stale_armed = 1'b0;
+
+    // Check the fence dropped by the core reset
+    // A done pulse may come only from an edge before the reset reaches the
+    // logic at the third edge after the pin fell, and then the block must
+    // have gone out before it.
+    dones = fence_done_count - fences_before;
+    if (dones > 1) begin
+      fail(in_trial($sformatf("%0d done pulses for one fence", dones)));
+    end else if (dones == 1 && fence_done_edge > fall_edge + 2) begin
+      late_dones++;
+      fail(in_trial($sformatf("fence dropped by the core reset done %0d cycles after the pin fell",
+                              fence_done_edge - fall_edge)));
+    end else if (dones == 1 && fence_done_error) begin
+      fail(in_trial("fence done before the core reset with error 1, expected 0"));
+    end else if (dones == 1 && !(first_beat_time.exists(block) && first_beat_time[block] < fence_done_time)) begin
+      fail(in_trial($sformatf("fence done before the core reset, but block %h not sent before it", block)));
+    end
+
+    // Describe the trial
+    if (!first_beat_time.exists(block)) begin
+      outcome = "block not sent";
+    end else if (first_beat_time[block] < fall_time) begin
+      outcome = "block sent before the pin fell";
+    end else begin
+      outcome = $sformatf("block sent %0.1f ns after the pin fell", first_beat_time[block] - fall_time);
+    end
+    outcome = {outcome, dones == 0 ? ", fence dropped" : ", fence done before the reset"};
+
+    // Fence after the media reset, and once more to see the flag cleared
+    idle_fence("fence after the media reset", fence_failed);
+    if (fence_failed) begin
+      idle_fence("second fence after the media reset", fence_failed);
+    end
+  endtask
+
+  // Sweep the core reset over the read-out, long resets then short ones
+  task automatic test_reset_in_readout();
+    logic [BLOCK_BITS-1:0] block;
+    int    lengths[2] = '{READOUT_LONG_RESET, READOUT_SHORT_RESET};
+    string failing[2] = '{"", ""};
+    int    trials_run;
+
+    power_on();
+    block = 44'h3c5_0000_0000;
+    trials_run = 0;
+    foreach (lengths[index]) begin
+      phase($sformatf("core resets of %0d cycles, %0d to %0d cycles after fence acceptance", lengths[index],
+                      READOUT_FIRST_DELAY, READOUT_LAST_DELAY));
+      for (int delay = READOUT_FIRST_DELAY; delay <= READOUT_LAST_DELAY; delay++) begin
+        int    failures_before;
+        string outcome;
+
+        failures_before = failures;
+        block = next_block(block);
+        readout_trial(block, delay, lengths[index], outcome);
+        trial_context = "";
+        trials_run++;
+        if (failures != failures_before) begin
+          failing[index] = {failing[index], $sformatf(" %0d", delay)};
+          outcome = {outcome, ", FAILED"};
+        end
+        phase($sformatf("delay %0d, %0d-cycle reset: %s", delay, lengths[index], outcome));
+      end
+    end
+
+    phase($sformatf("%0d trials: delays %0d to %0d after fence acceptance, resets of %0d and %0d cycles, %0d blocks sent",
+                    trials_run, READOUT_FIRST_DELAY, READOUT_LAST_DELAY, READOUT_LONG_RESET, READOUT_SHORT_RESET,
+                    blocks_sent));
+    phase($sformatf("failing delays: %0d-cycle resets:%s, %0d-cycle resets:%s", READOUT_LONG_RESET,
+                    failing[0] == "" ? " none" : failing[0], READOUT_SHORT_RESET,
+                    failing[1] == "" ? " none" : failing[1]));
+    phase($sformatf("checks fired: stale block %0d, fence error after the media reset %0d, late fence done %0d",
+                    stale_blocks, fence_errors, late_dones));
+  endtask
+
   // Run selection
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -787,6 +1031,10 @@ module wcb_restart_tb;
              media_offset_ns);
     case (test_name)
       "restart_sweep": test_restart_sweep();
+      "reset_in_readout": begin
+        edge_limit = 2 * READOUT_DELAYS * READOUT_TRIAL_EDGES + 200;
+        test_reset_in_readout();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
