@@ -15,7 +15,7 @@ BENCH_RTL   ?= rtl/files.f
 BENCH_DESIGN ?= design.json
 BENCH_RUNS  := $(shell python3 -c 'import json,sys; print(" ".join(",".join(a.lstrip("+") for a in e.split()) for e in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN))
 
-.PHONY: lint bench bench-build bench-runs bench-seeds bench-sim bench-schedule-fault
+.PHONY: lint bench bench-build bench-runs bench-seeds bench-sim bench-sim-negative bench-schedule-fault
 
 # Lint the design with the macro models. The kit's cell models are read for
 # the clock gate only, so their warnings are switched off.
@@ -125,3 +125,29 @@ bench-sim: $(SIM_DIR)/bench.f
 	  printf '%-20s %s %6.2f s\n' $$run $$verdict $$seconds; \
 	done; \
 	exit $$failed
+
+# Plant the block commit kept through a core reset of tests/cases in a copy
+# of the RTL and pass only when the four-state runs end in BENCH FAIL on it.
+# The kept flop is unknown after the power-up reset, so the first block
+# count after reset is unknown too. A run that ends in neither verdict, such
+# as a build error, fails this check.
+SIM_KEPT_DIR := $(BUILD)/sim_kept
+
+bench-sim-negative:
+	rm -rf $(SIM_KEPT_DIR)
+	mkdir -p $(SIM_KEPT_DIR)
+	cp -r rtl $(SIM_KEPT_DIR)/rtl
+	patch -s -p1 -d $(SIM_KEPT_DIR) < tests/cases/complete_delayed_kept.patch
+	sed 's|^rtl/|$(SIM_KEPT_DIR)/rtl/|' rtl/files.f > $(SIM_KEPT_DIR)/rtl.f
+	-$(MAKE) --no-print-directory bench-sim BUILD=$(SIM_KEPT_DIR) BENCH_RTL=$(SIM_KEPT_DIR)/rtl.f
+	@caught=0; total=0; status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(SIM_KEPT_DIR)/tb/$$run.sim.log; \
+	  total=$$((total + 1)); \
+	  if grep -q '^BENCH FAIL' $$log 2>/dev/null; then caught=$$((caught + 1)); \
+	  elif ! grep -q '^BENCH PASS' $$log 2>/dev/null; then echo "bench-sim-negative: $$run ended in no verdict"; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ] || [ $$caught -eq 0 ]; then \
+	  echo "bench-sim-negative: FAIL ($$caught of $$total four-state runs failed on the kept commit)"; exit 1; \
+	fi; \
+	echo "bench-sim-negative: PASS ($$caught of $$total four-state runs failed on the kept commit)"
