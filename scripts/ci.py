@@ -9,6 +9,8 @@ import time
 STEPS = [
     ("spare-cell grade: grade inputs written from release 2.0's", ["make", "grade-inputs-check"]),
     ("spare-cell grade: signoff lock, design, bench, mutants and coverage at 950 MHz", ["make", "spare-ci-signoff"]),
+    ("spare-cell grade: locked bench runs in the four-state simulator", ["make", "spare-bench-sim"]),
+    ("spare-cell grade: four-state runs fail on a block commit kept through reset", ["make", "spare-bench-sim-negative"]),
     ("spare-cell grade: flow through global placement with the spare islands", ["make", "spare-ci-flow"]),
     ("spare-cell grade: equivalence of the placed netlist in two steps", ["make", "spare-ci-equiv"]),
     ("spare-cell grade: early sign-off on the placed layout", ["make", "spare-ci-early"]),
