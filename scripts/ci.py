@@ -9,6 +9,8 @@ import time
 STEPS = [
     ("spare-cell grade: grade inputs written from release 2.0's", ["make", "grade-inputs-check"]),
     ("spare-cell grade: signoff lock, design, bench, mutants and coverage at 950 MHz", ["make", "spare-ci-signoff"]),
+    ("spare-cell grade: restart bench, core resets across the handshake and across a read-out", ["make", "spare-bench-restart"]),
+    ("spare-cell grade: restart bench fails on the two planted restart faults", ["make", "spare-bench-restart-negative"]),
     ("spare-cell grade: locked bench runs in the four-state simulator", ["make", "spare-bench-sim"]),
     ("spare-cell grade: four-state runs fail on a block commit kept through reset", ["make", "spare-bench-sim-negative"]),
     ("spare-cell grade: flow through global placement with the spare islands", ["make", "spare-ci-flow"]),

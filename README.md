@@ -86,14 +86,22 @@ figure by up to 6.3 ps, as [doc/releases.rst](doc/releases.rst) lists. Mutant
 28 (the core reset's restart state inverted) survives the locked bench at 950
 MHz. The restart bench catches it ([mut-5](runs/mut-5.rst)), but at a release
 only the locked bench counts (28 of 30 and 18 of 20 in so-33).
+A core reset that no longer clears the egress's block-complete flag passes the
+locked bench as the sign-off command runs it. The restart bench's read-out run
+and the four-state runs of the locked bench catch it ([mut-6](runs/mut-6.rst)).
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. CI runs the steps listed
 in `scripts/ci.py`: the spare-cell grade through global placement with its
 spare islands, the sign-off command's lock, design, bench, mutant and coverage
-checks, the equivalence of the placed netlist in two steps, the early sign-off,
-and the floorplan, scan and spare checks, each with its negative case.
+checks, the restart bench and the locked bench's runs in the four-state
+simulator, the equivalence of the placed netlist in two steps, the early
+sign-off, and the floorplan, scan and spare checks. The restart bench, the
+four-state runs and the floorplan, scan and spare checks run with their
+negative cases. The sign-off command's bench check runs the locked bench
+alone, and the extra benches count only for mutants and coverage, so CI runs
+the restart bench itself.
 
 `make signoff` signs off the spare-cell grade. It rebuilds it in `build/spare`
 from a clean checkout to GDS, runs the sign-off command on it, builds the
