@@ -723,3 +723,19 @@ Verification runs
        with an empty build folder
      - all 10 steps passed, 522 s summed over the steps (the sign-off's
        lock, design, bench, mutant and coverage step 361 s)
+   * - mut-6
+     - a core reset that no longer clears the egress's block-complete flag,
+       planted by ``tests/cases/complete_delayed_kept.patch`` in the RTL of
+       248a5dc (unchanged since), with the new read-out run of
+       ``tests/restart_tb.sv`` (`mut-6 <mut-6.rst>`_)
+     - passed by the sign-off's bench check (17 of 17) and the locked bench
+       from the default start and seeds 4, 5, 9; caught by the read-out run
+       at delay 46 of 24 to 76 (both periods, both reset lengths), by the
+       four-state runs (12 of 12) and by the locked bench from seed 14
+   * - ci-17
+     - ``.ci/run`` with an empty HOME on commit c9e2692, in a fresh clone
+       with an empty build folder
+     - all 14 steps passed, 865 s summed over the steps (the sign-off's
+       lock, design, bench, mutant and coverage step 562 s; mutants 29 of 30
+       and 19 of 20); the restart bench, the four-state runs and both of
+       their negative cases passed
